@@ -82,7 +82,9 @@ ci: function flow-ci early
 
 # Full sign-off from a clean build: every check of the sign-off tool, then
 # the project's own checks
+# and the hand-off collection from the same build
 signoff: gds views macro-views
 	signoff run signoff/nerite_rts.toml -D flow=$(BUILD_DIR) -j $(THREADS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $${status:-0}

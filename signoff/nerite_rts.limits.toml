@@ -72,3 +72,10 @@ max = 6
 figure = "trigger_latency_spread"
 value = "bench_max_trigger_latency_cycles - bench_min_trigger_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 233.118 x 157.140 um (core 228.798 x
+# 152.820 um, about 3:2, 52% utilization at global placement)
+[[goal]]
+figure = "die_area_um2"
+min = 36600
+max = 36665

@@ -65,7 +65,7 @@ macros' specified figures.
 
 The test command, which continuous integration runs through `.ci/run`, is:
 
-    make ci
+    make ci THREADS=4
 
 It runs the sign-off tool's function checks (lock, design, bench, coverage
 and mutants), the flow from synthesis through global placement with the
@@ -77,11 +77,13 @@ The full build and sign-off runs outside continuous integration. Its
 stages took about two and a half hours together on 8 threads in the
 recorded runs, not as one command. It is:
 
-    make signoff
+    make signoff THREADS=8
 
 It builds the clock tree, routing, the ECO, fill, GDS and the hand-off
 views, runs every check of `signoff run signoff/nerite_rts.toml` on the
-build folder, and then the project's own checks (`make own-checks`).
+build folder, then the project's own checks (`make own-checks`), and then
+collects the hand-off set (`make handoff`). It fails if any of the three
+fails.
 
 | target | result |
 |---|---|
