@@ -9,6 +9,15 @@ import pya
 platform = os.environ["PLATFORM_DIR"]
 build = os.environ["BUILD_DIR"]
 top = "nerite_rts"
+
+
+def fail(message):
+    """Stop with an error: under klayout -zz, sys.exit with a message exits 0."""
+    print(f"Error: {message}", file=sys.stderr)
+    sys.stdout.flush()
+    sys.exit(1)
+
+
 definition = os.path.join(build, "6_final.def")
 output = os.path.join(build, "6_final.gds")
 
@@ -43,7 +52,7 @@ for cell in layout.each_cell():
     cell.clear()
 print(f"Kept {vias} via cells")
 if vias == 0:
-    sys.exit("the DEF brought no via cells, so the signal vias would be lost")
+    fail("the DEF brought no via cells, so the signal vias would be lost")
 
 # Merge the standard cells
 # The fakeram and fakeregfile macros have no layout and stay empty.
@@ -66,7 +75,7 @@ for cell in merged.each_cell():
         print(f"Error: orphan cell {cell.name}")
         errors += 1
 if errors:
-    sys.exit(f"{errors} errors in the merge")
+    fail(f"{errors} errors in the merge")
 
 merged.write(output)
 print(f"Wrote {output}")
