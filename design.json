@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=backpressure",
       "+test=triggers",
-      "+test=precision"
+      "+test=precision",
+      "+test=bank_clear"
     ],
     "timescale": "1ns/1ps"
   },

@@ -670,6 +670,15 @@ nothing differed.
        with the tie at bit 15, the output shift is 0, and no stage
        saturates, so an error of one in a twiddle product of any lane
        reaches the DAC words.
+   * - ``bank_clear``
+     - ``core_rst_n`` at its minimum length while spectrum bank B holds a
+       rendered chirp, during its last transform stage, while the render
+       fills it, and during the first transform after clearing, besides the
+       reset at power-up. After each reset a scene of six small targets is
+       played in two-chirp frames with ``STAGE_SCALING`` 0x000 and output
+       shift 0, so that one unit left in any bin of either bank would change
+       the DAC words. The first chirps rendered into bank A and bank B after
+       each reset must match the model.
 
 The lane loop assertion in ``fft_control`` and the render loop assertion in
 ``render_engine`` are active in every run. Each must be seen to fail once on
@@ -685,9 +694,15 @@ on each. These faults change no output, so no run can catch them:
   its own reads before it uses a result, so only power changes,
 - a bit of the zero word that clears spectrum bank B after a core reset
   stuck at 1: bank B is the transform's bank in the first period after
-  reset, its tag is empty, so the streamer plays zeros for it, and its last
-  stage writes zeros back to every bin before the render first uses the
-  bank in the second period,
+  reset, and its tag is empty, so the streamer plays zeros for it. The last
+  stage of that transform writes zeros back to every bin, and the render
+  first uses the bank in the second period. Only bank A needs the clearing,
+  because the render adds the first targets after a reset into it. The
+  clearing drives all four macros from one address counter in the 256
+  cycles that bank A takes in any case, so bank B is cleared with it, but
+  no output depends on its content. Run ``bank_clear`` resets the core
+  while bank B holds data and passes with this fault. A scratch build that
+  also keeps the first transform from writing zeros fails it,
 - the read enable of a scene table stuck at 1: the table is then read in
   every cycle, but the render takes its data only in the cycle after its
   own read, so only power changes,

@@ -540,8 +540,62 @@ def precision_case():
     return stimulus
 
 
+def small_scene(generator):
+    """Few small targets in bins of both macros, so that nothing saturates or rounds away."""
+    bins = [3, 5, 7, 100, 301, 510]
+    scene = [target_word(range_bin, 200 + generator.randrange(200), generator.randrange(16384),
+                         generator.randrange(16384), generator.randrange(16384)) for range_bin in bins]
+
+    # Check that no stage and no output saturates, so that one leftover unit in a bin reaches the port
+    for chirp in range(2):
+        saturations = [0] * model.STAGES
+        real, imag = model.render(scene, chirp)
+        real, imag = model.inverse_transform(real, imag, 0x000, saturations)
+        assert not any(saturations) and np.abs(real).max() < 32768 and np.abs(imag).max() < 32768
+    return scene
+
+
+def bank_clear_case():
+    stimulus = model.Stimulus("bank_clear")
+    generator = random.Random(1212)
+    small = small_scene(generator)
+    dense = random_scene(generator, 64)
+
+    # Play the small scene after power-up, then render the dense scene into both banks
+    at = stimulus.send(config(2, 0x000, 0), 12)
+    stimulus.send(scene_packet(small), at)
+    edges = triggers_from(stimulus, FIRST_TRIGGER, 6)
+    stimulus.send(config(2, 0x1FF, 0) + scene_packet(dense), mid_period(edges, 4))
+
+    # Reset with bank B rendered and bank A cleared by its last stage
+    reset = render_at(edges, 5) + 538
+    stimulus.core_reset(reset, 11)
+    stimulus.send(config(2, 0x000, 0) + scene_packet(small), host_at(reset + 1200))
+    edges = triggers_from(stimulus, reset + 1500, 5)
+
+    # Reset in the middle of bank B's last stage
+    reset = render_at(edges, 4) + 238
+    stimulus.core_reset(reset, 11)
+    stimulus.send(config(2, 0x000, 0) + scene_packet(small), host_at(reset + 1200))
+    edges = triggers_from(stimulus, reset + 1500, 6)
+    stimulus.send(config(2, 0x1FF, 0) + scene_packet(dense), mid_period(edges, 4))
+
+    # Reset while the render fills bank B with the dense scene
+    reset = render_at(edges, 5) + 120
+    stimulus.core_reset(reset, 11)
+    stimulus.send(config(2, 0x000, 0) + scene_packet(small), host_at(reset + 1200))
+    edges = triggers_from(stimulus, reset + 1500, 1)
+
+    # Reset again while the first transform after clearing runs on bank B
+    reset = edges[0] + 3000
+    stimulus.core_reset(reset, 11)
+    stimulus.send(config(2, 0x000, 0) + scene_packet(small), host_at(reset + 1200))
+    triggers_from(stimulus, reset + 2500, 5)
+    return stimulus
+
+
 CASES = [workload, config_case, bins_case, packets_case, host_reset_case, host_commit_case, adoption_case,
-         core_reset_case, backpressure_case, triggers_case, precision_case]
+         core_reset_case, backpressure_case, triggers_case, precision_case, bank_clear_case]
 
 
 def main():
