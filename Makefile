@@ -22,9 +22,13 @@ $(shell mkdir -p $(LOG))
 all: place
 
 # Synthesis
+# ABC's runs on a thread pool, slang's parsing threads and the address
+# layout each changed the netlist from run to run: synthesis runs on one
+# thread with address randomization off (setarch -R), and then repeats in
+# one folder. Another folder gives another netlist of the same size.
 synth: $(BUILD_DIR)/1_synth.v
 $(BUILD_DIR)/1_synth.v: flow/synth.tcl $(RTL_FILES)
-	yosys -c flow/synth.tcl > $(LOG)/synth.log 2>&1 || (tail -20 $(LOG)/synth.log; exit 1)
+	YOSYS_MAX_THREADS=1 setarch -R yosys -c flow/synth.tcl > $(LOG)/synth.log 2>&1 || (tail -20 $(LOG)/synth.log; exit 1)
 	cat $(BUILD_DIR)/synth_units.txt
 
 # Floorplan, macros, taps and pins

@@ -71,6 +71,12 @@ proc tree_buffers {root} {
 # whose arrival, plus that buffer and the wire to it, comes nearest to 15 ps
 # before the registers' mean, so that the macro is clocked with its
 # registers. Its inputs then need little hold repair. No feed takes two.
+# The feed is a copy of that tree buffer, placed beside it and driven from
+# the same net, so that the long wire to the macro loads a net of its own.
+# Hung on the tree's own nets, these wires slowed the balancing chains and
+# clocked the gated branches below them up to 84 ps after the mean (the
+# clock-tree stage of build/flow5); with the copies the registers lie
+# within -32 to +38 ps of it.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -92,6 +98,7 @@ foreach entry $macro_clocks {
     set miss [expr {abs($estimate - $target)}]
     if {$best eq "" || $miss < $best_miss} {
       set best $net
+      set best_inst $inst
       set best_miss $miss
       set best_estimate $estimate
       set best_distance $distance
@@ -100,11 +107,22 @@ foreach entry $macro_clocks {
   if {$best eq ""} {
     error "no buffer of the $root tree can feed [[$iterm getInst] getName]"
   }
-  lappend taken [$best getName] clknet_sram_$index
+  lappend taken [$best getName] clknet_sram_$index clknet_sram_tap_$index
+  # Copy the chosen tree buffer beside it, so that the feed wire loads a
+  # net of its own: on the tree net it would slow the branches below.
+  set source [$best_inst findITerm A]
+  set tap [odb::dbInst_create $block $buffer_master clkbuf_sram_tap_$index]
+  set tap_net [odb::dbNet_create $block clknet_sram_tap_$index]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [$source getNet]
+  [$tap findITerm Y] connect $tap_net
+  lassign [$best_inst getLocation] tap_x tap_y
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   # Place it on the pin and let the legalizer move it beside the macro

@@ -74,9 +74,13 @@ proc swap_failing_paths {margin} {
   return $swapped
 }
 
-# Keep swapping until setup meets with 2 ps to spare or nothing is left
+# Keep swapping until setup meets with 10 ps to spare or nothing is left
+# With 2 ps asked for, this stage read +2.3 ps at SS and sign-off +1.9 ps
+# (build/flow5), on a path that still held two LVT buffers: the swaps are
+# free of wiring, so they aim past the small difference between the
+# flow's extraction and sign-off's.
 for {set round 0} {$round < 12} {incr round} {
-  set count [swap_failing_paths 2.0]
+  set count [swap_failing_paths 10.0]
   puts "Setup round $round: $count cells swapped to SLVT"
   if {$count == 0} break
 }

@@ -24,8 +24,10 @@ foreach file [concat $liberty_files $macro_files] {
   read_liberty -overwrite -setattr liberty_cell -lib $file
 }
 
-# Read the RTL
-read_slang --keep-hierarchy --top $top -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
+# Read the RTL on one thread
+# With parsing on several threads two runs on the same RTL gave netlists
+# that differ (see the synthesis rule in the Makefile).
+read_slang --threads 1 --keep-hierarchy --top $top -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
