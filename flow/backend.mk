@@ -33,26 +33,80 @@ gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.gds: flow/gds.py $(BUILD_DIR)/6_final.odb
 	klayout -zz -r flow/gds.py 2>&1 | tee $(LOG)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
-# Abstract, timing model per corner, and constraints
-views: $(BUILD_DIR)/nerite_rts.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/nerite_rts_$(corner).lib)
+# Abstract, timing model per corner, and resolved constraints per mode
+VIEW_MODES = func shift
+views: $(BUILD_DIR)/nerite_rts.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/nerite_rts_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/nerite_rts_$(mode).sdc)
 $(BUILD_DIR)/nerite_rts.lef: flow/views.tcl $(BUILD_DIR)/6_final.odb
-	VIEW_CORNER=abstract $(OPENROAD) flow/views.tcl > $(LOG)/views_abstract.log 2>&1 || (tail -20 $(LOG)/views_abstract.log; exit 1)
+	VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOG)/views_abstract.log 2>&1 || (tail -20 $(LOG)/views_abstract.log; exit 1)
 $(BUILD_DIR)/nerite_rts_%.lib: flow/views.tcl constraints/nerite_rts_func.sdc $(BUILD_DIR)/6_final.odb
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOG)/views_$*.log 2>&1 || (tail -20 $(LOG)/views_$*.log; exit 1)
+	VIEW=$* $(OPENROAD) flow/views.tcl > $(LOG)/views_$*.log 2>&1 || (tail -20 $(LOG)/views_$*.log; exit 1)
+$(BUILD_DIR)/nerite_rts_%.sdc: flow/views.tcl scripts/clock_gate_liberty.tcl constraints/nerite_rts_%.sdc $(BUILD_DIR)/6_final.odb
+	VIEW=$* $(OPENROAD) flow/views.tcl > $(LOG)/views_$*.log 2>&1 || (tail -20 $(LOG)/views_$*.log; exit 1)
 
 # Collect the hand-off set: GDS, LEF, a Liberty view per corner, the final
-# netlist, parasitics and constraints, with the sign-off drop results and
-# the workload activity when a whole sign-off run has made them
+# netlist, parasitics and the constraints of each mode, with the sign-off
+# drop results and the workload activity when a whole sign-off run has
+# made them, then read the set back
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_OUT ?= build/signoff/nerite_rts
 .PHONY: handoff
 handoff: gds views
-	@mkdir -p $(HANDOFF_DIR)
+	@test -n "$(HANDOFF_DIR)" && rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/nerite_rts.gds
-	cp $(BUILD_DIR)/nerite_rts.lef $(BUILD_DIR)/nerite_rts.sdc $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/nerite_rts.lef $(HANDOFF_DIR)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/nerite_rts_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/nerite_rts_$(mode).sdc) $(HANDOFF_DIR)/
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/nerite_rts.v
 	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/nerite_rts.spef
 	@if [ -d $(SIGNOFF_OUT)/ir ]; then cp -r $(SIGNOFF_OUT)/ir $(HANDOFF_DIR)/ir; else echo "handoff: no sign-off drop results in $(SIGNOFF_OUT)/ir"; exit 1; fi
 	@if [ -d $(SIGNOFF_OUT)/power ]; then cp -r $(SIGNOFF_OUT)/power $(HANDOFF_DIR)/power; else echo "handoff: no sign-off power results in $(SIGNOFF_OUT)/power"; exit 1; fi
 	ls -l $(HANDOFF_DIR)
+	@$(MAKE) --no-print-directory handoff-check
+
+# Read each hand-off mode back in plain OpenSTA at every corner and compare
+# the worst slacks with the sign-off run of the same build
+# The limit covers the flow's extraction against the sign-off tool's own,
+# and one reference register for all three corners where sign-off picks
+# one per corner.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)_check
+HANDOFF_TOLERANCE_PS ?= 2
+STA = sta -no_init -no_splash -exit -threads $(THREADS)
+.PHONY: handoff-check
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(HANDOFF_CHECK_DIR)/readback_$${mode}_$$corner.log; \
+	    rm -f $(HANDOFF_CHECK_DIR)/readback_$${mode}_$$corner.txt; \
+	    CHECK_STEP=read CHECK_MODE=$$mode CHECK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) \
+	      $(STA) scripts/handoff_sdc_check.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(Read|FAIL|Error)" $$log || { echo "no result in $$log"; status=1; }; \
+	  done; \
+	done; \
+	CHECK_STEP=compare HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json LAYOUT=$(BUILD_DIR)/6_final.odb \
+	  $(STA) scripts/handoff_sdc_check.tcl || status=1; \
+	exit $$status
+
+# Time the port groups with the block's timing model in a wrapper, beside
+# the flat netlist with its parasitics, at every corner
+# The flat side also writes the wrapper and its budgets as numbers, which
+# are read back on the flat netlist to show that they match.
+MODEL_COMPARE_DIR ?= $(HANDOFF_DIR)_model
+.PHONY: model-compare
+model-compare:
+	@mkdir -p $(MODEL_COMPARE_DIR)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for step in flat numeric model; do \
+	    log=$(MODEL_COMPARE_DIR)/$${step}_$$corner.log; \
+	    rm -f $(MODEL_COMPARE_DIR)/$${step}_$$corner.txt; \
+	    COMPARE_STEP=$$step COMPARE_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) COMPARE_DIR=$(MODEL_COMPARE_DIR) \
+	      $(STA) scripts/model_compare.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(Port|FAIL|Error)" $$log || { echo "no result in $$log"; status=1; }; \
+	  done; \
+	done; \
+	COMPARE_STEP=table HANDOFF_DIR=$(HANDOFF_DIR) COMPARE_DIR=$(MODEL_COMPARE_DIR) \
+	  $(STA) scripts/model_compare.tcl || status=1; \
+	exit $$status
