@@ -615,9 +615,11 @@ nothing differed.
      - Sustained triggers at the minimum interval with full 64-target
        scenes on every channel, and two scenes of different bins and phase
        steps over several frames. It prints ``FIGURE dac_msps`` and
-       ``FIGURE trigger_latency_cycles``, and marks the peak-power window at
-       stage 8 of a sustained chirp with ``peak_start_ns`` and
-       ``peak_end_ns``.
+       ``FIGURE trigger_latency_cycles``, and marks the peak-power window,
+       the render of a sustained chirp (T + 4,162 to T + 4,431, where the
+       render, the transform's stage 8 and the streamer all run), with
+       ``peak_start_ns`` and ``peak_end_ns``. Of the chirp's windows it
+       draws the most power (runs/window_power.rst).
    * - ``config``
      - Configuration packets inside a frame, and changes of stage scaling,
        output shift and chirps per frame between frames. Each chirp's gain

@@ -45,8 +45,8 @@ $(BUILD_DIR)/nerite_rts_%.sdc: flow/views.tcl scripts/clock_gate_liberty.tcl con
 
 # Collect the hand-off set: GDS, LEF, a Liberty view per corner, the final
 # netlist, parasitics and the constraints of each mode, with the sign-off
-# drop results and the workload activity when a whole sign-off run has
-# made them, then read the set back
+# drop results, the drop report at 1.25 times peak power and the workload
+# activity when a whole sign-off run has made them, then read the set back
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_OUT ?= build/signoff/nerite_rts
 .PHONY: handoff
@@ -60,6 +60,8 @@ handoff: gds views
 	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/nerite_rts.spef
 	@if [ -d $(SIGNOFF_OUT)/ir ]; then cp -r $(SIGNOFF_OUT)/ir $(HANDOFF_DIR)/ir; else echo "handoff: no sign-off drop results in $(SIGNOFF_OUT)/ir"; exit 1; fi
 	@if [ -d $(SIGNOFF_OUT)/power ]; then cp -r $(SIGNOFF_OUT)/power $(HANDOFF_DIR)/power; else echo "handoff: no sign-off power results in $(SIGNOFF_OUT)/power"; exit 1; fi
+	@mkdir -p $(HANDOFF_DIR)/activity && cp $(SIGNOFF_OUT)/activity/activity.tcl $(HANDOFF_DIR)/activity/
+	SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD_DIR=$(BUILD_DIR) IR_REPORT=$(HANDOFF_DIR)/ir_report.rst python3 scripts/ir_report.py
 	ls -l $(HANDOFF_DIR)
 	@$(MAKE) --no-print-directory handoff-check
 

@@ -39,3 +39,17 @@ own-checks:
 .PHONY: power-sources
 power-sources: $(BUILD_DIR)/2_pdn.odb
 	$(CHECKS_OPENROAD) scripts/power_sources.tcl | sed -n '/^sources.VDD/,$$p'
+
+# Power of each window of the sustained chirp, by the sign-off power check
+# on copies of the configuration that differ only in the window
+WINDOW_OUT ?= build/signoff/window_power
+WINDOW_CONFIGS ?= build/window_power
+.PHONY: window-power
+window-power: macro-views
+	SIGNOFF_OUT=$(SIGNOFF_OUT) WINDOW_OUT=$(WINDOW_OUT) WINDOW_CONFIGS=$(WINDOW_CONFIGS) python3 scripts/window_power.py
+
+# Static drop report at 1.25 times peak power, with a drop map of each rail
+IR_REPORT ?= runs/ir_report.rst
+.PHONY: ir-report
+ir-report:
+	SIGNOFF_OUT=$(SIGNOFF_OUT) IR_REPORT=$(IR_REPORT) python3 scripts/ir_report.py

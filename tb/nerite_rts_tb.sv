@@ -16,7 +16,10 @@ module nerite_rts_tb;
   localparam int BUILT_CHANNELS = 3;
   localparam int CHIRP_PERIOD = 5427;
   localparam int RENDER_START = 4162;
-  localparam int LAST_STAGE_END = 4680;
+  // The render's busy span with full 64-target scenes on every channel ends
+  // here; from RENDER_START to it the render, the transform's last stage and
+  // the streamer all run, the highest-power window of the chirp.
+  localparam int RENDER_END = 4431;
 
   // Host clock and drive timing
   localparam real HOST_PERIOD_NS = 2.56;
@@ -834,7 +837,7 @@ module nerite_rts_tb;
       $display("BENCH sustained window: chirps %0d to %0d, %0.3f us", best_first, best_last, window_us);
       $display("FIGURE dac_msps %0.3f", msps);
       $display("FIGURE peak_start_ns %0.3f", core_rise_ns(chirp_time[middle] + RENDER_START));
-      $display("FIGURE peak_end_ns %0.3f", core_rise_ns(chirp_time[middle] + LAST_STAGE_END));
+      $display("FIGURE peak_end_ns %0.3f", core_rise_ns(chirp_time[middle] + RENDER_END));
     end
     $display("BENCH PASS");
     $finish;
