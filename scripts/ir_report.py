@@ -8,6 +8,7 @@ import re
 import struct
 import subprocess
 import sys
+import textwrap
 import tomllib
 import zlib
 
@@ -364,7 +365,9 @@ def rst(run, rails, instances, layers, settings, commit, full_scale, picture_pat
         f"bump feed points of the configuration as ideal sources. A static solve is linear in the sink currents, "
         f"so the drop at 1.25 times the power ({SCALE * run['power_mw']:.2f} mW) is the solved drop multiplied "
         f"by 1.25. Every figure below is scaled that way. The limit is {LIMIT_PCT:g}% of {supply:g} V, "
-        f"{10 * LIMIT_PCT * supply:.0f} mV.",
+        f"{10 * LIMIT_PCT * supply:.0f} mV. The generator stops with an error, and writes nothing, on a "
+        f"missing file, an unreadable line or a missing figure (Power of the windows of one sustained chirp, "
+        f"Seen to fail).",
         "",
     ]
     text += [".. list-table::", "   :header-rows: 1", ""]
@@ -415,7 +418,10 @@ def rst(run, rails, instances, layers, settings, commit, full_scale, picture_pat
     for net, path in picture_paths.items():
         text += [f".. figure:: {os.path.relpath(path, os.path.dirname(REPORT) or '.')}", "",
                  f"   ``{net}`` drop at 1.25 times peak power", ""]
-    return "\n".join(text)
+
+    # Wrap the paragraphs, not the tables
+    wrapped = [textwrap.fill(line, 76) if line and not line.startswith((" ", "..", "=")) else line for line in text]
+    return "\n".join(wrapped)
 
 
 if __name__ == "__main__":

@@ -111,10 +111,15 @@ def windows(period_ns, trigger, start, end):
         table.append(dict(name=name, what=what, first_edge=first, last_edge=last,
                           from_ns=rise_ns(trigger + first, period_ns), to_ns=rise_ns(trigger + last, period_ns)))
 
-    # The sign-off window itself, by the bench's figures
-    table.append(dict(name="signoff", what="sign-off window (bench figures)",
-                      first_edge=round(start / period_ns - 0.5) - trigger,
-                      last_edge=round(end / period_ns - 0.5) - trigger, from_ns=start, to_ns=end))
+    # The sign-off window itself, by the bench's figures, unless a window above is the same
+    same = [window for window in table if abs(window["from_ns"] - start) < 0.001 and abs(window["to_ns"] - end) < 0.001]
+    if same:
+        same[0]["what"] += ", the sign-off window"
+        same[0]["signoff"] = True
+    else:
+        table.append(dict(name="signoff", what="sign-off window (bench figures)",
+                          first_edge=round(start / period_ns - 0.5) - trigger,
+                          last_edge=round(end / period_ns - 0.5) - trigger, from_ns=start, to_ns=end, signoff=True))
     return table
 
 
@@ -217,7 +222,7 @@ def main():
 
     # Collect the figures of every window that has a run
     rows = [collect(window, trigger, middle) for window in chosen]
-    columns = ["name", "what", "first_edge", "last_edge", "from_ns", "to_ns"] + FIGURES \
+    columns = ["name", "what", "first_edge", "last_edge", "from_ns", "to_ns", "signoff"] + FIGURES \
         + [unit + "_mw" for unit in UNITS] + ["activity"]
     table_path = os.path.join(WINDOW_OUT, "windows.csv")
     with open(table_path, "w", newline="") as stream:
@@ -234,16 +239,21 @@ def main():
               f"{row['u_dac_streamer_mw']:>6.2f}")
 
     # Check the sign-off window against the whole run, and name the highest
-    measured = {row["name"]: row for row in rows}
-    if "signoff" in measured:
-        whole = json.load(open(os.path.join(SIGNOFF_OUT, "report.json")))["figures"].get("power_mw")
+    for row in rows:
+        if not row.get("signoff"):
+            continue
+        try:
+            with open(os.path.join(SIGNOFF_OUT, "report.json")) as stream:
+                whole = json.load(stream)["figures"].get("power_mw")
+        except (OSError, ValueError, KeyError) as error:
+            fail(f"cannot read the figures of {SIGNOFF_OUT}/report.json ({error})")
         if not isinstance(whole, (int, float)):
             fail(f"{SIGNOFF_OUT}/report.json has no power_mw")
-        if abs(measured["signoff"]["power_mw"] - whole) > 0.001 * whole:
-            fail(f"the sign-off window gives {measured['signoff']['power_mw']:.3f} mW here and "
+        if abs(row["power_mw"] - whole) > 0.001 * whole:
+            fail(f"the sign-off window ({row['name']}) gives {row['power_mw']:.3f} mW here and "
                  f"{whole:.3f} mW in {SIGNOFF_OUT}")
-        print(f"window_power: sign-off window agrees with {SIGNOFF_OUT} ({whole:.3f} mW)")
-    stages = [row for row in rows if row["name"].startswith("stage")]
+        print(f"window_power: the sign-off window ({row['name']}) agrees with {SIGNOFF_OUT} ({whole:.3f} mW)")
+    stages = [row for row in rows if row["name"] in [f"stage{stage}" for stage in range(STAGES)]]
     if stages:
         top = max(stages, key=lambda row: row["power_mw"])
         print(f"window_power: highest stage: {top['name']} {top['power_mw']:.2f} mW")
