@@ -32,3 +32,9 @@ groute_rtl_freeze_ties,119dbb7,global route,-0.0003,-0.0003,0.020,0,,18738,secon
 droute_rtl_freeze_ties,119dbb7,detailed route,,,,0,0,18738,0 violations
 final_rtl_freeze,abf3f1f,final,0.0023,0,0.0135,0,0,18738,ECO of 96 SLVT swaps on failing setup paths; fill and extraction
 signoff_rtl_freeze,abf3f1f,whole sign-off,0.001887,,0.013454,0,0,,SIGNOFF PASS: 29 passed; power 38.8 mW; drop 0.83%; runs/signoff.csv
+cts_trial_as_signed,d24f655,clock tree,-0.0017,-0.0050,0.0231,,,18621,frozen placement of build/flow5 with the clock-tree script as signed off; 3093 hold buffers; runs/clock_tree.rst
+cts_trial_clusters30,d24f655,clock tree,-0.0003,-0.0005,0.0175,,,18553,scratch variant: sink clusters of 30 in 50 um; 2693 hold buffers; dropped
+cts_trial_gate_free_feeds,d24f655,clock tree,-0.0046,-0.0192,0.0237,,,18809,scratch variant: clusters of 30 and SRAM feeds only on nets with no gate below; 6164 hold buffers; dropped
+cts_trial_feed_copies,c8d75cb,clock tree,-0.0027,-0.0053,0.0291,,,18585,SRAM feeds from a copy of the tree buffer; 2585 hold buffers; kept
+eco_trial_margin10,c8d75cb,ECO,0.0068,0,0.0135,,,,swap target 10 ps on the routed layout of build/flow5: 162 swaps (96 at 2 ps)
+clean_rebuild_1,d24f655,whole make signoff,0.003428,0,0.010026,0,0,,SIGNOFF PASS: 29 passed; own checks and hand-off pass; 6234 s on 8 threads; power 38.78 mW on stage 8; runs/clean_rebuild.rst
