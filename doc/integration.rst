@@ -8,9 +8,11 @@ Its ports and their behaviour are given in Nerite-RTS interface, and the
 derivation of its floorplan, grid and budgets in Nerite-RTS implementation
 plan. These notes give what you need at the top level.
 
-The block is signed off: a whole run of the sign-off tool on the layout of
-the frozen RTL passed every check (runs/back_end_whole_run.rst, figures in
-runs/signoff.csv). Every figure below names the run that made it.
+The block is signed off as release 1.0, commit 99c65b0: ``make signoff``
+on a fresh clone of that commit built the layout of the frozen RTL, and
+every check of the sign-off tool passed on it (run ``clean_rebuild_2``,
+runs/clean_rebuild.rst, figures in runs/signoff.csv). Every figure below
+names the run that made it.
 
 Outline
 -------
@@ -36,8 +38,9 @@ corner at the origin:
 
 The die adds a margin of 2.16 um on every side of the core. The frozen
 netlist's cells, with taps and scan flops at global placement, and the ten
-macros fill 52.3% of the core (run ``place_rtl_freeze``); the final layout
-fills 53.4% with the tree, repair and tie cells. flow/floorplan.tcl states
+macros fill 52.3% of the core (run ``place_rtl_freeze``); in run
+``clean_rebuild_2`` they fill 52.4% at global placement and 53.6% in the
+final layout, with the tree, repair and tie cells. flow/floorplan.tcl states
 these numbers and prints the utilization that a netlist would give.
 
 Pins
@@ -78,7 +81,12 @@ the die from the block, so the DAC stream needs a long route at the top
 level. Keep the lane order along the whole route, and note that the route in
 both directions must fit in the outside budget of the DAC ports (see Clocks
 and port budgets). Inside the block the DAC output registers are fenced into
-a 10 um strip along the east edge, next to their pins.
+a 10 um strip along the east edge. flow/floorplan.tcl means to put each
+register level with the pin that it drives, but it follows only one buffer
+or inverter from the register, and the netlist has an inverter and a
+buffer there; so all 132 registers stand in the strip's middle rows, about
+72 to 84 um above the die's south edge, and the wires to the outer pins
+run up to about 75 um along the strip. Sign-off timing includes them.
 
 Routing layers
 --------------
@@ -136,16 +144,20 @@ between the levels, and the block's share agreed before it is signed off.
    * - rail or pin
      - static drop at 1.25 times peak power
    * - ``VDD``
-     - 7.00 mV (1.00%)
+     - 6.55 mV (0.94%)
    * - ``VSS``
-     - 7.28 mV (1.04%)
+     - 6.87 mV (0.98%)
    * - worst SRAM supply pin (``VSS`` of scene table 0)
-     - 3.55 mV (0.51%)
+     - 3.96 mV (0.57%)
 
-These figures come from ``make figures`` on the sign-off tool's static
-drop results of the whole sign-off run, scaled to 1.25 times the peak
-workload's power of 38.8 mW at TT (runs/own_checks.rst). The sign-off tool
-feeds each rail at the M9 straps under its bumps (the [power] sources of
+These figures come from the sign-off tool's static drop results of run
+``clean_rebuild_2``, scaled to 1.25 times the peak workload's power of
+41.40 mW at TT (runs/ir_report.rst, which also gives each rail's worst
+point, every SRAM pin and a drop map; ``make ir-report``). The peak
+window is the render of a sustained chirp, where the render, the
+transform's last stage and the streamer all run; of the chirp's windows
+it draws the most (runs/window_power.rst). The sign-off tool feeds each
+rail at the M9 straps under its bumps (the [power] sources of
 signoff/nerite_rts.toml). The SRAM figures rest on abstract macro views.
 
 SRAM power
@@ -216,9 +228,10 @@ The budgets are set in constraints/nerite_rts_func.sdc and
 constraints/nerite_rts_shift.sdc. ``scan_en`` and ``test_mode`` are held
 constant in each mode and change only between shift cycles.
 
-The mean insertion delays below are the sign-off tool's, on the extracted
-final layout (whole sign-off run, runs/signoff.csv); they are the same in
-both modes.
+The mean insertion delays below are the sign-off tool's, from each port
+to the registers, on the extracted final layout of run
+``clean_rebuild_2``; they are the same in both modes. The port registers
+lie within 10.4 ps of these means in functional mode at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -228,13 +241,13 @@ both modes.
      - typical
      - fast
    * - ``core_clk``
-     - 290.0 ps
-     - 214.8 ps
-     - 172.2 ps
+     - 283.7 ps
+     - 210.7 ps
+     - 169.2 ps
    * - ``host_clk``
-     - 157.2 ps
-     - 115.7 ps
-     - 92.3 ps
+     - 154.3 ps
+     - 114.3 ps
+     - 91.8 ps
 
 Resets
 ------
@@ -242,7 +255,11 @@ Resets
 ``core_rst_n`` and ``host_rst_n`` are asserted asynchronously and released
 through a synchronizer in their own clock domain. You can drive them
 without timing them to either clock, but each must stay asserted for at
-least the length given in Nerite-RTS interface, Resets. Inside the block,
+least its minimum length (Nerite-RTS interface, Resets): ``core_rst_n``
+4 ``core_clk`` cycles and 4 ``host_clk`` cycles (10.3 ns at the nominal
+clocks), ``host_rst_n`` 4 ``host_clk`` cycles (10.24 ns). After
+``core_rst_n`` rises the core clears its spectrum banks for 256 cycles and
+ignores triggers. Inside the block,
 the path from each reset pin is bounded by one period of its own clock and
 has no hold check. In ``test_mode`` the synchronizers are bypassed and the
 reset pins drive the resets directly.
@@ -266,7 +283,9 @@ Modes and scan
      - 1
      - constraints/nerite_rts_shift.sdc
 
-In functional use you must hold ``scan_en`` and ``test_mode`` at 0. The
+In functional use you must hold ``scan_en`` and ``test_mode`` at 0. Scan
+shifts at 100 MHz: both clocks run at 10 ns in shift mode, and the shift
+constraints time every port against that period. The
 block has 16 scan chains, inserted after global placement and stitched by
 location. No chain mixes clocks, so no chain has a lockup latch.
 
@@ -283,8 +302,8 @@ location. No chain mixes clocks, so no chain has a lockup latch.
      - ``host_clk``
      - 207
 
-The lengths are from the scan shift check on the final netlist
-(runs/own_checks.rst). Each chain's last flop reaches its ``scan_out``
+The lengths are from the scan shift check on the final netlist of run
+``clean_rebuild_2``, which shifted a pattern through all 4,738 flops. Each chain's last flop reaches its ``scan_out``
 through an AND gate with ``scan_en`` and a buffer, so ``scan_out`` is 0 in
 functional mode. The
 scan run writes build/flow/scan_chains.txt, which lists each chain's flops
@@ -296,53 +315,105 @@ Hand-off views
 --------------
 
 Every view is built from the checkout by make and written under build/flow.
-``make handoff`` collects them into build/handoff under the block's name,
-with the sign-off tool's static drop results (ir/) and the power run of the
-peak workload whose activity they use (power/).
+``make signoff`` ends with ``make handoff``, which empties build/handoff,
+collects the set there under the block's name, and reads it back
+(``make handoff-check``). The release set is that of run
+``clean_rebuild_2`` (runs/clean_rebuild.rst).
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - path
-     - make target
-   * - GDS
-     - build/flow/6_final.gds
-     - ``make gds``
-   * - LEF abstract
-     - build/flow/nerite_rts.lef
+   * - file in build/handoff
+     - what it is
+     - made by
+   * - nerite_rts.gds
+     - layout, cells merged (the SRAMs are empty abstracts)
+     - ``make gds`` (flow/gds.py)
+   * - nerite_rts.lef
+     - abstract: pins, and every used layer blocked over the block
+     - ``make views`` (flow/views.tcl)
+   * - nerite_rts_slow.lib, nerite_rts_typical.lib, nerite_rts_fast.lib
+     - timing model at SS, TT and FF, each written in its own session
      - ``make views``
-   * - Liberty timing model
-     - build/flow/nerite_rts_slow.lib, nerite_rts_typical.lib and
-       nerite_rts_fast.lib
+   * - nerite_rts_func.sdc, nerite_rts_shift.sdc
+     - each mode's constraints, resolved: every budget a number, no file
+       sourced
      - ``make views``
-   * - SDC
-     - build/flow/nerite_rts.sdc
-     - ``make views``
-   * - netlist
-     - build/flow/final.v
+   * - nerite_rts.v
+     - final netlist, without fill and tap cells
+     - ``make finish`` (flow/finish.tcl)
+   * - nerite_rts.spef
+     - parasitics of the final layout, one set for all corners
      - ``make finish``
-   * - SPEF
-     - build/flow/6_final.spef
-     - ``make finish``
-   * - DEF
-     - build/flow/6_final.def
-     - ``make finish``
+   * - ir/
+     - the sign-off tool's static drop results per rail (voltages and
+       currents at every node)
+     - the sign-off run
+   * - ir_report.rst, ir_VDD.png, ir_VSS.png
+     - drop at 1.25 times peak power per rail and at the worst SRAM supply
+       pin, with a drop map of each rail
+     - ``make ir-report`` (scripts/ir_report.py), inside ``make handoff``
+   * - power/, activity/activity.tcl
+     - the sign-off power run on the peak window, and the switching
+       activity that it and the drop analysis used
+     - the sign-off run
 
-flow/views.tcl writes each Liberty view in its own session with only that
-corner's cell libraries loaded, because with several corners loaded the fast
-view would take the slow corner's clock-to-output and hide hold misses at
-the top level. The models are written with propagated clocks and without the
-ports' driving cell, so their arcs include the block's insertion delay. The
-SDC is the functional constraints without the driving cell, as resolved in
-the slow session. The netlist leaves out the filler and tap cells. The macros have only a typical
-Liberty view, so every SRAM timing figure in these views is an estimate.
+Timing models
+~~~~~~~~~~~~~
+
+flow/views.tcl writes each Liberty model in its own session with only that
+corner's cell libraries loaded, because with several corners loaded the
+fast model would take the slow corner's clock-to-output and hide hold
+misses at the top level. The models are written with propagated clocks and
+without the ports' driving cell, so their arcs include the block's
+insertion delay, and the top level adds its own driver once. The models
+are for functional mode. Each library's ``comment`` attribute states
+their limits:
+
+- the SRAM macros have only a typical Liberty view, used at every corner,
+  so their part of every arc is an estimate;
+- ``write_timing_model`` sets the 5% on-chip-variation derates aside, so
+  the models' input setup and hold are optimistic against flat timing;
+- each output keeps only its latest clock-to-output delay, so hold at the
+  outputs is optimistic, most of all on ``host_tready``.
+
+runs/timing_model_compare.rst measures the models against flat timing of
+the routed netlist with its SPEF, per port group and corner. Use the models
+for planning; time the block's ports at the top with the netlist and SPEF
+for sign-off.
+
+Constraints
+~~~~~~~~~~~
+
+nerite_rts_func.sdc and nerite_rts_shift.sdc are ``write_sdc`` of
+constraints/nerite_rts_func.sdc and constraints/nerite_rts_shift.sdc, read
+on the final layout with all three corners loaded. The port budgets are
+given as numbers against one register's clock pin, the register nearest
+the clock's mean arrival at every corner, so they read in OpenSTA alone.
+``make handoff-check`` reads each in a fresh ``sta`` session with the
+netlist and SPEF at each corner and requires every worst slack within 2 ps
+of the sign-off run of the same layout.
+
+OpenSTA passes no clock edge through a clock gate whose test input is
+held at 1, which is what shift mode does with ``scan_en``. To time shift
+mode in OpenSTA, read the kit's sequential Liberty files through
+scripts/clock_gate_liberty.tcl, which writes run-time copies in which the
+clock gate's clock arc has no enable condition, and nothing else changes.
+Functional mode reads the kit's files as they are.
 
 Open items
 ----------
 
-None from sign-off: signoff/pending is empty. Two limits of the evidence
-stay. The SRAM macros have only a typical Liberty view and abstract
-layouts, so SRAM timing, power and drop are estimates. The drop figures
-hold only for the bump array described above; with the chip's own bumps
-the block must be analysed again.
+None from sign-off: signoff/pending is empty. These limits of the views
+and of the evidence stay (doc/release_notes.rst, Known limitations):
+
+- The SRAM macros have only a typical Liberty view and abstract layouts,
+  so SRAM timing at SS and FF, SRAM power and the drop at their pins are
+  estimates, and their GDS cells are empty.
+- The timing models carry no on-chip-variation derate and only the latest
+  clock-to-output of each output (Timing models above).
+- The drop figures hold only for the bump array described above; with the
+  chip's own bumps the block must be analysed again.
+- The DAC output registers stand in the middle rows of their fence (Pins).
+- Setup margin at SS is +11.1 ps; the DAC ready input's path to the 132
+  output registers and a few lane paths set it (runs/clock_tree.rst).

@@ -239,8 +239,11 @@ stage 8 on the other, the formatter writes one frame bank and the streamer
 reads the other. While the render runs, all eight 256x128 macros and every
 unit are active at once, and the lanes work on dense data rather than on a
 spectrum of at most 64 bins. The peak-power window of the sustained workload
-is therefore stage 8 of a chirp in the middle of that run, from edge
-T + 4,162 to the end of the stage.
+is therefore the render of a chirp in the middle of that run, from edge
+T + 4,162 to the render's end at T + 4,431 with full 64-target scenes.
+Measured with the sign-off power check on build/flow5, that window draws
+41.4 mW at TT, the whole of stage 8 38.7 mW and the highest other stage
+(stage 5) 40.2 mW (runs/window_power.rst).
 
 Streamer
 ~~~~~~~~
@@ -466,7 +469,9 @@ west edge. The core tree is built on M5 and above. Registers on port paths
 must lie within 47 ps (5% of the period) of the clock's mean arrival at every
 corner, so the branch to the east strip is balanced to the mean insertion
 delay. The SRAM clock pins hang on the register tree and have no tree of
-their own. Each unit's clock gate sits at the top of its tree (lanes,
+their own: each is fed by a buffer beside the macro from a copy of the
+tree buffer whose arrival suits it, so that the feed wire loads no net of
+the tree (runs/clock_tree.rst). Each unit's clock gate sits at the top of its tree (lanes,
 render, formatter, streamer, frame and spectrum bank control). Clock slew
 is at most 60 ps at the typical corner.
 
@@ -523,10 +528,10 @@ estimated with OpenROAD's ``analyze_power_grid`` at the first floorplan,
 with the bumps as sources and the estimated power spread over the
 placement, before the grid is fixed.
 
-The whole sign-off run of the frozen RTL measured 38.8 mW on the peak
-workload's window at TT, 21.5 mW of it the macros' specified figures, and
-a static drop of 1.00% on ``VDD`` and 1.04% on ``VSS`` at 1.25 times that
-power, 0.51% at the worst SRAM supply pin (runs/own_checks.rst). The logic
+The release run ``clean_rebuild_2`` measured 41.40 mW on the peak
+workload's window at TT, 21.61 mW of it the macros' specified figures, and
+a static drop of 0.94% on ``VDD`` and 0.98% on ``VSS`` at 1.25 times that
+power, 0.57% at the worst SRAM supply pin (runs/ir_report.rst). The logic
 and clock tree draw less than the estimate above, so the grid has margin.
 
 Cell flavours
@@ -578,10 +583,11 @@ Settled cases
 A second reading of the plan against Nerite-RTS interface settled four
 cases.
 
-The peak-power window is taken at stage 8. The render starts together with
-the transform's last stage, so in a sustained chirp the window from edge
-T + 4,162 has every unit and every bank active, while the lanes work on
-dense data.
+The peak-power window is the render within stage 8. The render starts
+together with the transform's last stage, so in a sustained chirp the
+window from edge T + 4,162 to T + 4,431 has every unit and every bank
+active, while the lanes work on dense data. A measurement of every window
+of one chirp confirmed it as the highest (runs/window_power.rst).
 
 A host reset in the middle of a packet cannot start a false packet. Header
 words carry bit 63 set, so the tail of a cut packet is discarded up to its

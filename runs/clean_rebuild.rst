@@ -139,3 +139,152 @@ Makefile now runs synthesis on one thread with address randomization off,
 and ``THREADS`` is pinned in every make target and in .ci/run. A rebuild in
 the same folder repeats; a rebuild in another folder may land on another
 netlist of the same size.
+
+Changes between the two runs
+----------------------------
+
+Each was made at its cause in the committed scripts, and run
+clean_rebuild_2 started again from synthesis:
+
+- Clock tree: each SRAM clock is fed from a copy of its tree buffer
+  (runs/clock_tree.rst).
+- ECO: the swap target at SS is 10 ps instead of 2 ps.
+- Synthesis: one thread in slang and ABC, address randomization off.
+- Peak-power window: the render of a sustained chirp, the highest of the
+  chirp's windows (runs/window_power.rst); runs/signoff.csv took that
+  window's power, measured on build/flow5, before the run.
+- Bench: run ``bank_clear`` added (twelve runs).
+- Hand-off: a resolved SDC per mode, the read-back check, the drop report
+  and the activity in build/handoff; the GDS merge's checks exit non-zero.
+
+Run clean_rebuild_2
+-------------------
+
+- Commit 99c65b0, clone in /var/cache/nerite/clean2, started 04:36:41 UTC.
+- Result: exit status 0 after 6,233 s.
+  ``SIGNOFF PASS nerite_rts: 29 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels`` (goals 5 of 5, with the die area
+  36,632.2 um2; record 20 of 20 against runs/signoff.csv).
+- Own checks: 16 chains (4,738 flops) shift, no unknown control output
+  after any reset order on the synthesized and the final netlist,
+  utilization 52.4% placed and 53.6% final, SLVT 4.3% of 53,591 cells,
+  drop at 1.25 times peak power VDD 0.94%, VSS 0.98%, worst SRAM supply
+  pin 0.57% (``VSS`` of scene table 0).
+- Hand-off: collected in build/handoff, and ``make handoff-check`` read
+  both modes' SDC back in OpenSTA at every corner within 0.31 ps of the
+  sign-off slack.
+
+Wall time per stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - synthesis
+     - 70
+   * - floorplan, power grid
+     - 30
+   * - scan insertion
+     - 230
+   * - global placement
+     - 511
+   * - clock tree
+     - 210
+   * - global and detailed route
+     - 2,932
+   * - ECO
+     - 100
+   * - fill, extraction, final checks
+     - 160
+   * - GDS
+     - 110
+   * - views (abstract, three Liberty models, two SDC)
+     - 140
+   * - sign-off run, own checks, hand-off
+     - 1,740
+
+Slack from the sign-off run, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - SS
+     - TT
+     - FF
+   * - func
+     - setup
+     - +11.1
+     - +92.5
+     - +131.6
+   * - func
+     - hold
+     - +36.8
+     - +20.3
+     - +11.8
+   * - shift
+     - setup
+     - +3,183.1
+     - +3,262.5
+     - +3,301.6
+   * - shift
+     - hold
+     - +29.0
+     - +20.3
+     - +11.8
+
+The sign-off tool's verdict lines (build/make_signoff.log), less the line
+of the lock check, which had no lock to compare in the clone::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  size         2 of 2 items passed, 29 s
+  PASS  structure    6 of 6 items passed, 34 s
+  PASS  bench        16 of 16 items passed, 59 s
+  PASS  design       14 of 14 items passed, 64 s
+  PASS  crossings    6 of 6 items passed, 64 s
+  PASS  equiv        6 of 6 items passed, 75 s
+  PASS  placement    4 of 4 items passed, 95 s
+  PASS  coverage     3 of 3 items passed, 96 s
+  PASS  grid         7 of 7 items passed, 178 s
+  PASS  lvs          7 of 7 items passed, 213 s
+  PASS  macros       11 of 11 items passed, 285 s
+  PASS  electrical   13 of 13 items passed, 343 s
+  PASS  parasitics   3 of 3 items passed, 344 s
+  PASS  corners      11 of 11 items passed, 345 s
+  PASS  slack        42 of 42 items passed, 345 s
+  PASS  clocks       16 of 16 items passed, 547 s
+  PASS  constrained  19 of 19 items passed, 547 s
+  PASS  exceptions   3 of 3 items passed, 547 s
+  PASS  sdc          21 of 21 items passed, 547 s
+  PASS  routing      6 of 6 items passed, 591 s
+  PASS  power        4 of 4 items passed, 619 s
+  PASS  gatesim      24 of 24 items passed, 642 s
+  PASS  ir           2 of 2 items passed, 846 s
+  PASS  rtl          7 of 7 items passed, 864 s
+  PASS  drc          3 of 3 items passed, 879 s
+  PASS  mutants      2 of 2 items passed, 924 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 43 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS nerite_rts: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Other figures of the sign-off run: mean clock latency 283.7 ps and skew
+73.4 ps at SS (run 1: 286.5 and 111.4 ps), clock slew 27.5 ps at TT, DAC
+and trigger port registers within 10.4 ps of the mean in func mode (limit
+47.2 ps), power 41.40 mW at TT on the render window, 21.61 mW of it the
+macros, static drop 0.78% at that power (limit 2.4%), wire length
+397,350 um, 0 router violations, DRC and LVS pass. The own clock figures
+give ``core_clk`` insertion 222.3 to 348.1 ps at SS (skew 125.8 ps with
+the SRAM pins; run 1: 240.9 to 395.0 ps, 154.1 ps).
+
+Against run clean_rebuild_1: placed WNS -36.8 ps (another netlist), hold
+repair 1,544 buffers at the clock tree and 979 at global route (run 1:
+3,018 and 1,235), setup at SS after routing +7.0 ps in the flow's
+extraction, 17 SLVT swaps in the ECO to +11.1 ps. Against
+final_rtl_freeze (build/flow5): setup at SS +11.1 ps against +1.9 ps, hold
+at FF +11.8 ps against +13.5 ps, SLVT 4.3% against 4.4%.

@@ -230,6 +230,88 @@ All ten are again the ready input to the DAC output registers, with no
 reconvergence credit; the DAC registers sat about 17 ps before the
 reference register (276 ps against 293 ps without derate).
 
+Run clean_rebuild_2 (commit 99c65b0, feeds from copies), slack in ps at
+SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - from
+     - to
+     - launch
+     - capture
+     - credit
+   * - 11.1
+     - ``u_lane.second_word[16]`` (lane 0)
+     - ``u_lane.difference_imag[15]``
+     - 315.0
+     - 263.1
+     - 25.8
+   * - 12.3
+     - ``u_lane.difference_real[6]`` (lane 1)
+     - ``u_lane.real_minus[1][20]``
+     - 307.4
+     - 264.3
+     - 25.8
+   * - 13.1
+     - ``dac_tready``
+     - ``dac_out_data[122]``
+     - 304.5
+     - 263.3
+     - 0.0
+   * - 13.2
+     - ``dac_tready``
+     - ``dac_out_data[123]``
+     - 304.5
+     - 263.2
+     - 0.0
+   * - 13.5
+     - ``dac_tready``
+     - ``dac_out_data[39]``
+     - 304.5
+     - 264.2
+     - 0.0
+   * - 13.6
+     - ``dac_tready``
+     - ``dac_out_data[35]``
+     - 304.5
+     - 265.1
+     - 0.0
+   * - 14.1
+     - ``dac_tready``
+     - ``dac_out_data[45]``
+     - 304.5
+     - 263.6
+     - 0.0
+   * - 14.5
+     - ``dac_tready``
+     - ``dac_out_data[1]``
+     - 304.5
+     - 264.2
+     - 0.0
+   * - 14.7
+     - ``u_chirp_sequencer.transform_bank``
+     - ``u_formatter.frame_odd_write_data[43]``
+     - 310.5
+     - 293.4
+     - 0.0
+   * - 15.0
+     - ``u_lane.second_word[16]`` (lane 0)
+     - ``u_lane.difference_imag[16]``
+     - 315.0
+     - 262.9
+     - 25.8
+
+The DAC ready paths read 13.1 ps against 3.4 ps in run 1. The DAC
+registers' capture (263 to 265 ps early-derated) stayed level with run
+1's and the reference register's launch fell by 3 ps, so most of the gain
+lies in the data path, from this run's placement and its ECO (17 SLVT
+swaps); the two were not separated. The worst paths are now also
+inside the lanes, where launch and capture share the lanes' gate and the
+first level of its tree (25.8 ps of credit), and one sequencer-to-formatter
+path.
+
 Changes tried at the clock-tree stage
 -------------------------------------
 

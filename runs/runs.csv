@@ -38,3 +38,4 @@ cts_trial_gate_free_feeds,d24f655,clock tree,-0.0046,-0.0192,0.0237,,,18809,scra
 cts_trial_feed_copies,c8d75cb,clock tree,-0.0027,-0.0053,0.0291,,,18585,SRAM feeds from a copy of the tree buffer; 2585 hold buffers; kept
 eco_trial_margin10,c8d75cb,ECO,0.0068,0,0.0135,,,,swap target 10 ps on the routed layout of build/flow5: 162 swaps (96 at 2 ps)
 clean_rebuild_1,d24f655,whole make signoff,0.003428,0,0.010026,0,0,,SIGNOFF PASS: 29 passed; own checks and hand-off pass; 6234 s on 8 threads; power 38.78 mW on stage 8; runs/clean_rebuild.rst
+clean_rebuild_2,99c65b0,whole make signoff,0.011054,0,0.011791,0,0,,SIGNOFF PASS: 29 passed; own checks and hand-off pass; 6233 s on 8 threads; power 41.40 mW on the render window; release 1.0 build; runs/clean_rebuild.rst
