@@ -1,24 +1,17 @@
 Hand-off constraints and timing model against the flat layout
 =============================================================
 
-The hand-off set was built from the layout of the whole sign-off run
-(build/flow5, RTL of commit 1f481c7, flow scripts of commit abf3f1f),
-copied to build/hv, with flow/views.tcl and the scripts of the commit that
-adds this record. The sign-off figures are those of the same run, from
-the sign-off tool's report and runs/signoff.csv. Every run used 4
-threads::
+The tables come from run ``clean_rebuild_2`` (commit 99c65b0,
+runs/clean_rebuild.rst): ``make signoff`` ended with ``make handoff``,
+whose read-back check (``make handoff-check``) gave the first table, and
+``make model-compare THREADS=4`` on the same build folder gave the second
+(build/handoff_model/model_compare.txt in the run's clone). The sign-off
+figures are that run's own, from the sign-off tool's report.
 
-  make handoff BUILD_DIR=build/hv HANDOFF_DIR=build/hv_handoff THREADS=4 \
-    -o build/hv/6_final.odb -o build/hv/6_final.spef -o build/hv/6_final.gds
-  make model-compare BUILD_DIR=build/hv HANDOFF_DIR=build/hv_handoff THREADS=4
-
-The ``-o`` options keep make from rebuilding the copied layout, because
-build/hv holds no earlier checkpoints. ``make handoff`` ends with
-``make handoff-check``, which keeps its logs in build/hv_handoff_check.
-``make model-compare`` writes its table to
-build/hv_handoff_model/model_compare.txt. The runs without derates and
-with the driving cell below were one-off runs of the same script on
-edited copies of the constraints and the model.
+The method was first tried on a copy of the layout of final_rtl_freeze
+(build/flow5); the causes below, the runs without derates and the model
+with the driving cell, were measured there, by one-off runs of the same
+scripts on edited copies of the constraints and the model.
 
 Constraints read back
 ---------------------
@@ -26,11 +19,12 @@ Constraints read back
 Each mode's constraints are read in a session with all three corners
 loaded, so that ``at_mean_arrival`` picks one register near the mean
 clock arrival at every corner, and ``write_sdc`` writes them with each
-budget as a number against that register's clock pin. Both modes took
-``u_transform.g_lane[0].g_used.u_lane.odd_write_data[25]$_SDFF_PP0_/CLK``
+budget as a number against that register's clock pin. In run
+``clean_rebuild_2`` both modes took
+``u_transform.g_lane[1].g_used.u_lane.odd_write_data[18]$_SDFF_PP0_/CLK``
 for ``core_clk`` and
-``u_host_side.u_scene_handshake.u_sync_owned_1.stage2$_SDFF_PP1_/CLK``
-for ``host_clk``. The files source nothing.
+``u_host_side.u_scene_handshake.held_count[1][3]$_DFFE_PP_/CLK`` for
+``host_clk``. The files source nothing.
 
 scripts/handoff_sdc_check.tcl reads each file in a fresh ``sta`` session
 with the hand-off netlist and SPEF and the kit's LVT and SLVT Liberty of
@@ -52,46 +46,45 @@ corners where sign-off picks one per corner.
      - hold, sign-off
    * - func
      - slow
-     - 2.28 ps
-     - 1.89 ps
-     - 26.33 ps
-     - 26.33 ps
+     - 11.05 ps
+     - 11.05 ps
+     - 36.78 ps
+     - 36.78 ps
    * - func
      - typical
-     - 76.27 ps
-     - 76.47 ps
-     - 22.40 ps
-     - 22.40 ps
+     - 92.49 ps
+     - 92.49 ps
+     - 20.33 ps
+     - 20.33 ps
    * - func
      - fast
-     - 114.18 ps
-     - 114.21 ps
-     - 13.45 ps
-     - 13.45 ps
+     - 131.83 ps
+     - 131.61 ps
+     - 11.79 ps
+     - 11.79 ps
    * - shift
      - slow
-     - 3,172.28 ps
-     - 3,171.89 ps
-     - 23.88 ps
-     - 22.71 ps
+     - 3,182.94 ps
+     - 3,183.09 ps
+     - 28.73 ps
+     - 29.04 ps
    * - shift
      - typical
-     - 3,246.27 ps
-     - 3,246.47 ps
-     - 20.42 ps
-     - 20.21 ps
+     - 3,262.49 ps
+     - 3,262.50 ps
+     - 20.29 ps
+     - 20.28 ps
    * - shift
      - fast
-     - 3,284.18 ps
-     - 3,284.20 ps
-     - 13.45 ps
-     - 13.45 ps
+     - 3,301.83 ps
+     - 3,301.61 ps
+     - 11.79 ps
+     - 11.79 ps
 
-The largest difference is 1.17 ps (shift hold at slow). The worst of all,
-2.28 ps of setup and 13.45 ps of hold, stands beside 1.887 ps and
-13.454 ps in runs/signoff.csv.
+The largest difference is 0.31 ps (shift hold at slow).
 
-Shift mode needs one change to the kit's Liberty. OpenSTA passes no clock
+Shift mode needs one change to the kit's Liberty, found on build/flow5.
+OpenSTA passes no clock
 edge through an ICG whose SE pin is held at 1, and shift mode holds
 ``scan_en`` at 1. With the kit's files, the mean clock arrival was taken
 over the ungated registers only, and the shift file referred its core
@@ -144,7 +137,8 @@ The numeric side matched the flat one within 0.05 ps in every entry (the
 script checks this), so the model column differs from the flat one only
 by the model. Every input, the clocks too, keeps the SDC's BUFx4 driving
 cell. The model is written without it, so the wrapper counts the drive
-delay once, as the flat run does (16.6 ps at the ``core_clk`` pin at slow).
+delay once, as the flat run does (16.6 ps at the ``core_clk`` pin at slow
+on build/flow5).
 
 Worst slack, in ps. A positive difference means that the model is
 optimistic.
@@ -162,124 +156,124 @@ optimistic.
      - difference
    * - slow
      - host stream inputs
-     - 963.5
-     - 984.5
-     - +20.9
-     - 40.1
-     - 56.6
-     - +16.5
+     - 983.9
+     - 1,004.5
+     - +20.6
+     - 36.8
+     - 51.2
+     - +14.4
    * - slow
      - ``host_tready``
-     - 1,063.8
-     - 1,058.2
-     - -5.7
-     - 127.8
-     - 269.7
-     - +141.9
+     - 1,023.2
+     - 1,017.0
+     - -6.2
+     - 143.8
+     - 306.5
+     - +162.7
    * - slow
      - ``chirp_trigger``
-     - 358.4
-     - 374.2
-     - +15.8
-     - 45.6
-     - 71.6
-     - +26.1
+     - 351.8
+     - 367.3
+     - +15.5
+     - 58.4
+     - 84.0
+     - +25.5
    * - slow
      - ``dac_tready``
-     - 3.6
-     - 26.8
-     - +23.1
-     - 52.0
-     - 77.2
-     - +25.2
+     - 12.9
+     - 34.6
+     - +21.7
+     - 50.9
+     - 74.5
+     - +23.6
    * - slow
      - DAC outputs
-     - 2.3
-     - -3.9
-     - -6.2
-     - 135.7
-     - 157.3
-     - +21.6
+     - 34.3
+     - 27.8
+     - -6.5
+     - 105.5
+     - 144.6
+     - +39.1
    * - typical
      - host stream inputs
-     - 1,083.7
-     - 1,100.7
-     - +17.1
-     - 29.7
-     - 38.2
-     - +8.5
+     - 1,098.9
+     - 1,115.8
+     - +16.9
+     - 25.9
+     - 34.2
+     - +8.3
    * - typical
      - ``host_tready``
-     - 1,160.2
-     - 1,154.5
-     - -5.7
-     - 88.8
-     - 192.1
-     - +103.3
+     - 1,126.3
+     - 1,120.1
+     - -6.2
+     - 100.0
+     - 224.5
+     - +124.6
    * - typical
      - ``chirp_trigger``
-     - 407.9
-     - 421.1
-     - +13.2
-     - 35.5
-     - 52.8
+     - 396.1
+     - 410.0
+     - +13.9
+     - 48.2
+     - 65.4
      - +17.2
    * - typical
      - ``dac_tready``
-     - 76.3
-     - 95.2
-     - +18.9
-     - 36.8
-     - 53.8
-     - +17.0
+     - 92.5
+     - 109.4
+     - +16.9
+     - 31.9
+     - 47.4
+     - +15.6
    * - typical
      - DAC outputs
-     - 95.5
-     - 92.6
-     - -2.9
-     - 90.7
-     - 107.4
-     - +16.7
+     - 118.7
+     - 112.8
+     - -5.9
+     - 70.0
+     - 98.8
+     - +28.9
    * - fast
      - host stream inputs
-     - 1,144.4
-     - 1,159.4
-     - +15.0
-     - 19.3
-     - 24.7
-     - +5.4
+     - 1,157.3
+     - 1,172.2
+     - +14.9
+     - 15.9
+     - 21.4
+     - +5.5
    * - fast
      - ``host_tready``
-     - 1,213.6
-     - 1,208.1
-     - -5.5
-     - 66.1
-     - 146.6
-     - +80.5
+     - 1,180.0
+     - 1,173.9
+     - -6.1
+     - 74.5
+     - 178.5
+     - +104.0
    * - fast
      - ``chirp_trigger``
-     - 432.1
-     - 444.1
-     - +12.0
-     - 28.2
-     - 40.9
-     - +12.7
+     - 419.5
+     - 431.8
+     - +12.3
+     - 39.9
+     - 52.9
+     - +12.9
    * - fast
      - ``dac_tready``
-     - 114.2
-     - 130.7
-     - +16.5
-     - 25.9
-     - 38.1
-     - +12.2
+     - 131.8
+     - 146.6
+     - +14.7
+     - 20.8
+     - 32.0
+     - +11.2
    * - fast
      - DAC outputs
-     - 146.8
-     - 145.1
-     - -1.8
-     - 65.7
-     - 79.1
-     - +13.3
+     - 165.7
+     - 160.3
+     - -5.4
+     - 49.5
+     - 72.3
+     - +22.8
 
 Three causes account for the differences.
 
@@ -287,22 +281,25 @@ Three causes account for the differences.
   the model has no 5% OCV derate (a model written with the derates
   cleared was identical). The wrapper's derate scales the model's delay
   arcs but not its setup and hold arcs, so the input groups are 12 to
-  23 ps optimistic in setup and 5 to 26 ps in hold. With the
-  ``set_timing_derate`` lines removed from both sides' constraints, the
-  input differences fell to -4.5 to +5.5 ps at slow.
+  22 ps optimistic in setup and 5 to 26 ps in hold (run
+  ``clean_rebuild_2``). With the ``set_timing_derate`` lines removed from
+  both sides' constraints, the input differences fell to -4.5 to +5.5 ps
+  at slow (build/flow5).
 - Each output gets only its latest clock-to-output delay, which hold
-  checks then use too. Hold at the outputs is optimistic by 13 to 22 ps
-  on the DAC outputs and by 81 to 142 ps on ``host_tready``, whose
-  shortest path is far shorter than its longest. With the derates
-  removed it remained (+149.4 and +22.7 ps at slow).
+  checks then use too. Hold at the outputs is optimistic by 23 to 39 ps
+  on the DAC outputs and by 104 to 163 ps on ``host_tready``, whose
+  shortest path is far shorter than its longest (run
+  ``clean_rebuild_2``). With the derates removed it remained (+149.4 and
+  +22.7 ps at slow, build/flow5).
 - Without derates the model was up to 5.9 ps pessimistic in setup at the
-  outputs and 4.5 ps at the inputs, at slow. The model's clock insertion
+  outputs and 4.5 ps at the inputs, at slow (build/flow5); with them, the
+  outputs read 5 to 7 ps pessimistic in setup (run ``clean_rebuild_2``). The model's clock insertion
   is measured with an ideal edge at the clock port, and the top's load is
   put on each output driver as a lumped capacitance. These were not
   separated further.
 
-A model written at slow from the full functional constraints, driving
-cell included, counted the clock port's BUFx4 twice. Against the model as built, output setup was 25 to 26 ps
+On build/flow5, a model written at slow from the full functional
+constraints, driving cell included, counted the clock port's BUFx4 twice. Against the model as built, output setup was 25 to 26 ps
 worse and output hold 22 to 23 ps better, input setup 13 to 19 ps better
 and input hold 15 to 20 ps worse, which confirms that flow/views.tcl must
 write the model without it.
