@@ -152,3 +152,65 @@ as the functional mode.
 The sign-off tool's own clock figures on the same layout are a mean
 insertion of 290.0 ps for ``core_clk`` at SS, a skew of 125.4 ps and a
 clock slew of 32.4 ps at TT (runs/signoff.csv holds the recorded subset).
+
+Figures of the release run
+--------------------------
+
+``make signoff`` of run ``clean_rebuild_2`` (commit 99c65b0,
+runs/clean_rebuild.rst) ran ``make own-checks`` on its build after the
+sign-off run, with that run's drop results. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan
+     - pass: 16 chains, 4,738 flops (14 of 302, 1 of 303, ``host_clk`` 207)
+   * - reset
+     - pass in all three orders on 1_synth.v and final.v
+   * - utilization
+     - 52.4% at global placement, 53.6% on the final layout
+   * - SLVT share
+     - 4.2% placed (2,038 of 48,896 cells), 4.3% final (2,324 of 53,591)
+   * - static drop at 1.25 times peak power
+     - at the render window's 41.40 mW: VDD 6.55 mV (0.94%), VSS 6.87 mV
+       (0.98%), worst SRAM supply pin 3.96 mV (0.57%, VSS of scene table 0);
+       limit 3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion (ps)
+     - mean (ps)
+     - skew (ps)
+     - clock pins
+   * - ``core_clk``
+     - slow
+     - 222.3 to 348.1
+     - 304.5
+     - 125.8
+     - 4,547
+   * - ``core_clk``
+     - fast
+     - 141.3 to 205.3
+     - 181.1
+     - 64.0
+     - 4,547
+   * - ``host_clk``
+     - slow
+     - 160.9 to 177.2
+     - 166.2
+     - 16.3
+     - 219
+   * - ``host_clk``
+     - fast
+     - 94.7 to 106.3
+     - 98.5
+     - 11.5
+     - 219
+
+The sign-off tool's own figures on that layout: mean ``core_clk``
+insertion 283.7 ps at SS, skew 73.4 ps, clock slew 27.5 ps at TT.
