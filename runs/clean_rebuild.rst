@@ -288,3 +288,21 @@ repair 1,544 buffers at the clock tree and 979 at global route (run 1:
 extraction, 17 SLVT swaps in the ECO to +11.1 ps. Against
 final_rtl_freeze (build/flow5): setup at SS +11.1 ps against +1.9 ps, hold
 at FF +11.8 ps against +13.5 ps, SLVT 4.3% against 4.4%.
+
+Lock, goals and continuous integration
+--------------------------------------
+
+The locked limits, with the frozen outline as the goal ``die_area_um2``
+(36,600 to 36,665 um2), are committed in signoff/nerite_rts.limits.toml.
+In the project's own checkout, ``signoff run signoff/nerite_rts.toml
+--only lock,bench,placement,goals`` on the release build passed: lock 2
+of 2 (the committed limits equal the locked ones), goals 5 of 5 with a
+die of 36,632 um2. (``--only lock,goals`` alone fails, since the goals
+need figures that only the bench and placement checks measure.)
+
+.ci/run installs make, gzip and util-linux from Debian and NumPy from
+PyPI (requirements.txt), checks the installed design tools, and runs
+``make ci THREADS=4``. On clean clones of commits c8d75cb and 7e20768, run
+with an empty home folder and an empty temporary folder and nothing else
+in the environment but the path and the tool locations, it passed in
+17.4 and 16.5 minutes.
