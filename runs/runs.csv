@@ -39,3 +39,5 @@ cts_trial_feed_copies,c8d75cb,clock tree,-0.0027,-0.0053,0.0291,,,18585,SRAM fee
 eco_trial_margin10,c8d75cb,ECO,0.0068,0,0.0135,,,,swap target 10 ps on the routed layout of build/flow5: 162 swaps (96 at 2 ps)
 clean_rebuild_1,d24f655,whole make signoff,0.003428,0,0.010026,0,0,,SIGNOFF PASS: 29 passed; own checks and hand-off pass; 6234 s on 8 threads; power 38.78 mW on stage 8; runs/clean_rebuild.rst
 clean_rebuild_2,99c65b0,whole make signoff,0.011054,0,0.011791,0,0,,SIGNOFF PASS: 29 passed; own checks and hand-off pass; 6233 s on 8 threads; power 41.40 mW on the render window; release 1.0 build; runs/clean_rebuild.rst
+record_release,99c65b0,signoff --record,0.011054,,0.011791,,0,,signoff run --record on the build of clean_rebuild_2: SIGNOFF PASS 28 passed (record written); runs/signoff.csv
+release_1_0,99c65b0,signoff --release,0.011054,,0.011791,,0,,signoff run --release on the build of clean_rebuild_2: SIGNOFF PASS 29 passed; report marks a release with nothing unrun; doc/release_notes.rst

@@ -1,0 +1,133 @@
+Nerite-RTS release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the hard block ``nerite_rts``: the frozen RTL of commit
+1f481c7 (three receive channels), built to a routed ASAP7 layout by the
+flow scripts of commit 99c65b0 and signed off.
+
+- Release commit: 99c65b0. Later commits change only documents and run
+  records (runs/), so a clean checkout of any of them runs the same
+  scripts on the same inputs. Synthesis repeats only within one folder
+  (Known limitations), so a checkout elsewhere may reach a different
+  netlist of the same size and must be signed off again.
+- Signed off by run ``clean_rebuild_2`` (runs/clean_rebuild.rst): a fresh
+  clone of commit 99c65b0, ``make signoff THREADS=8`` as one command,
+  which ended with ``SIGNOFF PASS nerite_rts: 29 passed; not applicable:
+  lock, frozen, antenna, rebuilt, levels`` and passing own checks, and
+  built and read back the hand-off set. On that build,
+  ``signoff run signoff/nerite_rts.toml -D flow=build/flow --record``
+  wrote runs/signoff.csv, and then
+  ``signoff run signoff/nerite_rts.toml -D flow=build/flow --release``
+  printed the verdict lines below (the lock check's line, which had no
+  lock to compare in the clone, left out), in 1,154 s on 8 threads. The
+  tool's report marks the run as a release with no check left unrun.
+
+  ::
+
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      N/A   frozen       the configuration freezes nothing
+      PASS  size         2 of 2 items passed, 43 s
+      PASS  structure    6 of 6 items passed, 50 s
+      N/A   antenna      the kit has no antenna rules
+      PASS  design       14 of 14 items passed, 72 s
+      PASS  bench        16 of 16 items passed, 81 s
+      PASS  placement    4 of 4 items passed, 94 s
+      PASS  equiv        6 of 6 items passed, 107 s
+      PASS  coverage     3 of 3 items passed, 107 s
+      PASS  crossings    6 of 6 items passed, 155 s
+      PASS  grid         7 of 7 items passed, 233 s
+      PASS  electrical   13 of 13 items passed, 280 s
+      PASS  parasitics   3 of 3 items passed, 284 s
+      PASS  slack        42 of 42 items passed, 286 s
+      PASS  corners      11 of 11 items passed, 287 s
+      PASS  lvs          7 of 7 items passed, 311 s
+      PASS  constrained  19 of 19 items passed, 515 s
+      PASS  clocks       16 of 16 items passed, 515 s
+      PASS  exceptions   3 of 3 items passed, 516 s
+      PASS  sdc          21 of 21 items passed, 516 s
+      PASS  power        4 of 4 items passed, 518 s
+      PASS  macros       11 of 11 items passed, 580 s
+      PASS  ir           2 of 2 items passed, 809 s
+      PASS  routing      6 of 6 items passed, 843 s
+      PASS  gatesim      24 of 24 items passed, 896 s
+      PASS  drc          3 of 3 items passed, 1047 s
+      PASS  rtl          7 of 7 items passed, 1061 s
+      PASS  mutants      2 of 2 items passed, 1081 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  faults       3 of 3 items passed, 63 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS nerite_rts: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+- signoff/pending is empty.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make signoff`` (or ``make handoff`` after it) writes the set into
+build/handoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - producer
+   * - nerite_rts.gds
+     - flow/gds.py (``make gds``): the routed DEF merged with the kit's
+       cell layouts in KLayout
+   * - nerite_rts.lef
+     - flow/views.tcl (``make views``), OpenROAD ``write_abstract_lef``
+   * - nerite_rts_slow.lib, nerite_rts_typical.lib, nerite_rts_fast.lib
+     - flow/views.tcl, OpenROAD ``write_timing_model``, one session per
+       corner
+   * - nerite_rts_func.sdc, nerite_rts_shift.sdc
+     - flow/views.tcl, OpenSTA ``write_sdc`` of the mode's constraints on
+       the final layout
+   * - nerite_rts.v
+     - flow/finish.tcl (``make finish``)
+   * - nerite_rts.spef
+     - flow/finish.tcl, OpenROAD extraction with the kit's rules and the
+       platform's per-cut via resistance
+   * - ir/
+     - the sign-off tool's static drop analysis
+   * - ir_report.rst, ir_VDD.png, ir_VSS.png
+     - scripts/ir_report.py (``make ir-report``)
+   * - power/, activity/activity.tcl
+     - the sign-off tool's power run and its activity on the peak window
+
+doc/integration.rst tells how to use each.
+
+Figures
+~~~~~~~
+
+The README's table of targets gives the measured figures of run
+``clean_rebuild_2``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAM macros are the kit's abstract views with a typical-only Liberty
+  view. SRAM timing at SS and FF, SRAM power and the drop at the SRAM pins
+  are estimates; the macros' GDS cells are empty.
+- The timing models carry no on-chip-variation derate and only the latest
+  clock-to-output of each output; their input setup and hold and their
+  output hold are optimistic against flat timing
+  (runs/timing_model_compare.rst). Sign off the top with the netlist and
+  SPEF.
+- The drop figures hold only for the bump array over the block that the
+  integration notes describe.
+- Shift mode in plain OpenSTA needs run-time copies of the kit's
+  sequential Liberty files (scripts/clock_gate_liberty.tcl).
+- The DAC output registers stand in the middle rows of their fence, not
+  level with their pins (doc/integration.rst, Pins).
+- Setup margin at SS is +11.1 ps, set by paths inside the butterfly lanes
+  and by the DAC ready input's path to the 132 DAC output registers
+  (runs/clock_tree.rst).
+- Synthesis repeats in one folder, but a checkout in another folder may
+  give another netlist of the same size, and so a different layout.
+- Sign-off's DRC ran on 77 of the die's 384 windows, as the tool draws
+  them; LVS traces metal and vias to the cells' pins (the kit has no LVS
+  deck).

@@ -9,57 +9,72 @@ inverse FFT, and streams one 128-bit word per sample to the DAC lane tiles at
 design, `nerite_rts`, with a 1.06 GHz core clock, three receive channels,
 about 48,000 synthesized cells and ten SRAM macros.
 
-![Routed layout, layers M3 to M7 (run final_rtl_freeze)](runs/layout.png)
+![Final layout of run clean_rebuild_2: SRAM macros and standard cells by unit](runs/layout.png)
 
-The picture shows the signed-off layout of the run `final_rtl_freeze`
-(runs/back_end_whole_run.rst) on layers M3 to M7, drawn by
-scripts/layout_picture.py. The eight 256x128 banks stand along the south
-edge, the two scene tables in the north-west, and the DAC output stage in
-the east strip.
+The picture shows the final layout of run `clean_rebuild_2`, drawn from its
+DEF by scripts/layout_picture.py without the wiring: the eight 256x128
+banks along the south edge with their pin edges, the two scene tables in
+the north-west, the cells coloured by unit (the butterfly lanes above the
+bank band, the render engine in the west, the streamer in the east) and
+the fence of the DAC output stage along the east edge.
 
 ## Status
 
-The design is **signed off**: a whole `signoff run signoff/nerite_rts.toml`
-on the routed layout of the frozen RTL (commit 1f481c7, flow scripts of
-commit abf3f1f, build folder build/flow5, 8 threads) ended with
-`SIGNOFF PASS nerite_rts: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, record`. Its figures are recorded in runs/signoff.csv,
-and signoff/pending is empty. The project's own checks passed on the same
-layout (runs/own_checks.rst). The RTL is frozen, and the outline is fixed
-(doc/specification.rst, RTL freeze).
+Release 1.0 is commit 99c65b0, and it is **signed off**
+(doc/release_notes.rst). A fresh clone of that commit ran
+`make signoff THREADS=8` as one command (run `clean_rebuild_2`,
+runs/clean_rebuild.rst, 1 h 44 min); it ended with
+`SIGNOFF PASS nerite_rts: 29 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels`, the project's own checks passed, and it built
+and read back the hand-off set. On the same build,
+`signoff run signoff/nerite_rts.toml --release` printed
+`SIGNOFF PASS nerite_rts: 29 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels`. The run's figures are recorded in runs/signoff.csv, and
+signoff/pending is empty. Later commits change only documents and run
+records. The RTL is frozen at commit 1f481c7 and the outline is fixed
+(doc/specification.rst, RTL freeze); the die area is a locked goal.
 
 Continuous integration runs the function checks, the flow through global
 placement and the early sign-off check; it does not rebuild the layout.
-The whole run above was made with `signoff run` and `make own-checks` on
-the build folder, the stages before it with the flow's scripts one at a
-time, as runs/back_end_whole_run.rst records.
 
 ## Targets and results
 
-| target | specification | result | run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty | setup slack +1.9 ps at SS, +76.5 ps at TT, +114.2 ps at FF | whole sign-off run (signoff.csv) |
-| hold at SS, TT and FF | 8 ps uncertainty | +26.3 ps at SS, +22.4 ps at TT, +13.5 ps at FF | whole sign-off run |
-| host clock | 2,560 ps | met in the same run | whole sign-off run |
-| shift mode | 10 ns | setup +3,172 ps, hold +13.5 ps | whole sign-off run |
-| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass | whole sign-off run |
-| DAC output registers to the mean clock arrival | within 47 ps at every corner | +16.8 to +22.7 ps at SS, +7.3 to +12.1 ps at FF; clocks check passes | final_rtl_freeze, whole sign-off run |
-| clock slew at register pins | 60 ps at TT | 32.4 ps at TT | whole sign-off run |
-| SLVT share | at most 25% of cells | 4.4% of final cells (2,380 of 53,523), 4.2% at global placement | own checks on final_rtl_freeze |
-| outline and utilization | about 3:2, 52% | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um; 52.3% at global placement, 53.6% final | place_rtl_freeze, whole sign-off run |
-| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass | whole sign-off run |
-| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 1.00%, VSS 1.04%, worst SRAM supply pin 0.51%, from the sign-off drop results at the workload's 38.8 mW (0.83%, limit 2.4%) | whole sign-off run, own checks |
-| DAC rate, sustained workload | 100 MS/s | 100.05 MS/s | whole sign-off run (bench) |
-| trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run | whole sign-off run (bench) |
-| lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every run | bench |
-| cells | about 50,000 (estimate) | 47,795 synthesized at three channels (57,710 at four in the trial) | whole sign-off run, runs/trial_synthesis.rst |
-| coverage | 90% of lines and branches | 99.85% of lines, 99.67% of branches | whole sign-off run |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | whole sign-off run |
+All figures are from run `clean_rebuild_2` (commit 99c65b0), from the
+sign-off run unless the row names another source.
+
+| target | specification | result |
+|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +11.1 ps at SS, +92.5 ps at TT, +131.6 ps at FF |
+| hold at SS, TT and FF | 8 ps uncertainty | +36.8 ps at SS, +20.3 ps at TT, +11.8 ps at FF |
+| host clock | 2,560 ps, asynchronous | met in the same run (slack check, 42 items) |
+| scan shift | 10 ns | setup +3,183 ps, hold +11.8 ps (worst corner) |
+| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 10.4 ps of the mean at SS (limit 47.2 ps) |
+| clock slew at register pins | 60 ps at TT | 27.5 ps |
+| SLVT share | at most 25% of cells | 4.3% of final cells (2,324 of 53,591), 4.2% at global placement (own check) |
+| outline and utilization | about 3:2, 52%, fixed at RTL freeze | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.4% at global placement, 53.6% final |
+| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass |
+| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 0.94%, VSS 0.98%, worst SRAM supply pin 0.57% (runs/ir_report.rst); 0.78% at the peak power itself (limit 2.4%) |
+| peak power | on the sustained 64-target run | 41.40 mW at TT on the render window (21.61 mW of it the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) |
+| DAC rate, sustained workload | 100 MS/s | 100.05 MS/s (bench) |
+| trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run (bench) |
+| lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every bench run |
+| cells | about 50,000 (estimate) | 47,795 synthesized at three channels (57,710 at four in the trial, runs/trial_synthesis.rst); 53,591 placed with taps, tree and repair |
+| coverage | 90% of lines and branches | 99.85% of lines, 99.67% of branches |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) |
 
 Figures that rest on the SRAM macros' abstract views or on their
-typical-only Liberty view (SRAM timing with a 10% derate, SRAM power) are
-estimates. Power on the peak workload is 38.8 mW at TT, 21.5 mW of it the
-macros' specified figures.
+typical-only Liberty view (SRAM timing with a 10% derate, SRAM power, the
+drop at their pins) are estimates.
+
+## What is open
+
+Nothing is open at sign-off. The limits of the evidence and of the views
+are listed in doc/release_notes.rst, Known limitations: typical-only SRAM
+views, timing models without derates, drop figures valid for the
+described bump array only, the DAC output registers in the middle of their
+fence rather than level with their pins, a setup margin at SS of 11.1 ps
+set by lane paths and the DAC ready input, and synthesis that repeats only
+within one folder.
 
 ## Using the repository
 
@@ -70,45 +85,54 @@ The test command, which continuous integration runs through `.ci/run`, is:
 It runs the sign-off tool's function checks (lock, design, bench, coverage
 and mutants), the flow from synthesis through global placement with the
 floorplan and scan check, and the sign-off tool's early check on the placed
-database. On a clean checkout of commit 39d367b it passed in 17.1 minutes
-on 4 threads.
+database. .ci/run first installs make, gzip and util-linux from Debian and
+NumPy from PyPI (requirements.txt). On a clean checkout of commit 7e20768, with an empty home and temporary
+folder, it passed in 16.5 minutes on 4 threads.
 
-The full build and sign-off runs outside continuous integration. Its
-stages took about two and a half hours together on 8 threads in the
-recorded runs, not as one command. It is:
+The full build, sign-off and hand-off run outside continuous integration:
 
     make signoff THREADS=8
 
-It builds the clock tree, routing, the ECO, fill, GDS and the hand-off
-views, runs every check of `signoff run signoff/nerite_rts.toml` on the
-build folder, then the project's own checks (`make own-checks`), and then
-collects the hand-off set (`make handoff`). It fails if any of the three
-fails.
+It builds every stage, runs every check of `signoff run
+signoff/nerite_rts.toml` on the build folder, then the project's own checks
+(`make own-checks`), then collects and reads back the hand-off set
+(`make handoff`). It fails if any of the three fails. Run
+`clean_rebuild_2` took 1 h 44 min on 8 threads, 49 minutes of it in
+routing; detailed routing needs about 23 GB of memory.
 
 | target | result |
 |---|---|
-| `make synth` | netlist build/flow/1_synth.v |
+| `make synth` | netlist build/flow/1_synth.v, on one thread with address randomization off |
 | `make floorplan pdn scan place` | checkpoints build/flow/1_floorplan.odb to 4_place.odb |
 | `make cts route eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb and 6_final.odb |
 | `make gds` | build/flow/6_final.gds |
-| `make views` | LEF abstract, a Liberty view per corner (each in its own session), SDC |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, drop results and workload power in build/handoff |
+| `make views` | LEF abstract, a Liberty model per corner (each in its own session), a resolved SDC per mode |
+| `make handoff` | GDS, LEF, Liberty, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make handoff-check` |
+| `make handoff-check` | each hand-off SDC read in OpenSTA with the netlist and SPEF at every corner, against the sign-off slack |
+| `make model-compare` | the timing models against flat timing, per port group and corner |
 | `make own-checks` | scan shift through every chain, reset unknown-state simulation, project figures |
+| `make ir-report` | drop at 1.25 times peak power per rail and at the SRAM pins, with drop maps |
+| `make window-power` | power of each window of a sustained chirp, by the sign-off power check |
 | `make power-sources` | the bump feed points of the sign-off configuration |
 | `tb/run_bench.sh` | the testbench runs alone |
 | `python3 model/make_cases.py` | writes the test cases in tests/cases/ |
 
-Set `THREADS` to pin the thread count (default 8), since placement differs
-between thread counts, and `BUILD_DIR` to build in another folder (the
-sign-off run then takes `-D flow=` the same folder). You need these
-installed tools: `signoff` (the project's sign-off, which judges every
-check named in signoff/nerite_rts.toml), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The project's own
-checks stand in only where the sign-off tool measures nothing: the scan
-shift, the reset unknown-state simulation, the drop at 1.25 times peak
-power per rail and at the SRAM pins, the SLVT share, and clock insertion
-and skew per clock, mode and corner (runs/own_checks.rst).
+The layout picture is drawn by
+`klayout -zz -r scripts/layout_picture.py -rd def=build/flow/6_final.def -rd out=runs/layout.png`.
+
+`THREADS` sets the thread count of every stage (default 8); placement of
+one netlist came out the same at 4 and 8 threads. `BUILD_DIR` builds in
+another folder (the sign-off run then takes `-D flow=` the same folder).
+
+You need these installed tools: `signoff` (the project's sign-off, which
+judges every check named in signoff/nerite_rts.toml), Yosys with
+read_slang, OpenROAD with OpenSTA (`sta`), Verilator, Icarus Verilog,
+KLayout, Python 3 with NumPy, setarch (util-linux), and the ASAP7 platform
+of OpenROAD-flow-scripts under `$FLOW_HOME`. The project's own checks stand
+in only where the sign-off tool measures nothing: the scan shift, the reset
+unknown-state simulation, the drop at 1.25 times peak power per rail and at
+the SRAM pins, the SLVT share, and clock insertion and skew per clock, mode
+and corner (runs/own_checks.rst).
 
 ## Documents
 
@@ -118,5 +142,9 @@ and skew per clock, mode and corner (runs/own_checks.rst).
   for bit
 - doc/design_review.rst: the plan review's findings and what covers them
 - doc/integration.rst: notes for chip integration
+- doc/release_notes.rst: release 1.0, its hand-off set and known
+  limitations
 - runs/: the run table (runs.csv) and a record of each run that decided
-  something
+  something; runs/clean_rebuild.rst for the release run,
+  runs/clock_tree.rst, runs/ir_report.rst, runs/window_power.rst and
+  runs/timing_model_compare.rst
