@@ -302,7 +302,7 @@ need figures that only the bench and placement checks measure.)
 
 .ci/run installs make, gzip and util-linux from Debian and NumPy from
 PyPI (requirements.txt), checks the installed design tools, and runs
-``make ci THREADS=4``. On clean clones of commits c8d75cb and 7e20768, run
-with an empty home folder and an empty temporary folder and nothing else
-in the environment but the path and the tool locations, it passed in
-17.4 and 16.5 minutes.
+``make ci THREADS=4``. On clean clones of commits c8d75cb, 7e20768 and
+ec4791b, run with an empty home folder and an empty temporary folder and
+nothing else in the environment but the path and the tool locations, it
+passed in 17.4, 16.5 and 17.9 minutes.

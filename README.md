@@ -86,8 +86,8 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage
 and mutants), the flow from synthesis through global placement with the
 floorplan and scan check, and the sign-off tool's early check on the placed
 database. .ci/run first installs make, gzip and util-linux from Debian and
-NumPy from PyPI (requirements.txt). On a clean checkout of commit 7e20768, with an empty home and temporary
-folder, it passed in 16.5 minutes on 4 threads.
+NumPy from PyPI (requirements.txt). On a clean checkout of commit ec4791b, with an empty home and temporary
+folder, it passed in 17.9 minutes on 4 threads.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
