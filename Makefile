@@ -16,7 +16,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 LOG = $(BUILD_DIR)/logs
 $(shell mkdir -p $(LOG))
 
-.PHONY: all synth floorplan pdn scan place flow-ci check-floorplan early clean-flow
+.PHONY: all synth synth-repeat floorplan pdn scan place flow-ci check-floorplan early clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -24,12 +24,30 @@ all: place
 # Synthesis
 # ABC's runs on a thread pool, slang's parsing threads and the address
 # layout each changed the netlist from run to run: synthesis runs on one
-# thread with address randomization off (setarch -R), and then repeats in
-# one folder. Another folder gives another netlist of the same size.
+# thread with address randomization off (setarch -R). The order in which
+# splitnets made its wires followed the size of the process environment,
+# and so the folder: flow/synth.tcl sorts the design after it, and
+# synth-repeat checks that a second folder gives the same bytes.
 synth: $(BUILD_DIR)/1_synth.v
 $(BUILD_DIR)/1_synth.v: flow/synth.tcl $(RTL_FILES)
 	YOSYS_MAX_THREADS=1 setarch -R yosys -c flow/synth.tcl > $(LOG)/synth.log 2>&1 || (tail -20 $(LOG)/synth.log; exit 1)
 	cat $(BUILD_DIR)/synth_units.txt
+
+# Synthesize again in a second folder, whose path differs from this one
+# in length, and compare the two netlists byte for byte
+SYNTH_REPEAT_DIR ?= /tmp/nerite-synth-repeat
+.PHONY: synth-repeat
+synth-repeat: $(BUILD_DIR)/1_synth.v
+	@test -n "$(SYNTH_REPEAT_DIR)" && rm -rf $(SYNTH_REPEAT_DIR) && mkdir -p $(SYNTH_REPEAT_DIR)/second-folder
+	cp -r Makefile design.json rtl flow $(SYNTH_REPEAT_DIR)/second-folder/
+	cd $(SYNTH_REPEAT_DIR)/second-folder && $(MAKE) --no-print-directory synth BUILD_DIR=build/flow > synth_make.log 2>&1 || \
+	  { tail -20 $(SYNTH_REPEAT_DIR)/second-folder/synth_make.log; echo "FAIL synthesis in $(SYNTH_REPEAT_DIR)/second-folder"; exit 1; }
+	@if cmp -s $(BUILD_DIR)/1_synth.v $(SYNTH_REPEAT_DIR)/second-folder/build/flow/1_synth.v; then \
+	  echo "Synthesis repeats: $(CURDIR)/$(BUILD_DIR)/1_synth.v and $(SYNTH_REPEAT_DIR)/second-folder/build/flow/1_synth.v are equal, md5 $$(md5sum < $(BUILD_DIR)/1_synth.v | cut -c1-32)"; \
+	else \
+	  diff $(BUILD_DIR)/1_synth.v $(SYNTH_REPEAT_DIR)/second-folder/build/flow/1_synth.v | head -10; \
+	  echo "FAIL synthesis in $(SYNTH_REPEAT_DIR)/second-folder gave another netlist than $(BUILD_DIR)/1_synth.v"; exit 1; \
+	fi
 
 # Floorplan, macros, taps and pins
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -81,8 +99,9 @@ function: macro-views
 	signoff run signoff/nerite_rts.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Continuous integration: function checks, the flow through global placement,
-# and the early sign-off on the placed design
-ci: function flow-ci early
+# synthesis repeated in a second folder, and the early sign-off on the
+# placed design
+ci: function flow-ci synth-repeat early
 
 # Full sign-off from a clean build: every check of the sign-off tool, then
 # the project's own checks

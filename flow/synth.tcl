@@ -52,7 +52,14 @@ synth -top $top -booth -nofsm -extra-map +/choices/kogge-stone.v -run fine:check
 chformal -remove
 
 # Name each flop after its register
+# splitnets makes its one-bit wires in the order of the old wires'
+# addresses in memory (a map keyed by pointer). Those addresses moved with
+# the size of the process environment, which holds the working folder's
+# path: a 3,000-byte extra variable alone gave another netlist. sort puts
+# wires and cells in name order, so that later passes see one design in
+# every folder.
 splitnets
+sort
 yosys rename -wire t:*dff* t:*DFF*
 opt -purge
 
@@ -89,6 +96,7 @@ yosys rename -enumerate
 flatten
 opt_clean -purge
 splitnets
+sort
 check -assert -mapped
 write_verilog -noattr -nohex -nodec $build/1_synth.v
 tee -o $build/synth_flat_stat.txt stat {*}$lib_args {*}[concat {*}[lmap file $macro_files {list -liberty $file}]]
