@@ -43,10 +43,11 @@ $(BUILD_DIR)/nerite_rts_%.lib: flow/views.tcl constraints/nerite_rts_func.sdc $(
 $(BUILD_DIR)/nerite_rts_%.sdc: flow/views.tcl scripts/clock_gate_liberty.tcl constraints/nerite_rts_%.sdc $(BUILD_DIR)/6_final.odb
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(LOG)/views_$*.log 2>&1 || (tail -20 $(LOG)/views_$*.log; exit 1)
 
-# Collect the hand-off set: GDS, LEF, a Liberty view per corner, the final
-# netlist, parasitics and the constraints of each mode, with the sign-off
-# drop results, the drop report at 1.25 times peak power and the workload
-# activity when a whole sign-off run has made them, then read the set back
+# Collect the hand-off set: GDS, LEF, a late and an early Liberty model per
+# corner, the final netlist, parasitics and the constraints of each mode,
+# with the sign-off drop results, the drop report at 1.25 times peak power
+# and the workload activity when a whole sign-off run has made them, then
+# read the set back
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_OUT ?= build/signoff/nerite_rts
 .PHONY: handoff
@@ -54,7 +55,6 @@ handoff: gds views
 	@test -n "$(HANDOFF_DIR)" && rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/nerite_rts.gds
 	cp $(BUILD_DIR)/nerite_rts.lef $(HANDOFF_DIR)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/nerite_rts_$(corner).lib) $(HANDOFF_DIR)/
 	cp $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/nerite_rts_$(mode).sdc) $(HANDOFF_DIR)/
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/nerite_rts.v
 	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/nerite_rts.spef
@@ -62,6 +62,7 @@ handoff: gds views
 	@if [ -d $(SIGNOFF_OUT)/power ]; then cp -r $(SIGNOFF_OUT)/power $(HANDOFF_DIR)/power; else echo "handoff: no sign-off power results in $(SIGNOFF_OUT)/power"; exit 1; fi
 	@mkdir -p $(HANDOFF_DIR)/activity && cp $(SIGNOFF_OUT)/activity/activity.tcl $(HANDOFF_DIR)/activity/
 	SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD_DIR=$(BUILD_DIR) IR_REPORT=$(HANDOFF_DIR)/ir_report.rst python3 scripts/ir_report.py
+	@$(MAKE) --no-print-directory model-compare
 	ls -l $(HANDOFF_DIR)
 	@$(MAKE) --no-print-directory handoff-check
 
@@ -91,24 +92,36 @@ handoff-check:
 	  $(STA) scripts/handoff_sdc_check.tcl || status=1; \
 	exit $$status
 
-# Time the port groups with the block's timing model in a wrapper, beside
-# the flat netlist with its parasitics, at every corner
+# Write the late and early timing models of each corner into the hand-off
+# set, and time the port groups with them in a wrapper, beside the flat
+# netlist with its parasitics
 # The flat side also writes the wrapper and its budgets as numbers, which
-# are read back on the flat netlist to show that they match.
+# are read back on the flat netlist to show that they match. The base side
+# times write_timing_model's view; scripts/model_bounds.py moves its arcs
+# by the differences per port and edge, and the model side times the
+# bounds, which must be at most MODEL_PESSIMISM_PS pessimistic and never
+# optimistic.
 MODEL_COMPARE_DIR ?= $(HANDOFF_DIR)_model
+MODEL_PESSIMISM_PS ?= 10
 .PHONY: model-compare
-model-compare:
+model-compare: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/nerite_rts_$(corner).lib)
 	@mkdir -p $(MODEL_COMPARE_DIR)
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  for step in flat numeric model; do \
+	  for step in flat numeric base bounds model; do \
 	    log=$(MODEL_COMPARE_DIR)/$${step}_$$corner.log; \
-	    rm -f $(MODEL_COMPARE_DIR)/$${step}_$$corner.txt; \
-	    COMPARE_STEP=$$step COMPARE_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) COMPARE_DIR=$(MODEL_COMPARE_DIR) \
+	    rm -f $(MODEL_COMPARE_DIR)/$${step}_$$corner.txt $(MODEL_COMPARE_DIR)/ports_$${step}_$$corner.txt; \
+	    if [ $$step = bounds ]; then \
+	      python3 scripts/model_bounds.py $(BUILD_DIR)/nerite_rts_$$corner.lib $(MODEL_COMPARE_DIR)/ports_flat_$$corner.txt \
+	        $(MODEL_COMPARE_DIR)/ports_base_$$corner.txt $$corner $(HANDOFF_DIR) > $$log 2>&1 || status=1; \
+	      grep -E "^(Moved|FAIL)" $$log || { echo "no result in $$log"; status=1; }; \
+	      continue; \
+	    fi; \
+	    COMPARE_STEP=$$step COMPARE_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) COMPARE_DIR=$(MODEL_COMPARE_DIR) BASE_MODEL_DIR=$(BUILD_DIR) \
 	      $(STA) scripts/model_compare.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(Port|FAIL|Error)" $$log || { echo "no result in $$log"; status=1; }; \
 	  done; \
 	done; \
-	COMPARE_STEP=table HANDOFF_DIR=$(HANDOFF_DIR) COMPARE_DIR=$(MODEL_COMPARE_DIR) \
+	COMPARE_STEP=table HANDOFF_DIR=$(HANDOFF_DIR) COMPARE_DIR=$(MODEL_COMPARE_DIR) MODEL_PESSIMISM_PS=$(MODEL_PESSIMISM_PS) \
 	  $(STA) scripts/model_compare.tcl || status=1; \
 	exit $$status

@@ -92,7 +92,10 @@ set ::clock_tree_built 1
 read_sdc $scratch/views_func_$view.sdc
 set_propagated_clock [all_clocks]
 
-# Write this corner's timing model
+# Write this corner's base timing model
+# It stays in the build folder: scripts/model_bounds.py moves its arcs to
+# the routed block's derated timing and writes the late and early models
+# that are handed off (make model-compare).
 set_clock_latency -source 0 [all_clocks]
 set model $build/nerite_rts_$view.lib
 write_timing_model -library_name nerite_rts_$view $model
@@ -101,7 +104,7 @@ write_timing_model -library_name nerite_rts_$view $model
 # write_timing_model sets every derate aside while it measures, and it
 # keeps only the latest clock-to-output delay of each output, which hold
 # checks at the top then use too.
-set remark "Timing model of nerite_rts at the $view corner, functional mode.\
+set remark "Base timing model of nerite_rts at the $view corner, functional mode, not for hand-off.\
  The SRAM macros fakeram_256x128 and fakeregfile_64x64 have a typical Liberty\
  view only, which is used at every corner, so their part of each arc is an\
  estimate. The arcs carry no on-chip variation derate, and each output has\

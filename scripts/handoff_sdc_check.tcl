@@ -103,7 +103,9 @@ if {$step eq "read"} {
 if {$step ne "compare"} { fail "CHECK_STEP must be read or compare, not $step" }
 
 # Check that the rest of the hand-off set is there
-foreach file {nerite_rts.gds nerite_rts.lef nerite_rts.v nerite_rts.spef nerite_rts_slow.lib nerite_rts_typical.lib nerite_rts_fast.lib} {
+foreach file {nerite_rts.gds nerite_rts.lef nerite_rts.v nerite_rts.spef
+              nerite_rts_slow_late.lib nerite_rts_slow_early.lib nerite_rts_typical_late.lib
+              nerite_rts_typical_early.lib nerite_rts_fast_late.lib nerite_rts_fast_early.lib} {
   need $handoff/$file
 }
 

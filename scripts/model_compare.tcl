@@ -21,8 +21,13 @@ set handoff [setting HANDOFF_DIR]
 set out [setting COMPARE_DIR]
 set step [setting COMPARE_STEP]
 set tags {slow SS typical TT fast FF}
-set sides {flat numeric model}
+set sides {flat numeric base model}
+set steps [concat $sides table]
 file mkdir $out
+
+# The models may be pessimistic against flat timing by this much at most
+set pessimism_limit [expr {[info exists ::env(MODEL_PESSIMISM_PS)] ? $::env(MODEL_PESSIMISM_PS) : 10.0}]
+if {![string is double -strict $pessimism_limit] || $pessimism_limit < 0} { fail "MODEL_PESSIMISM_PS is $pessimism_limit" }
 
 # Port groups: name, ports, and whether paths start or end there
 set groups {
@@ -31,6 +36,23 @@ set groups {
   chirp_trigger {chirp_trigger}                                   from
   dac_tready   {dac_tready}                                       from
   dac_outputs  {dac_tdata[*] dac_tvalid dac_tlast dac_tuser[*]}   to
+}
+
+# Read a file of per-port figures: port, check, edge and worst slack
+proc read_port_figures {file} {
+  set figures [dict create]
+  set handle [open $file]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {[string match "derate *" $line]} continue
+    if {[llength $line] != 4 || [lindex $line 1] ni {setup hold} || [lindex $line 2] ni {rise fall} ||
+        !([lindex $line 3] eq "none" || [string is double -strict [lindex $line 3]])} {
+      fail "$file: cannot read '$line'"
+    }
+    dict set figures [lrange $line 0 2] [lindex $line 3]
+  }
+  close $handle
+  if {[dict size $figures] == 0} { fail "$file holds no figures" }
+  return $figures
 }
 
 # Print the table of all corners and sides
@@ -51,16 +73,19 @@ if {$step eq "table"} {
     }
   }
   set table [open $out/model_compare.txt w]
-  set header [format "%-8s %-14s %10s %10s %10s %10s %10s %10s %10s %10s" corner group \
-    "setup flat" numeric model difference "hold flat" numeric model difference]
+  set header [format "%-8s %-14s %9s %9s %9s %9s %8s %9s %9s %9s %9s %8s" corner group \
+    "setup flat" numeric base bounds difference "hold flat" numeric base bounds difference]
   puts $header
   puts $table $header
 
-  # Check that the numeric budgets time the flat netlist as the registers do
+  # Check that the numeric budgets time the flat netlist as the registers
+  # do, and that the bounding models are never optimistic and at most the
+  # limit pessimistic
+  set misses {}
   foreach corner [dict keys $tags] {
     foreach {group ports direction} $groups {
       set cells {}
-      foreach index {0 1} {
+      foreach index {0 1} check {setup hold} {
         set row {}
         foreach side $sides {
           if {![dict exists $figures $corner $side $group]} { fail "no $group figure for $side at $corner" }
@@ -69,15 +94,62 @@ if {$step eq "table"} {
         if {abs([dict get $row numeric] - [dict get $row flat]) > 0.05} {
           fail "$group at $corner: numeric budgets give [dict get $row numeric] ps, reference registers [dict get $row flat] ps"
         }
-        lappend cells [dict get $row flat] [dict get $row numeric] [dict get $row model] \
-          [expr {[dict get $row model] - [dict get $row flat]}]
+        set difference [expr {[dict get $row model] - [dict get $row flat]}]
+        if {$difference > 0.0 || $difference < -$pessimism_limit} {
+          lappend misses [format "%s %s %s: bounding models %.2f ps against flat %.2f ps" $corner $group $check [dict get $row model] [dict get $row flat]]
+        }
+        lappend cells [dict get $row flat] [dict get $row numeric] [dict get $row base] [dict get $row model] $difference
       }
-      set line [format "%-8s %-14s %10.2f %10.2f %10.2f %+10.2f %10.2f %10.2f %10.2f %+10.2f" $corner $group {*}$cells]
+      set line [format "%-8s %-14s %9.2f %9.2f %9.2f %9.2f %+8.2f %9.2f %9.2f %9.2f %9.2f %+8.2f" $corner $group {*}$cells]
       puts $line
       puts $table $line
     }
   }
+
+  # Check every port, edge and check of the bounding models
+  foreach corner [dict keys $tags] {
+    set flat [read_port_figures [need $out/ports_flat_$corner.txt]]
+    set numeric [read_port_figures [need $out/ports_numeric_$corner.txt]]
+    set model [read_port_figures [need $out/ports_model_$corner.txt]]
+    if {[lsort [dict keys $flat]] ne [lsort [dict keys $numeric]]} {
+      fail "ports at $corner: the flat and numeric runs time different port edges"
+    }
+    dict for {key slack} $flat {
+      set other [dict get $numeric $key]
+      if {($slack eq "none") != ($other eq "none") || ($slack ne "none" && abs($other - $slack) > 0.05)} {
+        fail "$key at $corner: numeric budgets give $other ps, reference registers $slack ps"
+      }
+    }
+    if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
+      fail "ports at $corner: the flat and bounding-model runs time different port edges"
+    }
+    set worst_optimism ""
+    set worst_pessimism ""
+    dict for {key slack} $flat {
+      set other [dict get $model $key]
+      if {$slack eq "none" && $other eq "none"} continue
+      if {$slack eq "none" || $other eq "none"} {
+        lappend misses "$corner $key: flat $slack, bounding models $other"
+        continue
+      }
+      set difference [expr {$other - $slack}]
+      if {$worst_optimism eq "" || $difference > $worst_optimism} { set worst_optimism $difference }
+      if {$worst_pessimism eq "" || $difference < $worst_pessimism} { set worst_pessimism $difference }
+      if {$difference > 0.0 || $difference < -$pessimism_limit} {
+        lappend misses [format "%s %s: bounding models %.2f ps against flat %.2f ps" $corner $key $other $slack]
+      }
+    }
+    if {$worst_optimism eq ""} { fail "no timed port edge at $corner" }
+    set line [format "%-8s every port edge: model minus flat slack from %+.2f to %+.2f ps" $corner $worst_pessimism $worst_optimism]
+    puts $line
+    puts $table $line
+  }
+  foreach miss $misses {
+    puts "MISS $miss"
+    puts $table "MISS $miss"
+  }
   close $table
+  if {[llength $misses]} { fail "[llength $misses] entries outside 0 to $pessimism_limit ps of pessimism" }
   exit
 }
 
@@ -92,8 +164,15 @@ suppress_msg 1212
 foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${tag}_nldm_2*.lib*]] {
   read_liberty $file
 }
-if {$step eq "model"} {
-  read_liberty [need $handoff/nerite_rts_$corner.lib]
+if {$step eq "base"} {
+  # The model that write_timing_model gave, from which the bounds start
+  read_liberty [need [setting BASE_MODEL_DIR]/nerite_rts_$corner.lib]
+} elseif {$step eq "model"} {
+  # The bounding models: the late one for setup, the early one for hold
+  read_liberty -max [need $handoff/nerite_rts_${corner}_late.lib]
+  read_liberty -min [need $handoff/nerite_rts_${corner}_early.lib]
+}
+if {$step in {base model}} {
   read_verilog [need $out/wrapper.v]
   link_design nerite_rts_top
 } else {
@@ -103,6 +182,7 @@ if {$step eq "model"} {
   link_design nerite_rts
   read_spef [need $handoff/nerite_rts.spef]
 }
+suppress_msg 1010
 
 # Read the hand-off constraints, or the same budgets as numbers
 set sdc [expr {$step eq "flat" ? "$handoff/nerite_rts_func.sdc" : "$out/wrapper_$corner.sdc"}]
@@ -110,6 +190,13 @@ sta::redirect_string_begin
 set error [catch { read_sdc [need $sdc] } message]
 set text [sta::redirect_string_end]
 if {$error || [string trim $text] ne ""} { fail "read_sdc $sdc: $message $text" }
+
+# A model's arcs hold the block's own derates, so the top's derate stays
+# off the block's cell
+if {$step in {base model}} {
+  set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+  set_timing_derate -cell_delay -late 1.0 [get_cells u_block]
+}
 
 # Measure the worst setup and hold slack of each port group
 set figures [open $out/${step}_$corner.txt w]
@@ -128,6 +215,48 @@ foreach {group ports direction} $groups {
   puts [format "%-14s setup %8.2f ps, hold %8.2f ps" $group {*}$values]
 }
 close $figures
+
+# Measure the worst slack of each port, check and edge at the port
+# An input's edge is the data edge that the model's rise or fall
+# constraint names, an output's the edge of its rise or fall delay.
+if {true} {
+  set figures [open $out/ports_${step}_$corner.txt w]
+  if {$step eq "flat"} {
+    # The global derates, which the bounds write into the clock tree figures
+    set file [open $sdc]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} [string trim $line] -> side value]} {
+        puts $figures "derate $side $value"
+      }
+    }
+    close $file
+  }
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clocks [get_full_name $source] }
+  }
+  set count 0
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clocks} continue
+    set direction [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+    foreach check {setup hold} side {max min} {
+      foreach edge {rise fall} {
+        set worst none
+        foreach end [find_timing_paths -${edge}_$direction $port -path_delay $side -group_path_count 1] {
+          set slack [sta::time_sta_ui [$end slack]]
+          if {abs($slack) > 1e6} continue
+          if {$worst eq "none" || $slack < $worst} { set worst $slack }
+        }
+        puts $figures "$name $check $edge $worst"
+        if {$worst ne "none"} { incr count }
+      }
+    }
+  }
+  close $figures
+  if {$count == 0} { fail "no port edge is timed" }
+  puts "Timed $count port edges"
+}
 if {$step ne "flat"} { exit }
 
 # Write the wrapper that holds the block as one cell
