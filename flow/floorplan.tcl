@@ -246,26 +246,42 @@ if {[llength [$group getInsts]] == 0} {
 puts "Fenced [llength [$group getInsts]] DAC output stage instances"
 
 
-# Place each fenced register beside the port that it drives
+# Place each fenced register level with the port that it drives
 # The global placer mishandles a fence this narrow, so the registers are
 # placed here and held while the rest is placed (see place_outside_fence).
+# Synthesis puts an inverter (the flops have only QN) and a feed-through
+# buffer between a register and its port, so the search follows up to four
+# inverters and buffers. A register that reaches no port this way, such as
+# the valid register behind its reset gate, takes the middle rows, which are
+# level with dac_tvalid. Spread along the pins, the stage timed better at
+# global placement than packed into the middle rows, from dac_tready to the
+# registers as well as from the registers to the pins.
 proc port_y {inst} {
   set ys {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    set nets [list $net]
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] in {INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}} {
-        foreach out [[$load getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth <= 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach bterm [$net getBTerms] {
+          foreach bpin [$bterm getBPins] { lappend ys [expr {([[$bpin getBBox] yMin] + [[$bpin getBBox] yMax]) / 2}] }
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set master [[$load getInst] getMaster]
+          if {![string match {INV*} [$master getName]] && ![string match {BUF*} [$master getName]]} continue
+          set inputs 0
+          foreach term [$master getMTerms] {
+            if {[$term getIoType] eq "INPUT" && [$term getSigType] eq "SIGNAL"} { incr inputs }
+          }
+          if {$inputs != 1} continue
+          foreach out [[$load getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
         }
       }
-    }
-    foreach n $nets {
-      foreach bterm [$n getBTerms] {
-        foreach bpin [$bterm getBPins] { lappend ys [expr {([[$bpin getBBox] yMin] + [[$bpin getBBox] yMax]) / 2}] }
-      }
+      set nets $next
     }
   }
   return $ys
@@ -274,15 +290,24 @@ set taken [dict create]
 set middle_y [expr {round(($core_y0 + $core_y1) / 2 * $dbu)}]
 set row [expr {round($row_height * $dbu)}]
 set site [expr {round($site_width * $dbu)}]
+set level 0
+set fallback 0
 foreach inst [$group getInsts] {
   set ys [port_y $inst]
-  set y [expr {[llength $ys] ? [tcl::mathop::+ {*}$ys] / [llength $ys] : $middle_y}]
+  if {[llength $ys]} {
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr level
+  } else {
+    set y $middle_y
+    incr fallback
+  }
   set y [expr {round($core_y0 * $dbu) + (($y - round($core_y0 * $dbu)) / $row) * $row}]
   dict incr taken $y
   set x [expr {round(($strip_x0 + 1.0) * $dbu) + ([dict get $taken $y] - 1) * 40 * $site}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+puts "Fenced instances placed level with a port: $level, in the middle rows: $fallback"
 
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
