@@ -81,12 +81,17 @@ the die from the block, so the DAC stream needs a long route at the top
 level. Keep the lane order along the whole route, and note that the route in
 both directions must fit in the outside budget of the DAC ports (see Clocks
 and port budgets). Inside the block the DAC output registers are fenced into
-a 10 um strip along the east edge. flow/floorplan.tcl means to put each
-register level with the pin that it drives, but it follows only one buffer
-or inverter from the register, and the netlist has an inverter and a
-buffer there; so all 132 registers stand in the strip's middle rows, about
-72 to 84 um above the die's south edge, and the wires to the outer pins
-run up to about 75 um along the strip. Sign-off timing includes them.
+a 10 um strip along the east edge. flow/floorplan.tcl places each
+register level with the pin that it drives, following the inverter and
+the feed-through buffer between them; 131 of the 132 stand level with
+their pins, and ``dac_out_valid``, which reaches ``dac_tvalid`` through its
+reset gate, stands in the middle rows, level with that pin. This was
+decided by measurement at global placement on one netlist
+(runs/dac_output_stage.rst): against all registers in the middle rows,
+as release 1.0 had them, setup at SS from ``dac_tready`` to the registers
+went from -27.5 to -9.4 ps and from the registers to the ``dac_*`` pins
+from +23.9 to +120.1 ps. Sign-off timing includes the wires in both
+directions.
 
 Routing layers
 --------------
@@ -332,9 +337,17 @@ collects the set there under the block's name, and reads it back
    * - nerite_rts.lef
      - abstract: pins, and every used layer blocked over the block
      - ``make views`` (flow/views.tcl)
-   * - nerite_rts_slow.lib, nerite_rts_typical.lib, nerite_rts_fast.lib
-     - timing model at SS, TT and FF, each written in its own session
-     - ``make views``
+   * - nerite_rts_slow_late.lib, nerite_rts_typical_late.lib,
+       nerite_rts_fast_late.lib
+     - late timing model at SS, TT and FF, for setup at the top
+       (``read_liberty -max``)
+     - ``make model-compare`` (scripts/model_bounds.py), inside
+       ``make handoff``
+   * - nerite_rts_slow_early.lib, nerite_rts_typical_early.lib,
+       nerite_rts_fast_early.lib
+     - early timing model at SS, TT and FF, for hold at the top
+       (``read_liberty -min``)
+     - ``make model-compare``, inside ``make handoff``
    * - nerite_rts_func.sdc, nerite_rts_shift.sdc
      - each mode's constraints, resolved: every budget a number, no file
        sourced
@@ -361,26 +374,66 @@ collects the set there under the block's name, and reads it back
 Timing models
 ~~~~~~~~~~~~~
 
-flow/views.tcl writes each Liberty model in its own session with only that
-corner's cell libraries loaded, because with several corners loaded the
-fast model would take the slow corner's clock-to-output and hide hold
-misses at the top level. The models are written with propagated clocks and
-without the ports' driving cell, so their arcs include the block's
-insertion delay, and the top level adds its own driver once. The models
-are for functional mode. Each library's ``comment`` attribute states
-their limits:
+Each corner has two Liberty models of the block for functional mode:
 
-- the SRAM macros have only a typical Liberty view, used at every corner,
-  so their part of every arc is an estimate;
-- ``write_timing_model`` sets the 5% on-chip-variation derates aside, so
-  the models' input setup and hold are optimistic against flat timing;
-- each output keeps only its latest clock-to-output delay, so hold at the
-  outputs is optimistic, most of all on ``host_tready``.
+.. list-table::
+   :header-rows: 1
 
-runs/timing_model_compare.rst measures the models against flat timing of
-the routed netlist with its SPEF, per port group and corner. Use the models
-for planning; time the block's ports at the top with the netlist and SPEF
-for sign-off.
+   * - analysis at the top
+     - file
+     - how to read it
+   * - setup, at SS, TT or FF
+     - nerite_rts_<corner>_late.lib
+     - ``read_liberty -max``, with the same corner's early model read
+       ``-min``
+   * - hold, at SS, TT or FF
+     - nerite_rts_<corner>_early.lib
+     - ``read_liberty -min``
+   * - sign-off of the top
+     - nerite_rts.v with nerite_rts.spef and nerite_rts_func.sdc
+     - flat, as the block was signed off
+
+The models hold the block's own on-chip-variation derates. Keep the top's
+derate off the block's instance, for example
+``set_timing_derate -cell_delay -early 1.0 [get_cells u_block]`` (u_block
+being the instance, as in the comparison's wrapper) and the
+same with ``-late``, or the derate counts twice. Give the block's clock
+ports an ideal clock edge at the pin and propagated clocks at the top: the
+arcs include the block's insertion delay.
+
+How they are made. flow/views.tcl writes a base model per corner with
+``write_timing_model``, each in its own session with only that corner's
+cell libraries loaded (with several loaded, the fast model would take the
+slow corner's clock-to-output). That base model sets the derates aside and
+keeps only the latest clock-to-output of each output, so against flat
+timing it was up to 22 ps optimistic in input setup and up to 186 ps in
+``host_tready`` hold; it stays in the build folder.
+``make model-compare`` then times every port, check (setup, hold) and edge
+(rise, fall) twice with the same budgets: on the routed netlist with its
+SPEF and the hand-off derates, and on the base model in a wrapper.
+scripts/model_bounds.py moves each arc by the difference and a guard of
+0.5 ps: setup and hold constraints up, the late model's clock-to-output
+delays up, the early model's down. Where the base model has a constraint
+for one edge of a port only (the two reset inputs, rise only), the other
+edge gets a copy of that table, moved by its own difference. The clock
+tree path figures take the 1.05 and 0.95 derates. The same run then times
+the ports with the two new models and fails if any port edge is
+optimistic or more than 10 ps pessimistic against flat timing.
+
+Limits:
+
+- The moved values are exact, less the guard, at the hand-off's driving
+  cell (BUFx4_ASAP7_75t_L on every input) and load (5 fF on every
+  output). The tables keep the base model's slope over transition and
+  load, which carries no derate, so at another load the late delay can be
+  short by about 5% of the change in delay that the load makes.
+- The SRAM macros have only a typical Liberty view, used at every corner,
+  so their part of every arc is an estimate.
+- Each model has one arc per port and edge: a top path to an input is
+  checked against the block's worst register behind that input.
+
+runs/timing_model_compare.rst gives the comparison per port group and
+corner.
 
 Constraints
 ~~~~~~~~~~~
@@ -410,10 +463,9 @@ and of the evidence stay (doc/release_notes.rst, Known limitations):
 - The SRAM macros have only a typical Liberty view and abstract layouts,
   so SRAM timing at SS and FF, SRAM power and the drop at their pins are
   estimates, and their GDS cells are empty.
-- The timing models carry no on-chip-variation derate and only the latest
-  clock-to-output of each output (Timing models above).
+- The timing models are exact at the hand-off's driving cell and load
+  only; elsewhere their slope carries no derate (Timing models above).
 - The drop figures hold only for the bump array described above; with the
   chip's own bumps the block must be analysed again.
-- The DAC output registers stand in the middle rows of their fence (Pins).
 - Setup margin at SS is +11.1 ps; the DAC ready input's path to the 132
   output registers and a few lane paths set it (runs/clock_tree.rst).
