@@ -40,7 +40,8 @@ SYNTH_REPEAT_DIR ?= /tmp/nerite-synth-repeat
 synth-repeat: $(BUILD_DIR)/1_synth.v
 	@test -n "$(SYNTH_REPEAT_DIR)" && rm -rf $(SYNTH_REPEAT_DIR) && mkdir -p $(SYNTH_REPEAT_DIR)/second-folder
 	cp -r Makefile design.json rtl flow $(SYNTH_REPEAT_DIR)/second-folder/
-	cd $(SYNTH_REPEAT_DIR)/second-folder && $(MAKE) --no-print-directory synth BUILD_DIR=build/flow > synth_make.log 2>&1 || \
+	@echo "Synthesizing again in $(SYNTH_REPEAT_DIR)/second-folder"
+	@cd $(SYNTH_REPEAT_DIR)/second-folder && $(MAKE) --no-print-directory synth BUILD_DIR=build/flow > synth_make.log 2>&1 || \
 	  { tail -20 $(SYNTH_REPEAT_DIR)/second-folder/synth_make.log; echo "FAIL synthesis in $(SYNTH_REPEAT_DIR)/second-folder"; exit 1; }
 	@if cmp -s $(BUILD_DIR)/1_synth.v $(SYNTH_REPEAT_DIR)/second-folder/build/flow/1_synth.v; then \
 	  echo "Synthesis repeats: $(CURDIR)/$(BUILD_DIR)/1_synth.v and $(SYNTH_REPEAT_DIR)/second-folder/build/flow/1_synth.v are equal, md5 $$(md5sum < $(BUILD_DIR)/1_synth.v | cut -c1-32)"; \

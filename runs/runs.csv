@@ -43,3 +43,4 @@ record_release,99c65b0,signoff --record,0.011054,,0.011791,,0,,signoff run --rec
 release_1_0,99c65b0,signoff --release,0.011054,,0.011791,,0,,signoff run --release on the build of clean_rebuild_2: SIGNOFF PASS 29 passed; report marks a release with nothing unrun; doc/release_notes.rst
 dac_registers_middle,b83fc81,global placement,-0.02753,-435.14,0.03076,,,18284,netlist md5 1c08da24; DAC output registers in the fence's middle rows as in release 1.0; dac_tready to registers -27.5 ps; runs/dac_output_stage.rst
 dac_registers_level,1e30da4,global placement,-0.05298,-219.94,0.03122,,,18229,same netlist; registers level with their pins; dac_tready to registers -9.4 ps and registers to pins +120.1 ps; chosen; runs/dac_output_stage.rst
+dev_1_0_1_place,1e30da4,global placement,-0.0086,-8.60,0.03289,,,,netlist md5 b0aff517 (sorted after splitnets); DAC registers level with their pins; dac_tready to registers +8.3 ps; same placement in a clean clone at 4 threads (compare_placement.sh: 53298 cells, 0 moved)
