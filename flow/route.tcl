@@ -47,7 +47,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $scratch/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+# Repair setup to 10 ps above zero
+# Detailed routing moved the worst setup slack by -5 to +7.5 ps from this
+# estimate (release 1.0: -0.5 to +7.0 ps; the first build of 1.0.1: -0.9
+# to -5.9 ps, on the one DAC ready path to the southernmost output
+# register, which the Vt swaps of the ECO could not recover).
+repair_timing -setup -setup_margin 10 -repair_tns 100
 # Keep 20 ps of hold margin, and 15 ps more at the SRAM inputs
 # A margin of 30 ps everywhere put 4,552 endpoints, most of them scan
 # inputs, under repair at once, and the repair had not ended after 25
