@@ -117,7 +117,7 @@ if {$step eq "table"} {
     dict for {key slack} $flat {
       set other [dict get $numeric $key]
       if {($slack eq "none") != ($other eq "none") || ($slack ne "none" && abs($other - $slack) > 0.05)} {
-        fail "$key at $corner: numeric budgets give $other ps, reference registers $slack ps"
+        fail "[join $key] at $corner: numeric budgets give $other ps, reference registers $slack ps"
       }
     }
     if {[lsort [dict keys $flat]] ne [lsort [dict keys $model]]} {
@@ -129,14 +129,14 @@ if {$step eq "table"} {
       set other [dict get $model $key]
       if {$slack eq "none" && $other eq "none"} continue
       if {$slack eq "none" || $other eq "none"} {
-        lappend misses "$corner $key: flat $slack, bounding models $other"
+        lappend misses "$corner [join $key]: flat $slack, bounding models $other"
         continue
       }
       set difference [expr {$other - $slack}]
       if {$worst_optimism eq "" || $difference > $worst_optimism} { set worst_optimism $difference }
       if {$worst_pessimism eq "" || $difference < $worst_pessimism} { set worst_pessimism $difference }
       if {$difference > 0.0 || $difference < -$pessimism_limit} {
-        lappend misses [format "%s %s: bounding models %.2f ps against flat %.2f ps" $corner $key $other $slack]
+        lappend misses [format "%s %s: bounding models %.2f ps against flat %.2f ps" $corner [join $key] $other $slack]
       }
     }
     if {$worst_optimism eq ""} { fail "no timed port edge at $corner" }
