@@ -82,3 +82,24 @@ taken out (the cause put back), run from /var/cache/nerite/s4/failcase::
    FAIL synthesis in /tmp/nerite-synth-repeat-failcase/second-folder gave
    another netlist than build/flow/1_synth.v
    make: *** [Makefile:44: synth-repeat] Error 1
+
+Placement of the netlist in other folders
+-----------------------------------------
+
+The same netlist (md5 b0aff517...) was synthesized and placed by
+``make`` in three folders: /work/main (build/flow, 8 threads), a clean
+clone for continuous integration under /var/cache/nerite/ci6 (``make ci``,
+4 threads, commit 1e30da4) and the release run's clean clone under
+/var/cache/nerite/clean3 (``make signoff THREADS=8``, commit 4c00871; the
+placement scripts are the same in both commits). scripts/compare_placement.sh
+compared each clone's 4_place.odb with /work/main's:
+
+::
+
+   cells: 53298 and 53298; only in the first 0, only in the second 0
+   common cells with another master: 0; placed elsewhere: 0
+   identical
+
+Both comparisons printed these lines. The clock tree stage of the release
+run then read the same slack as /work/main's build (setup -1.8 ps, TNS
+-4.3 ps, hold +24.8 ps at SS after its repair).
