@@ -323,7 +323,7 @@ Every view is built from the checkout by make and written under build/flow.
 ``make signoff`` ends with ``make handoff``, which empties build/handoff,
 collects the set there under the block's name, and reads it back
 (``make handoff-check``). The release set is that of run
-``clean_rebuild_2`` (runs/clean_rebuild.rst).
+``clean_rebuild_3`` (runs/clean_rebuild.rst), release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -406,8 +406,8 @@ How they are made. flow/views.tcl writes a base model per corner with
 cell libraries loaded (with several loaded, the fast model would take the
 slow corner's clock-to-output). That base model sets the derates aside and
 keeps only the latest clock-to-output of each output, so against flat
-timing it was up to 22 ps optimistic in input setup and up to 186 ps in
-``host_tready`` hold; it stays in the build folder.
+timing of run ``clean_rebuild_3`` it was up to 27.2 ps optimistic in
+setup and 187.1 ps in ``host_tready`` hold; it stays in the build folder.
 ``make model-compare`` then times every port, check (setup, hold) and edge
 (rise, fall) twice with the same budgets: on the routed netlist with its
 SPEF and the hand-off derates, and on the base model in a wrapper.
@@ -467,5 +467,5 @@ and of the evidence stay (doc/release_notes.rst, Known limitations):
   only; elsewhere their slope carries no derate (Timing models above).
 - The drop figures hold only for the bump array described above; with the
   chip's own bumps the block must be analysed again.
-- Setup margin at SS is +11.1 ps; the DAC ready input's path to the 132
-  output registers and a few lane paths set it (runs/clock_tree.rst).
+- Setup margin at SS is +9.8 ps, set by the DAC ready input's path to
+  the southernmost DAC output register (run ``clean_rebuild_3``).

@@ -1,6 +1,133 @@
 Nerite-RTS release notes
 ========================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the same hard block, with the RTL frozen at commit
+1f481c7, built by the flow scripts of commit 4c00871 and signed off. It
+changes how the block is built and what is handed off, not what it does.
+
+What changed, and why:
+
+- Synthesis repeats in any folder. Yosys's ``splitnets`` made its one-bit
+  wires in the order of the old wires' addresses, which moved with the
+  size of the process environment and so with the working folder's path;
+  flow/synth.tcl now runs ``sort`` after it, and ``make ci`` synthesizes
+  again in a second folder and compares the bytes (``make synth-repeat``,
+  runs/synthesis_repeat.rst). Release 1.0 signed off from one folder, but a
+  checkout elsewhere synthesized another netlist.
+- The timing models are never optimistic at the hand-off conditions. Each
+  corner has a late model (``read_liberty -max``, for setup) and an early
+  one (``-min``, for hold), whose arcs are write_timing_model's moved to the
+  routed block's own timing with the derates applied, per port, check and
+  edge, plus a 0.5 ps guard (scripts/model_bounds.py, ``make
+  model-compare``). Release 1.0's single model was up to 21.7 ps
+  optimistic in input setup and 162.7 ps in ``host_tready`` hold
+  (runs/timing_model_compare.rst, Release 1.0).
+- The DAC output registers stand level with their pins. flow/floorplan.tcl
+  now follows the inverter and the feed-through buffer to the port; at
+  global placement on one netlist this measured better at SS than the
+  middle rows of release 1.0, both from ``dac_tready`` (-9.4 against
+  -27.5 ps) and to the pins (+120.1 against +23.9 ps)
+  (runs/dac_output_stage.rst).
+- Setup is repaired to 10 ps above zero at global route. The first build
+  of these scripts, with the registers spread along the east edge, read
+  -4.3 ps at SS after the ECO on one ``dac_tready`` path; detailed routing
+  had moved that path by -5 ps from its global-route estimate.
+
+- Release commit: 4c00871. Later commits change only documents and run
+  records (runs/). Its build repeats bit for bit in another folder: the
+  release run's clone synthesized the netlist of the project's checkout
+  (md5 b0aff517...), placed it identically, and wrote a final DEF
+  byte-identical to the project's own build of the same scripts.
+- Signed off by run ``clean_rebuild_3`` (runs/clean_rebuild.rst): a fresh
+  clone of commit 4c00871 in a folder of its own, with the locked limits
+  beside it, ``make signoff THREADS=8`` as one command, which ended with
+  ``SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels``, passing own checks, and the hand-off set built and
+  read back. On that build,
+  ``signoff run signoff/nerite_rts.toml -D flow=build/flow --record``
+  renewed runs/signoff.csv, and then
+  ``signoff run signoff/nerite_rts.toml -D flow=build/flow --release``
+  printed the verdict lines below. The tool's report marks the run as a
+  release with no check left unrun.
+
+  ::
+
+TBD_RELEASE_LINES
+
+- Setup slack at SS +9.8 ps, TT +68.2 ps, FF +97.0 ps; hold +24.9, +19.9
+  and +10.4 ps; power 41.44 mW on the render window; drop at 1.25 times
+  peak power VDD 1.06%, VSS 1.20%, worst SRAM supply pin 0.57%. The
+  README's table of targets gives every figure of the run.
+- signoff/pending is empty.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make signoff`` (or ``make handoff`` after it) writes the set into
+build/handoff. Against release 1.0, the three Liberty models are replaced
+by six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - producer
+   * - nerite_rts.gds
+     - flow/gds.py (``make gds``): the routed DEF merged with the kit's
+       cell layouts in KLayout
+   * - nerite_rts.lef
+     - flow/views.tcl (``make views``), OpenROAD ``write_abstract_lef``
+   * - nerite_rts_<corner>_late.lib, nerite_rts_<corner>_early.lib for
+       slow, typical and fast
+     - scripts/model_bounds.py (``make model-compare``, inside
+       ``make handoff``) from flow/views.tcl's ``write_timing_model`` view
+       of each corner, written in its own session
+   * - nerite_rts_func.sdc, nerite_rts_shift.sdc
+     - flow/views.tcl, OpenSTA ``write_sdc`` of the mode's constraints on
+       the final layout
+   * - nerite_rts.v
+     - flow/finish.tcl (``make finish``)
+   * - nerite_rts.spef
+     - flow/finish.tcl, OpenROAD extraction with the kit's rules and the
+       platform's per-cut via resistance
+   * - ir/
+     - the sign-off tool's static drop analysis
+   * - ir_report.rst, ir_VDD.png, ir_VSS.png
+     - scripts/ir_report.py (``make ir-report``)
+   * - power/, activity/activity.tcl
+     - the sign-off tool's power run and its activity on the peak window
+
+doc/integration.rst tells how to use each, and which model serves which
+analysis.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAM macros are the kit's abstract views with a typical-only Liberty
+  view. SRAM timing at SS and FF, SRAM power and the drop at the SRAM pins
+  are estimates; the macros' GDS cells are empty.
+- The timing models are exact, less their 0.5 ps guard, at the hand-off's
+  driving cell (BUFx4 on every input and clock port) and load (5 fF). On
+  the release 1.0 layout, a BUFx2 on the clock ports left them up to
+  5.8 ps optimistic (input hold, output setup), 15 fF loads up to 5.3 ps
+  (``host_tready`` setup), and BUFx2 on the data inputs up to 1.2 ps
+  (runs/timing_model_compare.rst). For other conditions, rerun
+  ``make model-compare`` with the top's driving cells and loads in the
+  functional constraints.
+- The drop figures hold only for the bump array over the block that the
+  integration notes describe.
+- Shift mode in plain OpenSTA needs run-time copies of the kit's
+  sequential Liberty files (scripts/clock_gate_liberty.tcl).
+- Setup margin at SS is +9.8 ps, set by the DAC ready input's path to the
+  southernmost DAC output register, at the end of an enable net that runs
+  along the whole east edge (runs/clean_rebuild.rst).
+- Sign-off's DRC ran on 77 of the die's 384 windows, as the tool draws
+  them; LVS traces metal and vias to the cells' pins (the kit has no LVS
+  deck).
+
 Release 1.0
 -----------
 
@@ -8,11 +135,12 @@ Release 1.0 is the hard block ``nerite_rts``: the frozen RTL of commit
 1f481c7 (three receive channels), built to a routed ASAP7 layout by the
 flow scripts of commit 99c65b0 and signed off.
 
-- Release commit: 99c65b0. Later commits change only documents and run
-  records (runs/), so a clean checkout of any of them runs the same
-  scripts on the same inputs. Synthesis repeats only within one folder
-  (Known limitations), so a checkout elsewhere may reach a different
-  netlist of the same size and must be signed off again.
+- Release commit: 99c65b0. The commits after it up to b83fc81 change
+  only documents and run records (runs/); release 1.0.1 changes the
+  scripts. Release 1.0 is built by checking out 99c65b0 and running
+  ``make signoff``. Its synthesis repeats only within one folder (Known
+  limitations), so a checkout elsewhere may reach a different netlist of
+  the same size and must be signed off again.
 - Signed off by run ``clean_rebuild_2`` (runs/clean_rebuild.rst): a fresh
   clone of commit 99c65b0, ``make signoff THREADS=8`` as one command,
   which ended with ``SIGNOFF PASS nerite_rts: 29 passed; not applicable:

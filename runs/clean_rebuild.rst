@@ -289,6 +289,176 @@ extraction, 17 SLVT swaps in the ECO to +11.1 ps. Against
 final_rtl_freeze (build/flow5): setup at SS +11.1 ps against +1.9 ps, hold
 at FF +11.8 ps against +13.5 ps, SLVT 4.3% against 4.4%.
 
+Run clean_rebuild_3: release 1.0.1
+----------------------------------
+
+- Commit 4c00871, cloned into /var/cache/nerite/clean3/repo with the
+  locked limits in the folder beside the clone, an empty build folder and
+  an empty home folder; ``make signoff THREADS=8`` as one command, started
+  11:20:05 UTC.
+- Netlist: build/flow/1_synth.v md5 b0aff517282cdb29d1849d50cd54137b,
+  the same bytes as in /work/main and in the continuous-integration clone
+  (runs/synthesis_repeat.rst); placement identical to /work/main's
+  (scripts/compare_placement.sh, 53,298 cells, 0 moved), and the final
+  DEF byte-identical (md5 785fd357...) to the build of the same scripts
+  in /work/main (build/flow_r, routed from the same clock tree database).
+- Result: exit status 0 after 6,870 s (from 12:58 the ``--record`` run
+  below ran beside its last stages).
+  ``SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels`` (lock 2 of 2; goals 5 of 5 with the die area
+  36,632 um2; record 20 of 20 against runs/signoff.csv, which commit
+  4c00871 took from the first build of these scripts).
+- Own checks: 16 chains (4,738 flops) shift, no unknown control output
+  after any reset order on the synthesized and the final netlist,
+  utilization 52.1% placed and 53.4% final, SLVT 5.2% of 52,684 final
+  cells (4.7% at global placement), drop at 1.25 times peak power VDD
+  1.06%, VSS 1.20% (both at the SRAM clock tap buffer
+  ``clkbuf_sram_tap_1``), worst SRAM supply pin 0.57% (``VSS`` of scene
+  table 0).
+- Hand-off: collected in build/handoff with the late and early models of
+  each corner; ``make model-compare`` put every port edge of both models
+  0.42 to 0.50 ps pessimistic against flat timing at every corner, and
+  ``make handoff-check`` read both modes' SDC back in OpenSTA at every
+  corner within 0.35 ps of the sign-off slack
+  (runs/timing_model_compare.rst).
+
+Wall time per stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - synthesis
+     - 70
+   * - floorplan, power grid
+     - 20
+   * - scan insertion
+     - 190
+   * - global placement
+     - 450
+   * - clock tree
+     - 190
+   * - global and detailed route
+     - 2,972
+   * - ECO
+     - 100
+   * - fill, extraction, final checks
+     - 160
+   * - GDS
+     - 110
+   * - views (abstract, three base Liberty models, two SDC)
+     - 151
+   * - sign-off run, own checks, hand-off
+     - 2,457
+
+Slack from the sign-off run, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - SS
+     - TT
+     - FF
+   * - func
+     - setup
+     - +9.8
+     - +68.2
+     - +97.0
+   * - func
+     - hold
+     - +24.9
+     - +19.9
+     - +10.4
+   * - shift
+     - setup
+     - +3,177.7
+     - +3,236.8
+     - +3,265.5
+   * - shift
+     - hold
+     - +24.9
+     - +19.9
+     - +10.4
+
+The worst setup path at every corner is ``dac_tready`` to
+``u_dac_streamer.dac_out_data[0]``, the southernmost DAC output register,
+at the end of the ready input's enable net along the east edge; the
+worst hold path at FF is a scan shift path into the formatter.
+
+The sign-off tool's verdict lines (build/make_signoff.log)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 39 s
+  PASS  size         2 of 2 items passed, 40 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    6 of 6 items passed, 57 s
+  PASS  coverage     3 of 3 items passed, 94 s
+  PASS  bench        16 of 16 items passed, 97 s
+  PASS  equiv        6 of 6 items passed, 204 s
+  PASS  placement    4 of 4 items passed, 208 s
+  PASS  electrical   13 of 13 items passed, 230 s
+  PASS  parasitics   3 of 3 items passed, 231 s
+  PASS  slack        42 of 42 items passed, 232 s
+  PASS  corners      11 of 11 items passed, 233 s
+  PASS  crossings    6 of 6 items passed, 236 s
+  PASS  lvs          7 of 7 items passed, 352 s
+  PASS  grid         7 of 7 items passed, 378 s
+  PASS  exceptions   3 of 3 items passed, 417 s
+  PASS  constrained  19 of 19 items passed, 417 s
+  PASS  clocks       16 of 16 items passed, 417 s
+  PASS  sdc          21 of 21 items passed, 418 s
+  PASS  gatesim      24 of 24 items passed, 650 s
+  PASS  macros       11 of 11 items passed, 680 s
+  PASS  power        4 of 4 items passed, 740 s
+  PASS  routing      6 of 6 items passed, 921 s
+  PASS  ir           2 of 2 items passed, 1015 s
+  PASS  drc          3 of 3 items passed, 1203 s
+  PASS  rtl          7 of 7 items passed, 1238 s
+  PASS  mutants      2 of 2 items passed, 1262 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 52 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Other figures of the sign-off run: clock slew 26.2 ps at TT, port
+registers of ``core_clk`` within 42.3 ps of the mean at SS (limit
+47.2 ps; the farthest is ``u_chirp_sequencer.trigger_sample``, the
+trigger's first register), mean ``core_clk`` latency 273.4 ps at SS,
+power 41.44 mW at TT on the render window, 21.61 mW of it the macros,
+static drop 0.96% at that power (limit 2.4%), cell area 6,792.3 um2, wire
+length 392,260 um, 0 router violations, DRC and LVS pass. The own clock
+figures give ``core_clk`` insertion 211.6 to 342.7 ps at SS (skew 131.1 ps
+with the SRAM pins).
+
+What differed from clean_rebuild_2 (release 1.0):
+
+- Synthesis sorts the design after ``splitnets``: another netlist, of
+  47,358 cells by the sign-off count (47,795), which placed at WNS
+  -8.6 ps (-36.8 ps).
+- The DAC output registers stand level with their pins (131 of 132),
+  so ``dac_tready`` fans out along the whole east edge. After detailed
+  routing its path to the southernmost register set the worst setup
+  slack; in the first build of these scripts (build/flow, commit
+  1e30da4) it read -4.3 ps after the ECO and -4.0 ps at sign-off, the
+  only failing endpoint. Repair at global route now aims 10 ps above
+  zero (commit 2886c9b): +8.8 ps there, -1.4 ps once detailed-routed,
+  +7.4 ps after 36 Vt swaps in the ECO, +9.8 ps at sign-off. Setup at SS
+  is 1.3 ps below release 1.0's +11.1 ps, and the outputs' setup at SS
+  rose from +34.3 to +81.5 ps (flat port timing, the hand-off tables).
+- Hold at FF +10.4 ps (+11.8), at SS +24.9 ps (+36.8).
+- Final cells 52,684 (53,591), SLVT 5.2% (4.3%); power 41.44 mW
+  (41.40); drop at 1.25 times peak power VDD 1.06% and VSS 1.20% (0.94%
+  and 0.98%), now worst at the SRAM clock tap buffer in the middle of the
+  bank band; port registers within 42.3 ps of the mean (10.4 ps).
+- The hand-off holds six Liberty models (a late and an early one per
+  corner) in place of three.
+
 Lock, goals and continuous integration
 --------------------------------------
 

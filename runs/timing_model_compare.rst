@@ -1,12 +1,196 @@
-Hand-off constraints and timing model against the flat layout
-=============================================================
+Hand-off constraints and timing models against the flat layout
+==============================================================
 
-The tables come from run ``clean_rebuild_2`` (commit 99c65b0,
+Release 1.0.1
+-------------
+
+The tables come from run ``clean_rebuild_3`` (commit 4c00871,
+runs/clean_rebuild.rst), whose ``make signoff`` ended with
+``make handoff``: ``make model-compare`` wrote the late and early models
+and gave the second table (build/handoff_model/model_compare.txt in the
+run's clone), and ``make handoff-check`` gave the first. The sign-off
+figures are that run's own.
+
+Constraints read back
+~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack of each mode and corner, read back in a fresh ``sta`` session
+with the hand-off netlist and SPEF, against the sign-off run, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, read back
+     - setup, sign-off
+     - hold, read back
+     - hold, sign-off
+   * - func
+     - slow
+     - 9.42 ps
+     - 9.77 ps
+     - 24.87 ps
+     - 24.87 ps
+   * - func
+     - typical
+     - 67.86 ps
+     - 68.15 ps
+     - 19.90 ps
+     - 19.90 ps
+   * - func
+     - fast
+     - 97.09 ps
+     - 96.98 ps
+     - 10.40 ps
+     - 10.39 ps
+   * - shift
+     - slow
+     - 3,177.40 ps
+     - 3,177.74 ps
+     - 24.87 ps
+     - 24.87 ps
+   * - shift
+     - typical
+     - 3,236.46 ps
+     - 3,236.76 ps
+     - 19.90 ps
+     - 19.90 ps
+   * - shift
+     - fast
+     - 3,265.58 ps
+     - 3,265.48 ps
+     - 10.40 ps
+     - 10.39 ps
+
+The largest difference is 0.35 ps (setup at slow, both modes). The check's
+failures on bad inputs were shown on release 1.0's hand-off (below);
+it now also requires the six model files.
+
+Late and early models
+~~~~~~~~~~~~~~~~~~~~~
+
+scripts/model_compare.tcl times every port, check and edge at each corner
+in ``sta``, and five port groups from those:
+
+- flat: the hand-off netlist and SPEF with the functional hand-off
+  constraints and their derates;
+- numeric: the same netlist with the budgets written as numbers against
+  the reference registers' clock arrivals (it must match flat within
+  0.05 ps at every port edge, or the run fails);
+- base: a wrapper that holds ``nerite_rts`` as one cell of
+  ``write_timing_model``'s view, with the numeric budgets, and the top's
+  derate kept off that cell;
+- bounds: the same wrapper with the late model read ``-max`` and the
+  early model ``-min``.
+
+scripts/model_bounds.py writes the two models from the base view and the
+flat and base figures of each port edge (doc/integration.rst, Timing
+models). The check fails if any port edge of the bounds is optimistic
+against flat, or more than 10 ps pessimistic.
+
+Worst slack per group, in ps; a negative difference (bounds minus flat)
+is pessimistic:
+
+.. list-table::
+   :header-rows: 1
+
+Every port edge (808 a corner: 68 inputs and 133 outputs with setup and
+hold on both edges, and the two reset inputs' setup on both edges), model
+minus flat slack::
+
+   slow     every port edge: model minus flat slack from -0.50 to -0.42 ps
+   typical  every port edge: model minus flat slack from -0.50 to -0.44 ps
+   fast     every port edge: model minus flat slack from -0.50 to -0.49 ps
+
+So both models equal flat timing less the 0.5 ps guard everywhere, within
+0.08 ps; the two reset inputs' falling edge, which the base view leaves
+out and the bounds copy from the rising edge, is where the 0.08 ps comes
+from. Against flat timing the base view was 7.0 to 27.2 ps optimistic in
+setup in every group (most at the DAC outputs at slow), 5.2 to 40.1 ps
+in hold apart from ``host_tready`` (most at the DAC outputs at slow), and
+103.1 to 187.1 ps in ``host_tready`` hold.
+
+Seen to fail, on the release 1.0 layout (the hand-off of run
+``clean_rebuild_2``, bounds written by the same scripts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - ``MODEL_PESSIMISM_PS=0.1``
+     - 2,454 ``MISS`` lines, ``FAIL 2454 entries outside 0 to 0.1 ps of
+       pessimism``, exit 1
+   * - the base view's figures at slow in place of the bounds'
+     - 818 ``MISS`` lines, first ``MISS slow host_inputs setup: bounding
+       models 1004.51 ps against flat 983.92 ps``, exit 1
+   * - a figure line ``host_tdata[3] setup rise 12.x`` in the flat file
+     - ``FAIL .../ports_flat_slow.txt:5: cannot read 'host_tdata[3] setup
+       rise 12.x'`` from scripts/model_bounds.py, and the same line from
+       the table step, exit 1
+
+Other driving cells and loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds are moved to flat timing at the hand-off's driving cell
+(BUFx4_ASAP7_75t_L on every input, the clock ports too) and load (5 fF on
+every output). How far they hold elsewhere was probed at the slow corner
+on the release 1.0 layout (the hand-off of run ``clean_rebuild_2`` with
+bounds written by scripts/model_bounds.py from its base model): the
+functional constraints were edited in a copy, the flat and model steps of
+scripts/model_compare.tcl were run on it, and the bounds were not
+rewritten. Model minus flat slack per port edge, in ps (positive is
+optimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - inputs, setup
+     - inputs, hold
+     - outputs, setup
+     - outputs, hold
+   * - none (the hand-off conditions)
+     - -0.50 to -0.42
+     - -0.50
+     - -0.50
+     - -0.50
+   * - 15 fF on every output
+     - -0.50 to -0.42
+     - -0.50
+     - +0.92 to +5.27 (``host_tready`` +5.3)
+     - -3.89 to -0.21
+   * - BUFx2 on the two clock ports
+     - -4.65 to -0.42
+     - +4.67 to +5.80
+     - +4.67 to +5.80
+     - -4.65 to -4.18
+   * - BUFx2 on the data inputs
+     - -1.66 to +1.20
+     - -1.83 to +0.73
+     - -0.50
+     - -0.50
+
+A slower clock edge at the clock port makes the block's insertion longer
+in flat timing, which the models' scalar constraints and load-indexed
+delays cannot follow; a heavier load slows the output drivers more than
+write_timing_model's slope, which carries no derate, says. These are listed as
+limitations in the release notes: for other conditions, rerun
+``make model-compare`` with the top's driving cells and loads in the
+functional constraints, which rewrites the bounds for them.
+
+Release 1.0
+-----------
+
+The tables below come from run ``clean_rebuild_2`` (commit 99c65b0,
 runs/clean_rebuild.rst): ``make signoff`` ended with ``make handoff``,
 whose read-back check (``make handoff-check``) gave the first table, and
 ``make model-compare THREADS=4`` on the same build folder gave the second
-(build/handoff_model/model_compare.txt in the run's clone). The sign-off
-figures are that run's own, from the sign-off tool's report.
+(build/handoff_model/model_compare.txt in the run's clone). The model
+then handed off was ``write_timing_model``'s view, which release 1.0.1
+keeps only as the base of its bounds. The sign-off figures are that run's
+own, from the sign-off tool's report.
 
 The method was first tried on a copy of the layout of final_rtl_freeze
 (build/flow5); the causes below, the runs without derates and the model
@@ -14,7 +198,7 @@ with the driving cell, were measured there, by one-off runs of the same
 scripts on edited copies of the constraints and the model.
 
 Constraints read back
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Each mode's constraints are read in a session with all three corners
 loaded, so that ``at_mean_arrival`` picks one register near the mean
@@ -119,7 +303,7 @@ Seen to fail:
        sign-off``, exit 2
 
 Timing model against the flat layout
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 scripts/model_compare.tcl times five port groups at each corner three
 ways in ``sta``:

@@ -9,56 +9,67 @@ inverse FFT, and streams one 128-bit word per sample to the DAC lane tiles at
 design, `nerite_rts`, with a 1.06 GHz core clock, three receive channels,
 about 48,000 synthesized cells and ten SRAM macros.
 
-![Final layout of run clean_rebuild_2: SRAM macros and standard cells by unit](runs/layout.png)
+![Final layout of run clean_rebuild_3: SRAM macros and standard cells by unit](runs/layout.png)
 
-The picture shows the final layout of run `clean_rebuild_2`, drawn from its
-DEF by scripts/layout_picture.py without the wiring: the eight 256x128
-banks along the south edge with their pin edges, the two scene tables in
-the north-west, the cells coloured by unit (the butterfly lanes above the
-bank band, the render engine in the west, the streamer in the east) and
-the fence of the DAC output stage along the east edge.
+The picture shows the final layout of run `clean_rebuild_3` (release
+1.0.1), drawn from its DEF by scripts/layout_picture.py without the
+wiring: the eight 256x128 banks along the south edge with their pin edges,
+the two scene tables in the north-west, the cells coloured by unit (the
+butterfly lanes above the bank band, the render engine in the west, the
+streamer in the east) and the fence of the DAC output stage along the east
+edge, whose registers stand level with their pins.
 
 ## Status
 
-Release 1.0 is commit 99c65b0, and it is **signed off**
-(doc/release_notes.rst). A fresh clone of that commit ran
-`make signoff THREADS=8` as one command (run `clean_rebuild_2`,
-runs/clean_rebuild.rst, 1 h 44 min); it ended with
-`SIGNOFF PASS nerite_rts: 29 passed; not applicable: lock, frozen,
-antenna, rebuilt, levels`, the project's own checks passed, and it built
-and read back the hand-off set. On the same build,
+Release 1.0.1 is commit 4c00871, and it is **signed off**
+(doc/release_notes.rst). A fresh clone of that commit in a folder of its
+own ran `make signoff THREADS=8` as one command (run `clean_rebuild_3`,
+runs/clean_rebuild.rst, 1 h 55 min); it ended with
+`SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`, the project's own checks passed, and it built and read
+back the hand-off set. On the same build, `signoff run
+signoff/nerite_rts.toml --record` renewed runs/signoff.csv, and
 `signoff run signoff/nerite_rts.toml --release` printed
-`SIGNOFF PASS nerite_rts: 29 passed; not applicable: lock,
-frozen, antenna, rebuilt, levels`. The run's figures are recorded in runs/signoff.csv, and
-signoff/pending is empty. Later commits change only documents and run
-records. The RTL is frozen at commit 1f481c7 and the outline is fixed
-(doc/specification.rst, RTL freeze); the die area is a locked goal.
+`TBD_RELEASE_VERDICT`. signoff/pending is empty. Later commits change
+only documents and run records. The RTL is frozen at commit 1f481c7 and
+the outline is fixed (doc/specification.rst, RTL freeze); the die area is
+a locked goal.
+
+Release 1.0.1 repeats bit for bit in any folder: the clone synthesized
+the same netlist as the project's own checkout and a folder under /tmp
+(runs/synthesis_repeat.rst), placed it identically, and its final DEF is
+byte-identical to a build of the same scripts in the project's checkout.
+Its hand-off holds, for each corner, a late and an early timing model
+that are never optimistic against the block's own derated timing at the
+hand-off conditions (runs/timing_model_compare.rst). Release 1.0 (commit
+99c65b0) stays described in the release notes.
 
 Continuous integration runs the function checks, the flow through global
-placement and the early sign-off check; it does not rebuild the layout.
+placement, synthesis again in a second folder with a byte comparison,
+and the early sign-off check; it does not rebuild the layout.
 
 ## Targets and results
 
-All figures are from run `clean_rebuild_2` (commit 99c65b0), from the
+All figures are from run `clean_rebuild_3` (commit 4c00871), from the
 sign-off run unless the row names another source.
 
 | target | specification | result |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +11.1 ps at SS, +92.5 ps at TT, +131.6 ps at FF |
-| hold at SS, TT and FF | 8 ps uncertainty | +36.8 ps at SS, +20.3 ps at TT, +11.8 ps at FF |
+| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +9.8 ps at SS, +68.2 ps at TT, +97.0 ps at FF |
+| hold at SS, TT and FF | 8 ps uncertainty | +24.9 ps at SS, +19.9 ps at TT, +10.4 ps at FF |
 | host clock | 2,560 ps, asynchronous | met in the same run (slack check, 42 items) |
-| scan shift | 10 ns | setup +3,183 ps, hold +11.8 ps (worst corner) |
-| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 10.4 ps of the mean at SS (limit 47.2 ps) |
-| clock slew at register pins | 60 ps at TT | 27.5 ps |
-| SLVT share | at most 25% of cells | 4.3% of final cells (2,324 of 53,591), 4.2% at global placement (own check) |
-| outline and utilization | about 3:2, 52%, fixed at RTL freeze | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.4% at global placement, 53.6% final |
+| scan shift | 10 ns | setup +3,178 ps, hold +10.4 ps (worst corner) |
+| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 42.3 ps of the mean at SS (limit 47.2 ps) |
+| clock slew at register pins | 60 ps at TT | 26.2 ps |
+| SLVT share | at most 25% of cells | 5.2% of final cells (2,735 of 52,684), 4.7% at global placement (own check) |
+| outline and utilization | about 3:2, 52%, fixed at RTL freeze | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.4% final |
 | routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass |
-| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 0.94%, VSS 0.98%, worst SRAM supply pin 0.57% (runs/ir_report.rst); 0.78% at the peak power itself (limit 2.4%) |
-| peak power | on the sustained 64-target run | 41.40 mW at TT on the render window (21.61 mW of it the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) |
+| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 1.06%, VSS 1.20%, worst SRAM supply pin 0.57% (own check, build/handoff/ir_report.rst); 0.96% at the peak power itself (limit 2.4%) |
+| peak power | on the sustained 64-target run | 41.44 mW at TT on the render window (21.61 mW of it the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) |
 | DAC rate, sustained workload | 100 MS/s | 100.05 MS/s (bench) |
 | trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run (bench) |
 | lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every bench run |
-| cells | about 50,000 (estimate) | 47,795 synthesized at three channels (57,710 at four in the trial, runs/trial_synthesis.rst); 53,591 placed with taps, tree and repair |
+| cells | about 50,000 (estimate) | 47,358 synthesized at three channels (57,710 at four in the trial, runs/trial_synthesis.rst); 52,684 final with taps, tree and repair |
 | coverage | 90% of lines and branches | 99.85% of lines, 99.67% of branches |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) |
 
@@ -70,11 +81,11 @@ drop at their pins) are estimates.
 
 Nothing is open at sign-off. The limits of the evidence and of the views
 are listed in doc/release_notes.rst, Known limitations: typical-only SRAM
-views, timing models without derates, drop figures valid for the
-described bump array only, the DAC output registers in the middle of their
-fence rather than level with their pins, a setup margin at SS of 11.1 ps
-set by lane paths and the DAC ready input, and synthesis that repeats only
-within one folder.
+views; timing models that are exact only at the hand-off's driving cell
+and load (up to 5.8 ps optimistic with a slower clock-port driver, on the
+release 1.0 layout); drop figures valid for the described bump array
+only; and a setup margin at SS of 9.8 ps, set by the DAC ready input's
+path to the southernmost DAC output register.
 
 ## Using the repository
 
@@ -85,9 +96,11 @@ The test command, which continuous integration runs through `.ci/run`, is:
 It runs the sign-off tool's function checks (lock, design, bench, coverage
 and mutants), the flow from synthesis through global placement with the
 floorplan and scan check, and the sign-off tool's early check on the placed
-database. .ci/run first installs make, gzip and util-linux from Debian and
-NumPy from PyPI (requirements.txt). On a clean checkout of commit ec4791b, with an empty home and temporary
-folder, it passed in 17.9 minutes on 4 threads.
+database, and synthesizes again in a second folder under /tmp and
+compares the two netlists byte for byte (`make synth-repeat`). .ci/run
+first installs make, gzip and util-linux from Debian and NumPy from PyPI
+(requirements.txt). On a clean checkout of commit 1e30da4, with an empty
+home folder, it passed in 17.0 minutes on 4 threads.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
@@ -97,19 +110,20 @@ It builds every stage, runs every check of `signoff run
 signoff/nerite_rts.toml` on the build folder, then the project's own checks
 (`make own-checks`), then collects and reads back the hand-off set
 (`make handoff`). It fails if any of the three fails. Run
-`clean_rebuild_2` took 1 h 44 min on 8 threads, 49 minutes of it in
-routing; detailed routing needs about 23 GB of memory.
+`clean_rebuild_3` took 1 h 55 min on 8 threads, 50 minutes of it in
+routing; detailed routing needs about 24 GB of memory.
 
 | target | result |
 |---|---|
-| `make synth` | netlist build/flow/1_synth.v, on one thread with address randomization off |
+| `make synth` | netlist build/flow/1_synth.v, on one thread with address randomization off, sorted after `splitnets` |
+| `make synth-repeat` | synthesis again in /tmp/nerite-synth-repeat/second-folder, compared byte for byte (part of `make ci`) |
 | `make floorplan pdn scan place` | checkpoints build/flow/1_floorplan.odb to 4_place.odb |
 | `make cts route eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb and 6_final.odb |
 | `make gds` | build/flow/6_final.gds |
-| `make views` | LEF abstract, a Liberty model per corner (each in its own session), a resolved SDC per mode |
-| `make handoff` | GDS, LEF, Liberty, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make handoff-check` |
+| `make views` | LEF abstract, a base Liberty model per corner (each in its own session, not handed off), a resolved SDC per mode |
+| `make handoff` | GDS, LEF, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make model-compare` and `make handoff-check` |
 | `make handoff-check` | each hand-off SDC read in OpenSTA with the netlist and SPEF at every corner, against the sign-off slack |
-| `make model-compare` | the timing models against flat timing, per port group and corner |
+| `make model-compare` | the late and early Liberty models of each corner written into build/handoff, and timed against flat timing per port, edge and corner (fails on any optimistic edge or on more than 10 ps of pessimism) |
 | `make own-checks` | scan shift through every chain, reset unknown-state simulation, project figures |
 | `make ir-report` | drop at 1.25 times peak power per rail and at the SRAM pins, with drop maps |
 | `make window-power` | power of each window of a sustained chirp, by the sign-off power check |
@@ -142,9 +156,10 @@ and corner (runs/own_checks.rst).
   for bit
 - doc/design_review.rst: the plan review's findings and what covers them
 - doc/integration.rst: notes for chip integration
-- doc/release_notes.rst: release 1.0, its hand-off set and known
-  limitations
+- doc/release_notes.rst: releases 1.0.1 and 1.0, their hand-off sets and
+  known limitations
 - runs/: the run table (runs.csv) and a record of each run that decided
-  something; runs/clean_rebuild.rst for the release run,
-  runs/clock_tree.rst, runs/ir_report.rst, runs/window_power.rst and
-  runs/timing_model_compare.rst
+  something; runs/clean_rebuild.rst for the release runs,
+  runs/synthesis_repeat.rst, runs/dac_output_stage.rst,
+  runs/timing_model_compare.rst, runs/clock_tree.rst, runs/ir_report.rst
+  and runs/window_power.rst
