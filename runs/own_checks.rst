@@ -153,8 +153,72 @@ The sign-off tool's own clock figures on the same layout are a mean
 insertion of 290.0 ps for ``core_clk`` at SS, a skew of 125.4 ps and a
 clock slew of 32.4 ps at TT (runs/signoff.csv holds the recorded subset).
 
-Figures of the release run
---------------------------
+Figures of the release 1.0.1 run
+--------------------------------
+
+``make signoff`` of run ``clean_rebuild_3`` (commit 4c00871,
+runs/clean_rebuild.rst) ran ``make own-checks`` on its build after the
+sign-off run, with that run's drop results. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan
+     - pass: 16 chains, 4,738 flops
+   * - reset
+     - pass in all three orders on 1_synth.v and final.v
+   * - utilization
+     - 52.1% at global placement, 53.4% on the final layout
+   * - SLVT share
+     - 4.7% placed (2,269 of 47,792 cells), 5.2% final (2,735 of 52,684)
+   * - static drop at 1.25 times peak power
+     - at the render window's 41.44 mW: VDD 7.43 mV (1.06%) and VSS
+       8.43 mV (1.20%), both at the SRAM clock tap buffer
+       ``clkbuf_sram_tap_1``; worst SRAM supply pin 3.98 mV (0.57%, VSS of
+       scene table 0); limit 3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion (ps)
+     - mean (ps)
+     - skew (ps)
+     - clock pins
+   * - ``core_clk``
+     - slow
+     - 211.6 to 342.7
+     - 293.9
+     - 131.1
+     - 4,547
+   * - ``core_clk``
+     - fast
+     - 132.7 to 224.2
+     - 175.2
+     - 91.5
+     - 4,547
+   * - ``host_clk``
+     - slow
+     - 163.2 to 175.5
+     - 167.3
+     - 12.3
+     - 219
+   * - ``host_clk``
+     - fast
+     - 96.4 to 104.9
+     - 99.4
+     - 8.6
+     - 219
+
+The sign-off tool's own figures on that layout: mean ``core_clk``
+latency 273.4 ps at SS, clock slew 26.2 ps at TT, port registers within
+42.3 ps of the mean (limit 47.2 ps).
+
+Figures of the release 1.0 run
+------------------------------
 
 ``make signoff`` of run ``clean_rebuild_2`` (commit 99c65b0,
 runs/clean_rebuild.rst) ran ``make own-checks`` on its build after the

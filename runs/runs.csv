@@ -44,3 +44,6 @@ release_1_0,99c65b0,signoff --release,0.011054,,0.011791,,0,,signoff run --relea
 dac_registers_middle,b83fc81,global placement,-0.02753,-435.14,0.03076,,,18284,netlist md5 1c08da24; DAC output registers in the fence's middle rows as in release 1.0; dac_tready to registers -27.5 ps; runs/dac_output_stage.rst
 dac_registers_level,1e30da4,global placement,-0.05298,-219.94,0.03122,,,18229,same netlist; registers level with their pins; dac_tready to registers -9.4 ps and registers to pins +120.1 ps; chosen; runs/dac_output_stage.rst
 dev_1_0_1_place,1e30da4,global placement,-0.0086,-8.60,0.03289,,,,netlist md5 b0aff517 (sorted after splitnets); DAC registers level with their pins; dac_tready to registers +8.3 ps; same placement in a clean clone at 4 threads (compare_placement.sh: 53298 cells, 0 moved)
+first_build_1_0_1,1e30da4,whole flow and signoff --record,-0.004041,,0.012953,0,0,,build/flow in the project checkout; sorted netlist and DAC registers level with their pins; SIGNOFF FAIL on slack alone (dac_tready to dac_out_data[0]); its figures renewed runs/signoff.csv (commit 4c00871)
+route_margin_1_0_1,2886c9b,route to sign-off,0.009768,,0.010395,0,0,,build/flow_r from build/flow's clock tree with setup repaired to 10 ps at global route; SIGNOFF PASS 30 passed; own checks and hand-off pass; final DEF byte-identical to clean_rebuild_3
+clean_rebuild_3,4c00871,whole make signoff,0.009768,0,0.010395,0,0,,SIGNOFF PASS: 30 passed; own checks and hand-off pass; 6870 s on 8 threads; power 41.44 mW; release 1.0.1 build; runs/clean_rebuild.rst
