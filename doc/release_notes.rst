@@ -50,12 +50,46 @@ What changed, and why:
   ``signoff run signoff/nerite_rts.toml -D flow=build/flow --record``
   renewed runs/signoff.csv, and then
   ``signoff run signoff/nerite_rts.toml -D flow=build/flow --release``
-  printed the verdict lines below. The tool's report marks the run as a
-  release with no check left unrun.
+  printed the verdict lines below, in 1,230 s on 8 threads. The tool's
+  report marks the run as a release with no check left unrun.
 
   ::
 
-TBD_RELEASE_LINES
+      PASS  lock         2 of 2 items passed, 0 s
+      N/A   frozen       the configuration freezes nothing
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      PASS  size         2 of 2 items passed, 51 s
+      PASS  design       14 of 14 items passed, 53 s
+      PASS  structure    6 of 6 items passed, 61 s
+      N/A   antenna      the kit has no antenna rules
+      PASS  bench        16 of 16 items passed, 79 s
+      PASS  coverage     3 of 3 items passed, 118 s
+      PASS  equiv        6 of 6 items passed, 174 s
+      PASS  placement    4 of 4 items passed, 244 s
+      PASS  crossings    6 of 6 items passed, 260 s
+      PASS  electrical   13 of 13 items passed, 306 s
+      PASS  parasitics   3 of 3 items passed, 310 s
+      PASS  corners      11 of 11 items passed, 311 s
+      PASS  slack        42 of 42 items passed, 312 s
+      PASS  lvs          7 of 7 items passed, 346 s
+      PASS  grid         7 of 7 items passed, 384 s
+      PASS  exceptions   3 of 3 items passed, 491 s
+      PASS  constrained  19 of 19 items passed, 492 s
+      PASS  clocks       16 of 16 items passed, 492 s
+      PASS  sdc          21 of 21 items passed, 492 s
+      PASS  power        4 of 4 items passed, 669 s
+      PASS  macros       11 of 11 items passed, 802 s
+      PASS  gatesim      24 of 24 items passed, 828 s
+      PASS  routing      6 of 6 items passed, 912 s
+      PASS  ir           2 of 2 items passed, 1016 s
+      PASS  rtl          7 of 7 items passed, 1046 s
+      PASS  drc          3 of 3 items passed, 1125 s
+      PASS  mutants      2 of 2 items passed, 1173 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  faults       3 of 3 items passed, 47 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 - Setup slack at SS +9.8 ps, TT +68.2 ps, FF +97.0 ps; hold +24.9, +19.9
   and +10.4 ps; power 41.44 mW on the render window; drop at 1.25 times

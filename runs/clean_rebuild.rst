@@ -459,6 +459,21 @@ What differed from clean_rebuild_2 (release 1.0):
 - The hand-off holds six Liberty models (a late and an early one per
   corner) in place of three.
 
+Record and release on clean_rebuild_3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the clone, on the same build:
+``signoff run signoff/nerite_rts.toml -D flow=build/flow --record --out
+build/signoff/record`` (started 12:58, beside the run's own checks and
+hand-off) ended with ``SIGNOFF PASS nerite_rts: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record`` after 1,560 s and
+renewed runs/signoff.csv (committed as 0453096); then
+``signoff run signoff/nerite_rts.toml -D flow=build/flow --release --out
+build/signoff/release`` ended with ``SIGNOFF PASS nerite_rts: 30 passed;
+not applicable: frozen, antenna, rebuilt, levels`` after 1,230 s, its
+report marked as a release with no check left unrun (verdict lines in
+doc/release_notes.rst).
+
 Lock, goals and continuous integration
 --------------------------------------
 

@@ -47,3 +47,5 @@ dev_1_0_1_place,1e30da4,global placement,-0.0086,-8.60,0.03289,,,,netlist md5 b0
 first_build_1_0_1,1e30da4,whole flow and signoff --record,-0.004041,,0.012953,0,0,,build/flow in the project checkout; sorted netlist and DAC registers level with their pins; SIGNOFF FAIL on slack alone (dac_tready to dac_out_data[0]); its figures renewed runs/signoff.csv (commit 4c00871)
 route_margin_1_0_1,2886c9b,route to sign-off,0.009768,,0.010395,0,0,,build/flow_r from build/flow's clock tree with setup repaired to 10 ps at global route; SIGNOFF PASS 30 passed; own checks and hand-off pass; final DEF byte-identical to clean_rebuild_3
 clean_rebuild_3,4c00871,whole make signoff,0.009768,0,0.010395,0,0,,SIGNOFF PASS: 30 passed; own checks and hand-off pass; 6870 s on 8 threads; power 41.44 mW; release 1.0.1 build; runs/clean_rebuild.rst
+record_1_0_1,4c00871,signoff --record,0.009768,,0.010395,,0,,signoff run --record on the build of clean_rebuild_3: SIGNOFF PASS 29 passed (record written); 1560 s beside the run's own checks and hand-off; runs/signoff.csv
+release_1_0_1,4c00871,signoff --release,0.009768,,0.010395,,0,,signoff run --release on the build of clean_rebuild_3: SIGNOFF PASS 30 passed; report marks a release with nothing unrun; doc/release_notes.rst

@@ -30,14 +30,16 @@ rebuilt, levels`, the project's own checks passed, and it built and read
 back the hand-off set. On the same build, `signoff run
 signoff/nerite_rts.toml --record` renewed runs/signoff.csv, and
 `signoff run signoff/nerite_rts.toml --release` printed
-`TBD_RELEASE_VERDICT`. signoff/pending is empty. Later commits change
+`SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`, its report marked as a release with no check unrun. signoff/pending is empty. Later commits change
 only documents and run records. The RTL is frozen at commit 1f481c7 and
 the outline is fixed (doc/specification.rst, RTL freeze); the die area is
 a locked goal.
 
-Release 1.0.1 repeats bit for bit in any folder: the clone synthesized
-the same netlist as the project's own checkout and a folder under /tmp
-(runs/synthesis_repeat.rst), placed it identically, and its final DEF is
+Release 1.0.1's build repeated bit for bit in every folder tried: the
+release clone synthesized the same netlist as the project's own checkout,
+a clean clone for continuous integration and folders under /tmp
+(runs/synthesis_repeat.rst), placed it identically, and wrote a final DEF
 byte-identical to a build of the same scripts in the project's checkout.
 Its hand-off holds, for each corner, a late and an early timing model
 that are never optimistic against the block's own derated timing at the
@@ -99,8 +101,10 @@ floorplan and scan check, and the sign-off tool's early check on the placed
 database, and synthesizes again in a second folder under /tmp and
 compares the two netlists byte for byte (`make synth-repeat`). .ci/run
 first installs make, gzip and util-linux from Debian and NumPy from PyPI
-(requirements.txt). On a clean checkout of commit 1e30da4, with an empty
-home folder, it passed in 17.0 minutes on 4 threads.
+(requirements.txt). On clean checkouts with an empty home folder it passed
+in 17.0 minutes on 4 threads (commit 1e30da4) and in 22.4 minutes (commit
+2f1fceb, beside the release run's sign-off runs); later commits change
+only documents and run records.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
