@@ -2,13 +2,22 @@
 
 SHELL := /bin/bash
 
+# Level: nerite_rts (release 1.0.1) or nerite_rts4 (four channels)
+# Every value that differs by level stands in its settings file, which
+# the flow scripts read as well.
+LEVEL ?= nerite_rts
+include flow/levels/$(LEVEL).mk
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD_DIR ?= build/flow
+BUILD_DIR ?= $(LEVEL_BUILD)
 THREADS ?= 8
 VT_LIST ?= LVT SLVT
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files read from $(LEVEL_DESIGN))
+endif
 
-export PLATFORM_DIR BUILD_DIR THREADS VT_LIST RTL_FILES
+export LEVEL PLATFORM_DIR BUILD_DIR THREADS VT_LIST RTL_FILES
 export TMPDIR = /tmp
 export QT_QPA_PLATFORM = offscreen
 
@@ -29,7 +38,7 @@ all: place
 # and so the folder: flow/synth.tcl sorts the design after it, and
 # synth-repeat checks that a second folder gives the same bytes.
 synth: $(BUILD_DIR)/1_synth.v
-$(BUILD_DIR)/1_synth.v: flow/synth.tcl $(RTL_FILES)
+$(BUILD_DIR)/1_synth.v: flow/synth.tcl flow/level.tcl flow/levels/$(LEVEL).mk $(RTL_FILES)
 	YOSYS_MAX_THREADS=1 setarch -R yosys -c flow/synth.tcl > $(LOG)/synth.log 2>&1 || (tail -20 $(LOG)/synth.log; exit 1)
 	cat $(BUILD_DIR)/synth_units.txt
 
@@ -39,20 +48,20 @@ SYNTH_REPEAT_DIR ?= /tmp/nerite-synth-repeat
 .PHONY: synth-repeat
 synth-repeat: $(BUILD_DIR)/1_synth.v
 	@test -n "$(SYNTH_REPEAT_DIR)" && rm -rf $(SYNTH_REPEAT_DIR) && mkdir -p $(SYNTH_REPEAT_DIR)/second-folder
-	cp -r Makefile design.json rtl flow $(SYNTH_REPEAT_DIR)/second-folder/
+	cp -r Makefile design.json designs rtl flow $(SYNTH_REPEAT_DIR)/second-folder/
 	@echo "Synthesizing again in $(SYNTH_REPEAT_DIR)/second-folder"
-	@cd $(SYNTH_REPEAT_DIR)/second-folder && $(MAKE) --no-print-directory synth BUILD_DIR=build/flow > synth_make.log 2>&1 || \
+	@cd $(SYNTH_REPEAT_DIR)/second-folder && $(MAKE) --no-print-directory synth BUILD_DIR=$(LEVEL_BUILD) > synth_make.log 2>&1 || \
 	  { tail -20 $(SYNTH_REPEAT_DIR)/second-folder/synth_make.log; echo "FAIL synthesis in $(SYNTH_REPEAT_DIR)/second-folder"; exit 1; }
-	@if cmp -s $(BUILD_DIR)/1_synth.v $(SYNTH_REPEAT_DIR)/second-folder/build/flow/1_synth.v; then \
-	  echo "Synthesis repeats: $(CURDIR)/$(BUILD_DIR)/1_synth.v and $(SYNTH_REPEAT_DIR)/second-folder/build/flow/1_synth.v are equal, md5 $$(md5sum < $(BUILD_DIR)/1_synth.v | cut -c1-32)"; \
+	@if cmp -s $(BUILD_DIR)/1_synth.v $(SYNTH_REPEAT_DIR)/second-folder/$(LEVEL_BUILD)/1_synth.v; then \
+	  echo "Synthesis repeats: $(CURDIR)/$(BUILD_DIR)/1_synth.v and $(SYNTH_REPEAT_DIR)/second-folder/$(LEVEL_BUILD)/1_synth.v are equal, md5 $$(md5sum < $(BUILD_DIR)/1_synth.v | cut -c1-32)"; \
 	else \
-	  diff $(BUILD_DIR)/1_synth.v $(SYNTH_REPEAT_DIR)/second-folder/build/flow/1_synth.v | head -10; \
+	  diff $(BUILD_DIR)/1_synth.v $(SYNTH_REPEAT_DIR)/second-folder/$(LEVEL_BUILD)/1_synth.v | head -10; \
 	  echo "FAIL synthesis in $(SYNTH_REPEAT_DIR)/second-folder gave another netlist than $(BUILD_DIR)/1_synth.v"; exit 1; \
 	fi
 
 # Floorplan, macros, taps and pins
 floorplan: $(BUILD_DIR)/1_floorplan.odb
-$(BUILD_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/load.tcl $(BUILD_DIR)/1_synth.v
+$(BUILD_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/load.tcl flow/level.tcl flow/levels/$(LEVEL).mk $(BUILD_DIR)/1_synth.v
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG)/floorplan.log | grep -E "^(Cell area|Core|Fenced|Widening)|ERROR"; test $${PIPESTATUS[0]} -eq 0
 
 # Power grid and its drop estimate
@@ -77,7 +86,7 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 
 # Early sign-off on the placed design
 early: $(BUILD_DIR)/4_place.odb
-	signoff run signoff/nerite_rts.toml --early $(BUILD_DIR)/4_place.odb
+	signoff run $(LEVEL_CONFIG) -D flow=$(BUILD_DIR) --early $(BUILD_DIR)/4_place.odb
 
 # Continuous integration: synthesis through global placement
 flow-ci: place check-floorplan
@@ -97,18 +106,50 @@ build/views/%_nopower.lib: scripts/strip_macro_power.py
 
 # Bench, coverage and mutants of the sign-off tool
 function: macro-views
-	signoff run signoff/nerite_rts.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(LEVEL_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(LEVEL_FUNCTION)
 
-# Continuous integration: function checks, the flow through global placement,
-# synthesis repeated in a second folder, and the early sign-off on the
-# placed design
-ci: function flow-ci synth-repeat early
+# Release 1.0.1 unchanged: nerite_rts's netlist and global placement
+# against the checksums recorded from its release build
+RELEASE_SUMS = flow/release_1_0_1.md5
+.PHONY: release-check
+release-check: $(BUILD_DIR)/4_place.odb
+	@test "$(LEVEL)" = nerite_rts || { echo "release-check is for nerite_rts, not $(LEVEL)"; exit 1; }
+	scripts/release_check.sh $(RELEASE_SUMS) $(BUILD_DIR)
+
+# Continuous integration of one level: function checks, the flow through
+# global placement with the floorplan check, and the early sign-off on the
+# placed design; for nerite_rts also synthesis in a second folder and the
+# release checksums
+CI_STEPS_nerite_rts = function flow-ci synth-repeat early release-check
+CI_STEPS_nerite_rts4 = function flow-ci early
+.PHONY: ci-level
+ci-level:
+	@for step in $(CI_STEPS_$(LEVEL)); do \
+	  echo "== $(LEVEL): make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL $(LEVEL): make $$step"; exit 1; }; \
+	done; \
+	echo "== $(LEVEL): passed"
+
+# Continuous integration: both levels side by side, each in its own folders
+# The derivative's make starts without the folders that this one exports.
+CI_LOGS ?= build/ci
+ci: macro-views
+	@mkdir -p $(CI_LOGS)
+	@echo "Starting nerite_rts4 in the background, log $(CI_LOGS)/nerite_rts4.log"
+	@env -u BUILD_DIR -u RTL_FILES -u SCRATCH_DIR -u CHECKS_DIR \
+	  $(MAKE) --no-print-directory ci-level LEVEL=nerite_rts4 > $(CI_LOGS)/nerite_rts4.log 2>&1 & derivative=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-level LEVEL=nerite_rts || status=1; \
+	echo "Waiting for nerite_rts4"; \
+	wait $$derivative || status=1; \
+	sed 's/^/nerite_rts4: /' $(CI_LOGS)/nerite_rts4.log; \
+	exit $$status
 
 # Full sign-off from a clean build: every check of the sign-off tool, then
 # the project's own checks
 # and the hand-off collection from the same build
 signoff: gds views macro-views
-	signoff run signoff/nerite_rts.toml -D flow=$(BUILD_DIR) -j $(THREADS) || status=$$?; \
+	signoff run $(LEVEL_CONFIG) -D flow=$(BUILD_DIR) -j $(THREADS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $${status:-0}

@@ -2,7 +2,8 @@
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
-set scratch [expr {[info exists ::env(SCRATCH_DIR)] ? $::env(SCRATCH_DIR) : "build/backend"}]
+source flow/level.tcl
+set scratch [expr {[info exists ::env(SCRATCH_DIR)] ? $::env(SCRATCH_DIR) : $::level(LEVEL_SCRATCH)}]
 file mkdir $scratch
 set_thread_count $::env(THREADS)
 suppress_message STA 1212

@@ -9,7 +9,7 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_verilog $build/1_synth.v
-link_design nerite_rts
+link_design $::level(LEVEL_TOP)
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -74,17 +74,21 @@ set pitch_y [expr {2 * $row_height}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $pitch_y) * $pitch_y}]
 
-# Fix the outline at RTL freeze
-# The frozen netlist's cells, with taps and scan at global placement, and
-# the macros fill 52.3% of this core (run place_rtl_freeze), whose sides
-# are 1.497:1. The estimate above came to the same outline.
-set frozen_width 228.798
-set frozen_height 152.820
-if {abs($width - $frozen_width) > 1e-6 || abs($height - $frozen_height) > 1e-6} {
-  puts [format "The netlist would size the core %.3f x %.3f um; the frozen outline stands" $width $height]
+# Take the level's fixed outline where it has one
+# nerite_rts: the frozen netlist's cells, with taps and scan at global
+# placement, and the macros fill 52.3% of this core (run place_rtl_freeze),
+# whose sides are 1.497:1. The estimate above came to the same outline.
+set frozen_width $::level(LEVEL_CORE_WIDTH)
+set frozen_height $::level(LEVEL_CORE_HEIGHT)
+if {$frozen_width ne "" && $frozen_height ne ""} {
+  if {abs($width - $frozen_width) > 1e-6 || abs($height - $frozen_height) > 1e-6} {
+    puts [format "The netlist would size the core %.3f x %.3f um; the fixed outline stands" $width $height]
+  }
+  set width $frozen_width
+  set height $frozen_height
+} else {
+  puts [format "Core sized from the netlist, no fixed outline: %.3f x %.3f um" $width $height]
 }
-set width $frozen_width
-set height $frozen_height
 set margin 2.16
 set core_x0 $margin
 set core_y0 $margin
@@ -290,13 +294,13 @@ set taken [dict create]
 set middle_y [expr {round(($core_y0 + $core_y1) / 2 * $dbu)}]
 set row [expr {round($row_height * $dbu)}]
 set site [expr {round($site_width * $dbu)}]
-set level 0
+set beside_port 0
 set fallback 0
 foreach inst [$group getInsts] {
   set ys [port_y $inst]
   if {[llength $ys]} {
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    incr level
+    incr beside_port
   } else {
     set y $middle_y
     incr fallback
@@ -307,7 +311,7 @@ foreach inst [$group getInsts] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-puts "Fenced instances placed level with a port: $level, in the middle rows: $fallback"
+puts "Fenced instances placed level with a port: $beside_port, in the middle rows: $fallback"
 
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

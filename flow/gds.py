@@ -8,7 +8,6 @@ import pya
 
 platform = os.environ["PLATFORM_DIR"]
 build = os.environ["BUILD_DIR"]
-top = "nerite_rts"
 
 
 def fail(message):
@@ -18,6 +17,23 @@ def fail(message):
     sys.exit(1)
 
 
+def level_settings():
+    """Read the settings file of the level that make names."""
+    path = os.path.join("flow", "levels", os.environ.get("LEVEL") or "nerite_rts") + ".mk"
+    settings = {}
+    with open(path) as file:
+        for line in file:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = re.match(r"(LEVEL_[A-Z_]+)\s*=\s*(.*)$", line)
+            if not match:
+                fail(f"unparsed line in {path}: {line}")
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+top = level_settings()["LEVEL_TOP"]
 definition = os.path.join(build, "6_final.def")
 output = os.path.join(build, "6_final.gds")
 

@@ -2,6 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
+source flow/level.tcl
 set_thread_count $::env(THREADS)
 
 # Read slow LVT and SLVT cells, then the macros' typical views

@@ -4,7 +4,9 @@ yosys -import
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
-set top nerite_rts
+source flow/level.tcl
+set top $::level(LEVEL_TOP)
+set prefix $::level(LEVEL_PREFIX)
 # Map for 780 ps, which leaves the 28 ps uncertainty, setup, 5% derate and
 # wire delay out of the 943 ps period
 set period 780
@@ -31,8 +33,20 @@ read_slang --threads 1 --keep-hierarchy --top $top -D SYNTHESIS --ignore-asserti
 setattr -unset init
 hierarchy -check -top $top
 
+# Find the module that holds the units
+# A derivative's top is a wrapper with one instance of it, named by the
+# level's prefix.
+set core $top
+if {$prefix ne ""} {
+  set core [string trim [tee -q -s result.string select -list-mod $top/c:[string trimright $prefix .] %M]]
+  if {$core eq "" || [llength [split $core "\n"]] != 1} {
+    error "no single module under $top/[string trimright $prefix .]: '$core'"
+  }
+  puts "Units are counted under $prefix ($core)"
+}
+
 # Keep each unit of the top whole until mapping
-set units [tee -q -s result.string select -list-mod $top/c:* %M]
+set units [tee -q -s result.string select -list-mod $core/c:* %M]
 foreach unit [split [string trim $units] "\n"] {
   if {[string match "*fake*" $unit] || [string match "*ASAP7*" $unit]} continue
   setattr -mod -set keep_hierarchy 1 $unit
@@ -101,10 +115,13 @@ check -assert -mapped
 write_verilog -noattr -nohex -nodec $build/1_synth.v
 tee -o $build/synth_flat_stat.txt stat {*}$lib_args {*}[concat {*}[lmap file $macro_files {list -liberty $file}]]
 
-# Count cells per unit
+# Count cells per unit, below the wrapper of a derivative
 set counts [dict create]
 foreach cell [split [string trim [tee -q -s result.string select -list $top/c:*]] "\n"] {
-  set name [string range $cell [string length $top/] end]
+  set name [string trimleft [string range $cell [string length $top/] end] \\]
+  if {$prefix ne "" && [string first $prefix $name] == 0} {
+    set name [string range $name [string length $prefix] end]
+  }
   set unit [regsub {\[[0-9]+\]} [lindex [split [string trimleft $name \\] .] 0] {}]
   if {![string match u_* $unit] && ![string match g_* $unit]} { set unit top }
   dict incr counts $unit

@@ -2,7 +2,9 @@
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
-set scratch [expr {[info exists ::env(SCRATCH_DIR)] ? $::env(SCRATCH_DIR) : "build/backend"}]
+source flow/level.tcl
+set top $::level(LEVEL_TOP)
+set scratch [expr {[info exists ::env(SCRATCH_DIR)] ? $::env(SCRATCH_DIR) : $::level(LEVEL_SCRATCH)}]
 set view $::env(VIEW)
 if {$view ni {abstract slow typical fast func shift}} {
   error "VIEW must be abstract, slow, typical, fast, func or shift, not '$view'"
@@ -42,7 +44,7 @@ read_db $build/6_final.odb
 
 # Write the abstract
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $build/nerite_rts.lef
+  write_abstract_lef -bloat_occupied_layers $build/$top.lef
   exit
 }
 
@@ -57,16 +59,16 @@ if {$view in {func shift}} {
   }
   set ::clock_tree_built 1
   read_sdc constraints/nerite_rts_$view.sdc
-  write_sdc -no_timestamp -digits 4 $scratch/nerite_rts_$view.sdc
+  write_sdc -no_timestamp -digits 4 $scratch/${top}_$view.sdc
 
   # Add a title and where the file came from
-  set written [open $scratch/nerite_rts_$view.sdc]
+  set written [open $scratch/${top}_$view.sdc]
   set text [read $written]
   close $written
   if {[regexp -line {^\s*(source|include)\s} $text]} {
     error "write_sdc left a sourced file in the $view constraints"
   }
-  set resolved [open $build/nerite_rts_$view.sdc w]
+  set resolved [open $build/${top}_$view.sdc w]
   puts $resolved "# Nerite-RTS $view mode, resolved for hand-off"
   puts $resolved "# write_sdc of constraints/nerite_rts_$view.sdc, read on $build/6_final.odb"
   puts $resolved "# with $build/6_final.spef at the slow, typical and fast corners."
@@ -97,14 +99,14 @@ set_propagated_clock [all_clocks]
 # the routed block's derated timing and writes the late and early models
 # that are handed off (make model-compare).
 set_clock_latency -source 0 [all_clocks]
-set model $build/nerite_rts_$view.lib
-write_timing_model -library_name nerite_rts_$view $model
+set model $build/${top}_$view.lib
+write_timing_model -library_name ${top}_$view $model
 
 # Mark the SRAM timing as typical only, and what the model leaves out
 # write_timing_model sets every derate aside while it measures, and it
 # keeps only the latest clock-to-output delay of each output, which hold
 # checks at the top then use too.
-set remark "Base timing model of nerite_rts at the $view corner, functional mode, not for hand-off.\
+set remark "Base timing model of $top at the $view corner, functional mode, not for hand-off.\
  The SRAM macros fakeram_256x128 and fakeregfile_64x64 have a typical Liberty\
  view only, which is used at every corner, so their part of each arc is an\
  estimate. The arcs carry no on-chip variation derate, and each output has\

@@ -1,0 +1,22 @@
+# nerite_rts, release 1.0.1
+
+# Top, core instance and configuration
+LEVEL_TOP = nerite_rts
+LEVEL_PREFIX =
+LEVEL_DESIGN = design.json
+LEVEL_CONFIG = signoff/nerite_rts.toml
+
+# Build folders
+LEVEL_BUILD = build/flow
+LEVEL_SCRATCH = build/backend
+LEVEL_CHECKS = build/checks
+LEVEL_SIGNOFF = build/signoff/nerite_rts
+LEVEL_FUNCTION = build/signoff/function
+LEVEL_HANDOFF = build/handoff
+LEVEL_BENCH = build/tb
+
+# Core outline in um, fixed at RTL freeze
+# Pins, fence, macro band and bumps are placed from it by flow/floorplan.tcl
+# and flow/pdn.tcl.
+LEVEL_CORE_WIDTH = 228.798
+LEVEL_CORE_HEIGHT = 152.820

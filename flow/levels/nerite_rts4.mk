@@ -1,0 +1,22 @@
+# nerite_rts4, the four-channel derivative
+
+# Top, core instance and configuration
+LEVEL_TOP = nerite_rts4
+LEVEL_PREFIX = u_core.
+LEVEL_DESIGN = designs/nerite_rts4.json
+LEVEL_CONFIG = signoff/nerite_rts4.toml
+
+# Build folders
+LEVEL_BUILD = build/nerite_rts4/flow
+LEVEL_SCRATCH = build/nerite_rts4/backend
+LEVEL_CHECKS = build/nerite_rts4/checks
+LEVEL_SIGNOFF = build/signoff/nerite_rts4
+LEVEL_FUNCTION = build/signoff/function_nerite_rts4
+LEVEL_HANDOFF = build/nerite_rts4/handoff
+LEVEL_BENCH = build/nerite_rts4/tb
+
+# Core outline in um
+# Empty until it is fixed: flow/floorplan.tcl then sizes a 3:2 core at 52%
+# from the netlist.
+LEVEL_CORE_WIDTH =
+LEVEL_CORE_HEIGHT =
