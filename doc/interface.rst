@@ -119,7 +119,9 @@ Ports
 Both streams follow AXI4-Stream: a word is transferred at a rising edge of
 its clock at which valid and ready are both sampled high. Once the block
 raises ``dac_tvalid`` it keeps the word and its sideband signals stable until
-the transfer. The block never waits for ``host_tvalid`` before raising
+the transfer. While ``dac_tvalid`` is low, ``dac_tdata``, ``dac_tlast`` and
+``dac_tuser`` keep the values of the last word offered, or zero after a core
+reset. The block never waits for ``host_tvalid`` before raising
 ``host_tready``.
 
 In functional use ``scan_en`` and ``test_mode`` must be held at 0, and the

@@ -68,10 +68,11 @@ def check_transform():
     error = np.max(difference)
     rms = np.sqrt(np.mean(difference ** 2))
     assert sum(saturations) == 0 and error < 6 and rms < 1.5, (error, rms)
-    print(f"transform: integer model within {error:.2f} LSB (rms {rms:.2f}) of numpy ifft for 64 targets, peak {np.max(np.abs(reference)):.0f}")
+    print(f"transform: integer model within {error:.2f} LSB (rms {rms:.2f}) of numpy ifft for 64 targets, peak {np.max(np.abs(reference)):.0f}, {model.CHANNELS} channels")
 
-    # Check the render against floating point
+    # Check the render against floating point, with each channel's angle step
     # Allow half a table step of phase
+    assert real.shape == (model.CHANNELS, model.SAMPLES)
     for word in targets[:8]:
         range_bin, amplitude, start, doppler, angle = model.target_fields(word)
         for channel in range(model.CHANNELS):
@@ -176,7 +177,7 @@ def check_scalar_transform():
                     assert (words[n] >> (32 * channel)) & 0xFFFF == sample_real
                     assert (words[n] >> (32 * channel + 16)) & 0xFFFF == sample_imag
             compared += 1
-    print(f"transform: scalar and vectorized transforms agree bit for bit on {compared} chirps, saturating ones included")
+    print(f"transform: scalar and vectorized transforms agree bit for bit on {compared} chirps of {model.CHANNELS} channels, saturating ones included")
 
 
 def check_streamer():
@@ -209,7 +210,7 @@ def check_streamer():
                     port = (current, word)
                     word += 1
         assert transfers == expected, stimulus.name
-    print("streamer: cycle-by-cycle replay of every case matches the transfer edges")
+    print(f"streamer: cycle-by-cycle replay of every case matches the transfer edges, {model.CHANNELS} channels")
 
 
 def check_latency_margins():
@@ -229,16 +230,20 @@ def check_latency_margins():
     finally:
         model.LATENCY.update(saved[0])
         model.COMMIT_HOLD = saved[1]
-    print("margins: every case gives the same chirps with the unknown latencies widened")
+    print(f"margins: every case gives the same chirps with the unknown latencies widened, {model.CHANNELS} channels")
 
 
 check_timing()
 check_tables()
-check_transform()
 check_word_layout()
 check_saturating_stage()
 check_single_target()
-check_scalar_transform()
-check_streamer()
-check_latency_margins()
+
+# Repeat the checks that depend on the channel count
+for channels in (3, 4):
+    model.CHANNELS = channels
+    check_transform()
+    check_scalar_transform()
+    check_streamer()
+    check_latency_margins()
 print("model checks passed")

@@ -1,5 +1,6 @@
 # Nerite-RTS bench case generator
 
+import argparse
 import os
 import random
 import sys
@@ -16,6 +17,11 @@ FIRST_TRIGGER = 600
 CHIRPS = 0
 SCALING = 1
 SHIFT = 2
+
+
+def released_cases():
+    """The three-channel cases stay those of release 1.0.1; scenes added since go only into other channel counts."""
+    return model.CHANNELS == 3
 
 
 def host_at(core_edge):
@@ -119,10 +125,25 @@ def config_case():
     return stimulus
 
 
+def formatter_tones(generator):
+    """Two full-scale tones a bin apart, which meet only in the last stage."""
+    range_bin = 2 * (8 + generator.randrange(240))
+    tones = [target_word(range_bin + k, 4095, generator.randrange(16384), generator.randrange(16384),
+                         generator.randrange(16384)) for k in range(2)]
+
+    # Check that the formatter clips both signs of both results of every lane, unscaled and unshifted
+    for chirp in range(2):
+        real, imag = model.render(tones, chirp)
+        real, imag = model.inverse_transform(real, imag, 0x000)
+        for values in (real, imag):
+            for results in (values[:, 0::2], values[:, 1::2]):
+                assert (results.min(axis=1) < -32768).all() and (results.max(axis=1) > 32767).all()
+    return tones
+
+
 def bins_case():
     stimulus = model.Stimulus("bins")
     generator = random.Random(303)
-    edges = periodic_triggers(stimulus, FIRST_TRIGGER, 15)
 
     # Fill one bin with 64 full-scale targets, so its sums saturate and come back in scene order
     one_bin = []
@@ -145,6 +166,13 @@ def bins_case():
 
     plan = [(one_bin, 2, 0x1FF, 0), (overflow, 2, 0x1FF, 0), (overflow, 1, 0x000, 3), ([], 2, 0x1FF, 0),
             (pairs, 2, 0x0FF, 1), (one_bin, 1, 0x000, 0), (overflow, 2, 0x1FE, 2)]
+
+    # Clip the output at both ends
+    if not released_cases():
+        plan.append((formatter_tones(generator), 2, 0x000, 0))
+
+    # Play each scene for one frame
+    edges = periodic_triggers(stimulus, FIRST_TRIGGER, sum(chirps for _, chirps, _, _ in plan) + 3)
     boundary = 0
     for scene, chirps, scaling, shift in plan:
         at = mid_period(edges, boundary) if boundary else 12
@@ -167,7 +195,7 @@ def garbage(generator, count):
 def packets_case():
     stimulus = model.Stimulus("packets")
     generator = random.Random(404)
-    edges = periodic_triggers(stimulus, FIRST_TRIGGER, 10)
+    edges = periodic_triggers(stimulus, FIRST_TRIGGER, 10 if released_cases() else 13)
     first_scene = random_scene(generator, 8)
     full_scene = random_scene(generator, 64)
     bait = random_scene(generator, 3)
@@ -231,6 +259,13 @@ def packets_case():
     # Commit a scene of 0 targets, then the first scene again
     stimulus.send(scene_packet([]), mid_period(edges, 5))
     stimulus.send(scene_packet(first_scene), mid_period(edges, 6))
+
+    # Leave idle cycles inside a configuration packet whose header's reserved bits read like a write of 642 chirps
+    if not released_cases():
+        at = stimulus.send([(model.header_word(model.CONFIG, 2, reserved=0x5), False)], mid_period(edges, 7))
+        at = stimulus.send([(model.config_word(SCALING, 0x1FF), False)], at + 5)
+        stimulus.send([(model.config_word(SHIFT, 1), True)], at + 3)
+        stimulus.send(scene_packet(first_scene), mid_period(edges, 8))
     return stimulus
 
 
@@ -598,14 +633,30 @@ CASES = [workload, config_case, bins_case, packets_case, host_reset_case, host_c
          core_reset_case, backpressure_case, triggers_case, precision_case, bank_clear_case]
 
 
+def case_folder(channels):
+    """The released three-channel cases stay in tests/cases; other channel counts get a folder of their own."""
+    if channels == 3:
+        return os.path.join(ROOT, "tests", "cases")
+    return os.path.join(ROOT, "tests", "cases", f"channels{channels}")
+
+
 def main():
-    selected = sys.argv[1:]
+    parser = argparse.ArgumentParser(description="Write the Nerite-RTS bench cases from the reference model.")
+    parser.add_argument("--channels", type=int, choices=(3, 4), default=3,
+                        help="receive channels of the design under test (default 3)")
+    parser.add_argument("names", nargs="*", help="cases to write (default every case)")
+    arguments = parser.parse_args()
+
+    # Set the channel count before any case is drawn
+    model.CHANNELS = arguments.channels
+    folder = case_folder(arguments.channels)
+    print(f"make_cases: {arguments.channels} channels, writing {os.path.relpath(folder, ROOT)}")
     for make in CASES:
         stimulus = make()
-        if selected and stimulus.name not in selected:
+        if arguments.names and stimulus.name not in arguments.names:
             continue
         result = model.Result(stimulus)
-        model.write_case(result, os.path.join(ROOT, "tests", "cases", stimulus.name))
+        model.write_case(result, os.path.join(folder, stimulus.name))
         print(result.summary())
 
 

@@ -1,5 +1,13 @@
 // Nerite-RTS testbench
 
+// Design under test and its channel count, from the bench defines
+`ifndef NERITE_DUT
+`define NERITE_DUT nerite_rts
+`endif
+`ifndef NERITE_CHANNELS
+`define NERITE_CHANNELS 3
+`endif
+
 module nerite_rts_tb;
 
   // Times in ns
@@ -11,9 +19,11 @@ module nerite_rts_tb;
   localparam int EXPECTED_DEPTH = 65536;
   localparam int MAX_CHIRPS = 1024;
 
-  // Chirp shape; the built design has three channels, so lane 3 is always 0
+  // Chirp shape; lanes at and above the built channels are always 0
   localparam int WORDS = 512;
-  localparam int BUILT_CHANNELS = 3;
+  localparam int LANES = 4;
+  localparam int BUILT_CHANNELS = `NERITE_CHANNELS;
+  localparam logic [LANES-1:0] BUILT_LANES = LANES'((1 << BUILT_CHANNELS) - 1);
   localparam int CHIRP_PERIOD = 5427;
   localparam int RENDER_START = 4162;
   // The render's busy span with full 64-target scenes on every channel ends
@@ -72,7 +82,7 @@ module nerite_rts_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  nerite_rts dut (
+  `NERITE_DUT dut (
     .host_clk     (host_clk),
     .host_rst_n   (host_rst_n),
     .host_tdata   (host_tdata),
@@ -170,6 +180,10 @@ module nerite_rts_tb;
   int     paced_chirps = 0;
   int     transfers = 0;
 
+  // Lanes with data in the case, and nonzero words by lane at the port
+  logic [LANES-1:0] case_lanes = '0;
+  int               lane_words [LANES];
+
   // Differences per candidate
   int           difference_count [2];
   int           difference_word [2][SHOW_DIFFERENCES];
@@ -213,6 +227,15 @@ module nerite_rts_tb;
     return (real'(n) + 0.5) * HOST_PERIOD_NS;
   endfunction
 
+  // Lanes of a DAC word that are not zero
+  function automatic logic [LANES-1:0] lanes_of(logic [127:0] value);
+    logic [LANES-1:0] lanes;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes[lane] = value[32 * lane +: 32] != '0;
+    end
+    return lanes;
+  endfunction
+
   // Stop on the first failure
   task automatic fail(string message);
     if (!failed) begin
@@ -238,10 +261,16 @@ module nerite_rts_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 0.943;
     end
+
+    // Take the cases made for the built channel count
     if (!$value$plusargs("cases=%s", case_folder)) begin
-      case_folder = "tests/cases";
+      case_folder = (BUILT_CHANNELS == 3) ? "tests/cases" : $sformatf("tests/cases/channels%0d", BUILT_CHANNELS);
     end
-    $display("BENCH test=%s period_ns=%0.4f cases=%s", test_name, core_period_ns, case_folder);
+    $display("BENCH test=%s dut=%s channels=%0d period_ns=%0.4f cases=%s",
+             test_name, `"`NERITE_DUT`", BUILT_CHANNELS, core_period_ns, case_folder);
+    if (BUILT_CHANNELS < 1 || BUILT_CHANNELS > LANES) begin
+      fail($sformatf("NERITE_CHANNELS is %0d; the DAC word has lanes for 1 to %0d", BUILT_CHANNELS, LANES));
+    end
 
     // Check that both files exist before reading them
     handle = $fopen({case_folder, "/", test_name, "/stimulus.hex"}, "r");
@@ -324,12 +353,21 @@ module nerite_rts_tb;
         if (chirp_count > 0 && chirp_time[chirp_count] <= chirp_time[chirp_count - 1]) begin
           fail($sformatf("chirp %0d is not in trigger order", chirp_count));
         end
+        for (int i = 1; i <= WORDS * int'(expected[index][71:68]) && index + i < EXPECTED_DEPTH; i++) begin
+          case_lanes |= lanes_of(expected[index + i]);
+        end
         index += 1 + WORDS * int'(expected[index][71:68]);
         chirp_count++;
       end
     end
     if (!failed && index >= EXPECTED_DEPTH) begin
       fail("expected has no end record");
+    end
+
+    // Check that the case was made for the built channel count
+    if (!failed && case_lanes != BUILT_LANES) begin
+      fail($sformatf("%s/%s has data in lanes %b, but a build of %0d channels needs data in lanes %b exactly",
+                     case_folder, test_name, case_lanes, BUILT_CHANNELS, BUILT_LANES));
     end
 
     // Run until the last event or chirp has had a whole period
@@ -347,6 +385,9 @@ module nerite_rts_tb;
       delivered[n] = 0;
       first_transfer[n] = NEVER;
       chirp_paced_ok[n] = 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_words[lane] = 0;
     end
     difference_count[0] = 0;
     difference_count[1] = 0;
@@ -568,6 +609,9 @@ module nerite_rts_tb;
       end
       last_transfer = NEVER;
       previous_valid = 1'b0;
+      previous_data = dac_tdata;
+      previous_last = dac_tlast;
+      previous_user = dac_tuser;
       return;
     end
 
@@ -580,6 +624,15 @@ module nerite_rts_tb;
                        e, dac_tdata, dac_tlast, dac_tuser, previous_data, previous_last, previous_user));
       end
     end
+
+    // Keep the last word and its sideband on the port between words
+    if (e >= core_checks_from && dac_tvalid === 1'b0
+        && (dac_tdata !== previous_data || dac_tlast !== previous_last || dac_tuser !== previous_user)) begin
+      fail($sformatf("DAC word changed at core edge %0d while dac_tvalid is low: %032h last %b user %b, was %032h last %b user %b",
+                     e, dac_tdata, dac_tlast, dac_tuser, previous_data, previous_last, previous_user));
+    end
+
+    // Remember this edge's port
     previous_valid = dac_tvalid;
     previous_ready = dac_tready;
     previous_data = dac_tdata;
@@ -662,11 +715,14 @@ module nerite_rts_tb;
       return;
     end
 
-    // Lanes above the built channels carry 0
-    if (dac_tdata >> (32 * BUILT_CHANNELS) !== '0) begin
+    // Lanes at and above the built channels carry 0
+    if ((lanes_of(dac_tdata) & ~BUILT_LANES) != '0) begin
       fail($sformatf("chirp %0d word %0d at core edge %0d has a nonzero lane at or above channel %0d: %032h",
                      chirp, word, e, BUILT_CHANNELS, dac_tdata));
       return;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_words[lane] += int'(lanes_of(dac_tdata)[lane]);
     end
 
     // Exact schedule of a paced chirp
@@ -713,9 +769,10 @@ module nerite_rts_tb;
     candidates = int'(chirp_flags[chirp][7:4]);
     for (int c = 0; c < candidates; c++) begin
       for (int i = 0; i < difference_count[c] && i < SHOW_DIFFERENCES; i++) begin
-        $display("  chirp %0d candidate %0d word %0d: got %032h user %b, expected %032h marker %b",
+        $display("  chirp %0d candidate %0d word %0d: got %032h user %b, expected %032h marker %b, lanes differing %b",
                  chirp, c, difference_word[c][i], difference_got[c][i], difference_user[c][i],
-                 difference_expected[c][i], (c == 0) ? chirp_flags[chirp][0] : chirp_flags[chirp][3]);
+                 difference_expected[c][i], (c == 0) ? chirp_flags[chirp][0] : chirp_flags[chirp][3],
+                 lanes_of(difference_got[c][i] ^ difference_expected[c][i]));
       end
     end
     fail($sformatf("chirp %0d (T %0d) does not match: %0d differing words against candidate 0%s",
@@ -805,6 +862,8 @@ module nerite_rts_tb;
     finished = 1'b1;
     $display("BENCH summary: %0d chirps, %0d DAC words, %0d paced chirps, %0d of %0d host words taken, %0d core edges",
              chirp_count, transfers, paced_chirps, host_words_taken, host_word_list.size(), e);
+    $display("BENCH lanes: nonzero words %0d %0d %0d %0d in lanes 0 to 3",
+             lane_words[0], lane_words[1], lane_words[2], lane_words[3]);
 
     // Trigger latency of the paced chirps
     if (paced_chirps > 0) begin

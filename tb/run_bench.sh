@@ -4,22 +4,43 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-build=build/tb
+
+# Read the level's design file and bench folder
+# LEVEL names a settings file in flow/levels (default nerite_rts).
+level=${LEVEL:-nerite_rts}
+settings=flow/levels/$level.mk
+if [[ ! -f $settings ]]; then
+  echo "run_bench: no settings file $settings for level '$level'" >&2
+  exit 2
+fi
+setting() {
+  sed -n "s/^$1[[:space:]]*=[[:space:]]*//p" "$settings" | tail -1 | sed 's/[[:space:]]*$//'
+}
+design=$(setting LEVEL_DESIGN)
+build=$(setting LEVEL_BENCH)
+if [[ -z $design || -z $build ]]; then
+  echo "run_bench: $settings sets no LEVEL_DESIGN or LEVEL_BENCH" >&2
+  exit 2
+fi
 mkdir -p "$build/logs"
 
 # Read the RTL list and the bench entry
 # Arguments name a subset of tests. BENCH_RTL replaces the RTL file list and
 # BENCH_CASES the case folder, for trying the bench on a stand-in.
-mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]' 2>/dev/null || true)
+read_design() {
+  python3 -c "import json, sys; design = json.load(open(sys.argv[1])); $1" "$design" 2>/dev/null
+}
+mapfile -t rtl < <(read_design '[print(f) for f in design["files"]]' || true)
 if [[ -n "${BENCH_RTL:-}" ]]; then
   read -r -a rtl <<< "$BENCH_RTL"
 fi
 if [[ ${#rtl[@]} -eq 0 ]]; then
-  echo "run_bench: no RTL files (design.json missing and BENCH_RTL unset)" >&2
+  echo "run_bench: no RTL files ($design missing and BENCH_RTL unset)" >&2
   exit 2
 fi
-mapfile -t bench_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]' 2>/dev/null || echo tb/nerite_rts_tb.sv)
-mapfile -t plusargs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' 2>/dev/null || true)
+mapfile -t bench_files < <(read_design '[print(f) for f in design["bench"]["files"]]' || echo tb/nerite_rts_tb.sv)
+mapfile -t plusargs < <(read_design '[print(p) for p in design["bench"]["plusargs"]]' || true)
+mapfile -t defines < <(read_design '[print(f"-D{k}={v}") for k, v in design["bench"].get("defines", {}).items()]' || true)
 if [[ $# -gt 0 ]]; then
   plusargs=()
   for name in "$@"; do
@@ -42,10 +63,11 @@ endmodule
 EOF
 
 # Build with two cores
+echo "run_bench: level $level from $design, defines ${defines[*]:-none}, building in $build"
 echo "run_bench: building ${#rtl[@]} RTL files with ${bench_files[*]}"
 start=$(date +%s.%N)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  --x-initial unique --x-assign unique -j 2 --build-jobs 2 \
+  --x-initial unique --x-assign unique -j 2 --build-jobs 2 "${defines[@]}" \
   --top-module nerite_rts_tb --Mdir "$build/obj" -o nerite_rts_tb \
   "${rtl[@]}" rtl/macros/*.sv "$build/ICGx1_ASAP7_75t_L.sv" "${bench_files[@]}" \
   > "$build/logs/build.log" 2>&1 || { tail -30 "$build/logs/build.log"; echo "run_bench: build failed"; exit 1; }

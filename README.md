@@ -132,8 +132,8 @@ routing; detailed routing needs about 24 GB of memory.
 | `make ir-report` | drop at 1.25 times peak power per rail and at the SRAM pins, with drop maps |
 | `make window-power` | power of each window of a sustained chirp, by the sign-off power check |
 | `make power-sources` | the bump feed points of the sign-off configuration |
-| `tb/run_bench.sh` | the testbench runs alone |
-| `python3 model/make_cases.py` | writes the test cases in tests/cases/ |
+| `tb/run_bench.sh` | the testbench runs alone; `LEVEL=nerite_rts4` runs it on the four-channel level |
+| `python3 model/make_cases.py` | writes the test cases in tests/cases/; `--channels 4` writes those of the four-channel level in tests/cases/channels4/ |
 
 The layout picture is drawn by
 `klayout -zz -r scripts/layout_picture.py -rd def=build/flow/6_final.def -rd out=runs/layout.png`.
