@@ -1,6 +1,6 @@
 # Nerite-RTS back end: clock tree, routing, finishing, GDS and views
 
-SCRATCH_DIR ?= build/backend
+SCRATCH_DIR ?= $(LEVEL_SCRATCH)
 VIEW_CORNERS = slow typical fast
 export SCRATCH_DIR
 
@@ -35,12 +35,12 @@ $(BUILD_DIR)/6_final.gds: flow/gds.py $(BUILD_DIR)/6_final.odb
 
 # Abstract, timing model per corner, and resolved constraints per mode
 VIEW_MODES = func shift
-views: $(BUILD_DIR)/nerite_rts.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/nerite_rts_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/nerite_rts_$(mode).sdc)
-$(BUILD_DIR)/nerite_rts.lef: flow/views.tcl $(BUILD_DIR)/6_final.odb
+views: $(BUILD_DIR)/$(LEVEL_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL_TOP)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/$(LEVEL_TOP)_$(mode).sdc)
+$(BUILD_DIR)/$(LEVEL_TOP).lef: flow/views.tcl $(BUILD_DIR)/6_final.odb
 	VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOG)/views_abstract.log 2>&1 || (tail -20 $(LOG)/views_abstract.log; exit 1)
-$(BUILD_DIR)/nerite_rts_%.lib: flow/views.tcl constraints/nerite_rts_func.sdc $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/$(LEVEL_TOP)_%.lib: flow/views.tcl constraints/nerite_rts_func.sdc $(BUILD_DIR)/6_final.odb
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(LOG)/views_$*.log 2>&1 || (tail -20 $(LOG)/views_$*.log; exit 1)
-$(BUILD_DIR)/nerite_rts_%.sdc: flow/views.tcl scripts/clock_gate_liberty.tcl constraints/nerite_rts_%.sdc $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/$(LEVEL_TOP)_%.sdc: flow/views.tcl scripts/clock_gate_liberty.tcl constraints/nerite_rts_%.sdc $(BUILD_DIR)/6_final.odb
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(LOG)/views_$*.log 2>&1 || (tail -20 $(LOG)/views_$*.log; exit 1)
 
 # Collect the hand-off set: GDS, LEF, a late and an early Liberty model per
@@ -48,16 +48,16 @@ $(BUILD_DIR)/nerite_rts_%.sdc: flow/views.tcl scripts/clock_gate_liberty.tcl con
 # with the sign-off drop results, the drop report at 1.25 times peak power
 # and the workload activity when a whole sign-off run has made them, then
 # read the set back
-HANDOFF_DIR ?= build/handoff
-SIGNOFF_OUT ?= build/signoff/nerite_rts
+HANDOFF_DIR ?= $(LEVEL_HANDOFF)
+SIGNOFF_OUT ?= $(LEVEL_SIGNOFF)
 .PHONY: handoff
 handoff: gds views
 	@test -n "$(HANDOFF_DIR)" && rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/nerite_rts.gds
-	cp $(BUILD_DIR)/nerite_rts.lef $(HANDOFF_DIR)/
-	cp $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/nerite_rts_$(mode).sdc) $(HANDOFF_DIR)/
-	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/nerite_rts.v
-	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/nerite_rts.spef
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(LEVEL_TOP).gds
+	cp $(BUILD_DIR)/$(LEVEL_TOP).lef $(HANDOFF_DIR)/
+	cp $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/$(LEVEL_TOP)_$(mode).sdc) $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(LEVEL_TOP).v
+	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(LEVEL_TOP).spef
 	@if [ -d $(SIGNOFF_OUT)/ir ]; then cp -r $(SIGNOFF_OUT)/ir $(HANDOFF_DIR)/ir; else echo "handoff: no sign-off drop results in $(SIGNOFF_OUT)/ir"; exit 1; fi
 	@if [ -d $(SIGNOFF_OUT)/power ]; then cp -r $(SIGNOFF_OUT)/power $(HANDOFF_DIR)/power; else echo "handoff: no sign-off power results in $(SIGNOFF_OUT)/power"; exit 1; fi
 	@mkdir -p $(HANDOFF_DIR)/activity && cp $(SIGNOFF_OUT)/activity/activity.tcl $(HANDOFF_DIR)/activity/
@@ -104,7 +104,7 @@ handoff-check:
 MODEL_COMPARE_DIR ?= $(HANDOFF_DIR)_model
 MODEL_PESSIMISM_PS ?= 10
 .PHONY: model-compare
-model-compare: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/nerite_rts_$(corner).lib)
+model-compare: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(LEVEL_TOP)_$(corner).lib)
 	@mkdir -p $(MODEL_COMPARE_DIR)
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
@@ -112,7 +112,7 @@ model-compare: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/nerite_rts_$(corner
 	    log=$(MODEL_COMPARE_DIR)/$${step}_$$corner.log; \
 	    rm -f $(MODEL_COMPARE_DIR)/$${step}_$$corner.txt $(MODEL_COMPARE_DIR)/ports_$${step}_$$corner.txt; \
 	    if [ $$step = bounds ]; then \
-	      python3 scripts/model_bounds.py $(BUILD_DIR)/nerite_rts_$$corner.lib $(MODEL_COMPARE_DIR)/ports_flat_$$corner.txt \
+	      python3 scripts/model_bounds.py $(BUILD_DIR)/$(LEVEL_TOP)_$$corner.lib $(MODEL_COMPARE_DIR)/ports_flat_$$corner.txt \
 	        $(MODEL_COMPARE_DIR)/ports_base_$$corner.txt $$corner $(HANDOFF_DIR) > $$log 2>&1 || status=1; \
 	      grep -E "^(Moved|FAIL)" $$log || { echo "no result in $$log"; status=1; }; \
 	      continue; \

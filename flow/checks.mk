@@ -1,7 +1,8 @@
 # Own checks
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(LEVEL_CHECKS)
 CHECKS_OPENROAD ?= timeout 3600 openroad -no_init -no_splash -exit
+export CHECKS_DIR
 CLOCK_RUNS ?= func/slow func/fast shift/slow shift/fast
 
 .PHONY: check-scan check-reset figures own-checks
@@ -16,10 +17,11 @@ check-reset:
 
 # Report utilization, SLVT share, static drop, clock insertion and skew
 # Each clock run keeps its full log, and only its figures are printed.
+IR_DIR ?= $(SIGNOFF_OUT)/ir
 figures:
 	@mkdir -p $(CHECKS_DIR)/figures
 	@status=0; \
-	PLACED_DB=$(BUILD_DIR)/4_place.odb FINAL_DB=$(BUILD_DIR)/6_final.odb $(CHECKS_OPENROAD) scripts/report_figures.tcl || status=1; \
+	PLACED_DB=$(BUILD_DIR)/4_place.odb FINAL_DB=$(BUILD_DIR)/6_final.odb IR_DIR=$(IR_DIR) $(CHECKS_OPENROAD) scripts/report_figures.tcl || status=1; \
 	for run in $(CLOCK_RUNS); do \
 	  log=$(CHECKS_DIR)/figures/clocks_$$(echo $$run | tr / _).log; \
 	  FINAL_DB=$(BUILD_DIR)/6_final.odb MODE=$${run%/*} CORNER=$${run#*/} $(CHECKS_OPENROAD) scripts/report_clocks.tcl > $$log 2>&1 || status=1; \
@@ -42,14 +44,17 @@ power-sources: $(BUILD_DIR)/2_pdn.odb
 
 # Power of each window of the sustained chirp, by the sign-off power check
 # on copies of the configuration that differ only in the window
-WINDOW_OUT ?= build/signoff/window_power
-WINDOW_CONFIGS ?= build/window_power
+# The runs lie beside the level's function checks, and the copies beside
+# its back-end scratch folder.
+WINDOW_OUT ?= $(subst /function,/window_power,$(LEVEL_FUNCTION))
+WINDOW_CONFIGS ?= $(dir $(LEVEL_SCRATCH))window_power
 .PHONY: window-power
 window-power: macro-views
 	SIGNOFF_OUT=$(SIGNOFF_OUT) WINDOW_OUT=$(WINDOW_OUT) WINDOW_CONFIGS=$(WINDOW_CONFIGS) python3 scripts/window_power.py
 
 # Static drop report at 1.25 times peak power, with a drop map of each rail
-IR_REPORT ?= runs/ir_report.rst
+# A derivative's report and maps go to a folder of its own under runs/.
+IR_REPORT ?= runs/$(if $(filter-out nerite_rts,$(LEVEL)),$(LEVEL)/)ir_report.rst
 .PHONY: ir-report
 ir-report:
 	SIGNOFF_OUT=$(SIGNOFF_OUT) IR_REPORT=$(IR_REPORT) python3 scripts/ir_report.py

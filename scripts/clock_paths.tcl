@@ -13,12 +13,17 @@ proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
 }
+
+# Take the level's build and sign-off folders
+# The report goes beside the level's checks folder.
+source [file join [file dirname [info script]] .. flow level.tcl]
+set signoff [setting SIGNOFF_OUT $::level(LEVEL_SIGNOFF)]
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set corner [setting CORNER SS]
-set database [setting FINAL_DB build/flow/6_final.odb]
-set spef [setting SPEF build/signoff/nerite_rts/parasitics/$corner.spef]
-set sdc [setting SDC build/signoff/nerite_rts/timing/func/$corner/effective.sdc]
-set out [setting OUT build/clk/paths_$corner.rpt]
+set database [setting FINAL_DB [setting BUILD_DIR $::level(LEVEL_BUILD)]/6_final.odb]
+set spef [setting SPEF $signoff/parasitics/$corner.spef]
+set sdc [setting SDC $signoff/timing/func/$corner/effective.sdc]
+set out [setting OUT [file dirname $::level(LEVEL_CHECKS)]/clk/paths_$corner.rpt]
 set count [setting COUNT 10]
 foreach file [list $database $spef $sdc] {
   if {![file exists $file]} { puts "MISS $file does not exist"; exit 1 }
@@ -29,6 +34,10 @@ foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner}_
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $database
+if {[[ord::get_db_block] getName] ne $::level(LEVEL_TOP)} {
+  puts "MISS $database holds [[ord::get_db_block] getName], not $::level(LEVEL_TOP)"
+  exit 1
+}
 read_spef $spef
 # The sign-off tool writes its constraints in ns and fF
 set_cmd_units -time ns -capacitance fF

@@ -1,14 +1,21 @@
 # DAC output stage slack
 
+# Take the level's build folder unless one is given
+source [file join [file dirname [info script]] .. flow level.tcl]
+if {![info exists ::env(BUILD_DIR)]} { set ::env(BUILD_DIR) $::level(LEVEL_BUILD) }
 source [file join [file dirname [info script]] .. flow load.tcl]
 set placed [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/4_place.odb"}]
-puts "DAC output stage of $placed"
+puts "DAC output stage of $placed, top $::level(LEVEL_TOP)"
 if {![file exists $placed]} {
   puts "MISS $placed does not exist"
   exit 1
 }
 read_db $placed
 set block [ord::get_db_block]
+if {[$block getName] ne $::level(LEVEL_TOP)} {
+  puts "MISS $placed holds [$block getName], not $::level(LEVEL_TOP)"
+  exit 1
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # Time as global placement does, at SS with placement parasitics

@@ -17,6 +17,10 @@ proc need {file} {
   return $file
 }
 
+# Name the level's top
+source [file join [file dirname [info script]] .. flow level.tcl]
+set top $::level(LEVEL_TOP)
+
 set platform [setting PLATFORM_DIR]
 set handoff [setting HANDOFF_DIR]
 set out [setting CHECK_DIR]
@@ -32,7 +36,7 @@ if {$step eq "read"} {
   set corner [setting CHECK_CORNER]
   if {![dict exists $tags $corner]} { fail "no corner $corner" }
   set tag [dict get $tags $corner]
-  set sdc [need $handoff/nerite_rts_$mode.sdc]
+  set sdc [need $handoff/${top}_$mode.sdc]
   puts "Reading $sdc at the $corner corner"
 
   # Refuse a constraint file that leans on another file
@@ -63,9 +67,9 @@ if {$step eq "read"} {
   }
   read_liberty [need $platform/lib/NLDM/fakeram_256x128.lib]
   read_liberty [need $platform/lib/NLDM/fakeregfile_64x64.lib]
-  read_verilog [need $handoff/nerite_rts.v]
-  link_design nerite_rts
-  read_spef [need $handoff/nerite_rts.spef]
+  read_verilog [need $handoff/$top.v]
+  link_design $top
+  read_spef [need $handoff/$top.spef]
 
   # Read the constraints and catch every message
   sta::redirect_string_begin
@@ -103,10 +107,9 @@ if {$step eq "read"} {
 if {$step ne "compare"} { fail "CHECK_STEP must be read or compare, not $step" }
 
 # Check that the rest of the hand-off set is there
-foreach file {nerite_rts.gds nerite_rts.lef nerite_rts.v nerite_rts.spef
-              nerite_rts_slow_late.lib nerite_rts_slow_early.lib nerite_rts_typical_late.lib
-              nerite_rts_typical_early.lib nerite_rts_fast_late.lib nerite_rts_fast_early.lib} {
-  need $handoff/$file
+foreach suffix {.gds .lef .v .spef _slow_late.lib _slow_early.lib _typical_late.lib
+                _typical_early.lib _fast_late.lib _fast_early.lib} {
+  need $handoff/$top$suffix
 }
 
 # Read the sign-off run's figures

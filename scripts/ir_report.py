@@ -14,22 +14,29 @@ import zlib
 
 import numpy
 
-CONFIG = os.environ.get("SIGNOFF_CONFIG", "signoff/nerite_rts.toml")
-SIGNOFF_OUT = os.environ.get("SIGNOFF_OUT", "build/signoff/nerite_rts")
-BUILD_DIR = os.environ.get("BUILD_DIR", "build/flow")
+import level
+
+
+def fail(message):
+    print(f"ir_report: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+# Take the configuration and folders of the level
+# A derivative's report and maps go to a folder of its own under runs/.
+SETTINGS = level.read(fail)
+CONFIG = os.environ.get("SIGNOFF_CONFIG", SETTINGS["LEVEL_CONFIG"])
+SIGNOFF_OUT = os.environ.get("SIGNOFF_OUT", SETTINGS["LEVEL_SIGNOFF"])
+BUILD_DIR = os.environ.get("BUILD_DIR", SETTINGS["LEVEL_BUILD"])
 PLATFORM_DIR = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
-REPORT = os.environ.get("IR_REPORT", "runs/ir_report.rst")
+RUNS = "runs" if SETTINGS["LEVEL"] == "nerite_rts" else os.path.join("runs", SETTINGS["LEVEL"])
+REPORT = os.environ.get("IR_REPORT", os.path.join(RUNS, "ir_report.rst"))
 PICTURES = os.environ.get("IR_PICTURES", os.path.dirname(REPORT) or ".")
 SCALE = 1.25
 LIMIT_PCT = float(os.environ.get("IR_LIMIT_PCT", "3.0"))
 RAILS = ["VDD", "VSS"]
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 PICTURE_WIDTH = 600
-
-
-def fail(message):
-    print(f"ir_report: FAIL: {message}", flush=True)
-    sys.exit(1)
 
 
 def need_file(path):

@@ -8,11 +8,20 @@ import sys
 
 import pya
 
+# Import the level reader beside this script, since klayout leaves its
+# folder off the module path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import level
+
 
 def fail(message):
     print(f"Error: {message}", file=sys.stderr)
     sys.exit(1)
 
+
+# Name the level and the instance prefix of its units
+settings = level.read(fail)
+prefix = settings["LEVEL_PREFIX"]
 
 # Read the arguments
 # def is a Python keyword, so the DEF path is taken from globals().
@@ -123,9 +132,10 @@ def footprint(master, x, y, orientation):
 # Sort the cells into the units of the data path
 # The wiring is left out, because at this size it covers the floorplan.
 # The first prefix that matches names the unit, and unnamed cells are
-# buffers from repair and the clock tree. The short name is written
-# where the unit's cells gather. The transform control has none, because
-# its cells are spread thinly.
+# buffers from repair and the clock tree. A derivative's units lie below
+# its wrapper's instance, whose prefix is taken off first. The short name
+# is written where the unit's cells gather. The transform control has
+# none, because its cells are spread thinly.
 units = [
     ("butterfly lanes", "lanes", "#8db4e2", ("u_transform.g_lane",)),
     ("transform control, twiddle ROM", None, "#b49ddb", ("u_transform.u_control", "u_transform.u_twiddle")),
@@ -149,7 +159,7 @@ for name, master, x, y, orientation in instances:
         macros.append((name, master, box, orientation))
         continue
     for index, (_, _, _, prefixes) in enumerate(units):
-        if name.startswith(prefixes):
+        if name.removeprefix(prefix).startswith(prefixes):
             top.shapes(unit_layers[index]).insert(box)
             unit_points[index].append(box.center())
             break
@@ -251,7 +261,7 @@ if east_pins:
     label("DAC stream", die.right + 4.2, statistics.mean(east_pins), 3.4, vertical=True, halo=False)
 
 # Add a title above the die and a legend below it
-label("nerite_rts final layout: SRAM macros and standard cells by unit", die.center().x, die.top + 6.5, 4.0, halo=False)
+label(f"{settings['LEVEL']} final layout: SRAM macros and standard cells by unit", die.center().x, die.top + 6.5, 4.0, halo=False)
 masters = ", ".join(sorted(set(master for _, master, _, _ in macros)))
 entries = [(text, unit_layers[index]) for index, (text, _, _, _) in enumerate(units)]
 entries.append(("fence of the DAC output stage", fence_layer))

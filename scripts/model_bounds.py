@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a late and an early timing model of nerite_rts for one corner.
+"""Write a late and an early timing model of the level's top for one corner.
 
 Usage: model_bounds.py BASE_LIB FLAT_PORTS BASE_PORTS CORNER OUT_DIR
 
@@ -34,6 +34,8 @@ on a table that it cannot read, and on a delay that would turn negative.
 import os
 import re
 import sys
+
+import level
 
 GUARD_PS = 0.5
 
@@ -169,7 +171,7 @@ def move_table(lines, pin, timing_type, side, moves, derates, used, where):
     return moved
 
 
-def write_model(base_text, corner, side, moves, copied, derates, used):
+def write_model(base_text, top, corner, side, moves, copied, derates, used):
     """Return the late or early library text."""
     lines = base_text.split("\n")
     out = []
@@ -189,7 +191,7 @@ def write_model(base_text, corner, side, moves, copied, derates, used):
         if match:
             timing_type = match.group(1)
         if stripped.startswith("library ("):
-            line = re.sub(r'library \(\s*[^)]*\)', f"library (nerite_rts_{corner}_{side})", line)
+            line = re.sub(r'library \(\s*[^)]*\)', f"library ({top}_{corner}_{side})", line)
         if stripped.startswith("values("):
             fail(f"a table line outside a known table at line {number}")
         match = re.match(r'^(\w+)\s*\(', stripped)
@@ -228,6 +230,7 @@ def main():
     if len(sys.argv) != 6:
         fail("usage: model_bounds.py BASE_LIB FLAT_PORTS BASE_PORTS CORNER OUT_DIR")
     base_lib, flat_ports, base_ports, corner, out_dir = sys.argv[1:]
+    top = level.read(fail)["LEVEL_TOP"]
     if not os.path.isfile(base_lib):
         fail(f"{base_lib} does not exist")
     flat, derates = read_ports(flat_ports)
@@ -241,13 +244,13 @@ def main():
     if "comment" not in base_text:
         fail(f"no library comment in {base_lib}")
     remarks = {
-        "late": "Late timing model of nerite_rts at the {corner} corner, functional mode, for setup"
+        "late": "Late timing model of {top} at the {corner} corner, functional mode, for setup"
                 " (read_liberty -max). Clock-to-output delays are the latest, and setup and hold"
                 " constraints the largest, of the routed block with its parasitics and the hand-off"
                 " derates, plus {guard} ps, at the hand-off driving cell and load; the tables keep the"
                 " underated slope of write_timing_model elsewhere. Keep the top's derate off this cell."
                 " The SRAM macros have a typical Liberty view only, used at every corner.",
-        "early": "Early timing model of nerite_rts at the {corner} corner, functional mode, for hold"
+        "early": "Early timing model of {top} at the {corner} corner, functional mode, for hold"
                  " (read_liberty -min). Clock-to-output delays are the earliest, and setup and hold"
                  " constraints the largest, of the routed block with its parasitics and the hand-off"
                  " derates, less or plus {guard} ps, at the hand-off driving cell and load; the tables"
@@ -257,12 +260,12 @@ def main():
     os.makedirs(out_dir, exist_ok=True)
     used = set()
     for side in ("late", "early"):
-        text = write_model(base_text, corner, side, moves, copied, derates, used)
-        remark = remarks[side].format(corner=corner, guard=GUARD_PS)
+        text = write_model(base_text, top, corner, side, moves, copied, derates, used)
+        remark = remarks[side].format(top=top, corner=corner, guard=GUARD_PS)
         text, count = re.subn(r'\n  comment\s*:\s*"[^"]*";', f'\n  comment : "{remark}";', text, count=1)
         if count != 1:
             fail(f"no library comment attribute in {base_lib}")
-        path = os.path.join(out_dir, f"nerite_rts_{corner}_{side}.lib")
+        path = os.path.join(out_dir, f"{top}_{corner}_{side}.lib")
         with open(path, "w") as handle:
             handle.write(text)
         print(f"Wrote {path}")

@@ -16,6 +16,10 @@ proc need {file} {
   return $file
 }
 
+# Name the level's top
+source [file join [file dirname [info script]] .. flow level.tcl]
+set top $::level(LEVEL_TOP)
+
 set platform [setting PLATFORM_DIR]
 set handoff [setting HANDOFF_DIR]
 set out [setting COMPARE_DIR]
@@ -166,26 +170,26 @@ foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${tag}_nld
 }
 if {$step eq "base"} {
   # The model that write_timing_model gave, from which the bounds start
-  read_liberty [need [setting BASE_MODEL_DIR]/nerite_rts_$corner.lib]
+  read_liberty [need [setting BASE_MODEL_DIR]/${top}_$corner.lib]
 } elseif {$step eq "model"} {
   # The bounding models: the late one for setup, the early one for hold
-  read_liberty -max [need $handoff/nerite_rts_${corner}_late.lib]
-  read_liberty -min [need $handoff/nerite_rts_${corner}_early.lib]
+  read_liberty -max [need $handoff/${top}_${corner}_late.lib]
+  read_liberty -min [need $handoff/${top}_${corner}_early.lib]
 }
 if {$step in {base model}} {
   read_verilog [need $out/wrapper.v]
-  link_design nerite_rts_top
+  link_design ${top}_top
 } else {
   read_liberty [need $platform/lib/NLDM/fakeram_256x128.lib]
   read_liberty [need $platform/lib/NLDM/fakeregfile_64x64.lib]
-  read_verilog [need $handoff/nerite_rts.v]
-  link_design nerite_rts
-  read_spef [need $handoff/nerite_rts.spef]
+  read_verilog [need $handoff/$top.v]
+  link_design $top
+  read_spef [need $handoff/$top.spef]
 }
 suppress_msg 1010
 
 # Read the hand-off constraints, or the same budgets as numbers
-set sdc [expr {$step eq "flat" ? "$handoff/nerite_rts_func.sdc" : "$out/wrapper_$corner.sdc"}]
+set sdc [expr {$step eq "flat" ? "$handoff/${top}_func.sdc" : "$out/wrapper_$corner.sdc"}]
 sta::redirect_string_begin
 set error [catch { read_sdc [need $sdc] } message]
 set text [sta::redirect_string_end]
@@ -261,7 +265,7 @@ if {$step ne "flat"} { exit }
 
 # Write the wrapper that holds the block as one cell
 # Its ports are the block's own, from the final netlist's header.
-set file [open $handoff/nerite_rts.v]
+set file [open $handoff/$top.v]
 set names {}
 set declarations {}
 while {[gets $file line] >= 0} {
@@ -274,9 +278,9 @@ while {[gets $file line] >= 0} {
 close $file
 if {[llength $names] != 18} { fail "[llength $names] ports in the netlist header, not 18" }
 set wrapper [open $out/wrapper.v w]
-puts $wrapper "module nerite_rts_top ([join $names {, }]);"
+puts $wrapper "module ${top}_top ([join $names {, }]);"
 foreach declaration $declarations { puts $wrapper " $declaration" }
-puts $wrapper " nerite_rts u_block ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
+puts $wrapper " $top u_block ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
 

@@ -1,11 +1,18 @@
 # Nerite-RTS bump source points
 
-# Prints the [power] sources lines of signoff/nerite_rts.toml: for each bump
-# in the pdn stage's bumps_NET.vsrc, the centre of every M9 strap of its net
-# under the 16 um pad, at the pad's centre row and 6 um above and below.
-set build $::env(BUILD_DIR)
+# Prints the [power] sources lines of the level's sign-off configuration:
+# for each bump in the pdn stage's bumps_NET.vsrc, the centre of every M9
+# strap of its net under the 16 um pad, at the pad's centre row and 6 um
+# above and below.
+source [file join [file dirname [info script]] .. flow level.tcl]
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : $::level(LEVEL_BUILD)}]
+puts "Bump feed points of $build/2_pdn.odb for $::level(LEVEL_CONFIG)"
 read_db $build/2_pdn.odb
 set block [ord::get_db_block]
+if {[$block getName] ne $::level(LEVEL_TOP)} {
+  puts "MISS $build/2_pdn.odb holds [$block getName], not $::level(LEVEL_TOP)"
+  exit 1
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # Collect each net's M9 straps

@@ -6,8 +6,11 @@ proc setting {name default} {
   return $default
 }
 
+# Take the level's folders
+source [file join [file dirname [info script]] .. flow level.tcl]
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-set database [setting FINAL_DB build/flow/6_final.odb]
+set database [setting FINAL_DB [setting BUILD_DIR $::level(LEVEL_BUILD)]/6_final.odb]
+set checks [setting CHECKS_DIR $::level(LEVEL_CHECKS)]
 set mode [setting MODE func]
 set corner [setting CORNER slow]
 set sdc [setting SDC constraints/nerite_rts_$mode.sdc]
@@ -35,6 +38,10 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $database
 set block [ord::get_db_block]
+if {[$block getName] ne $::level(LEVEL_TOP)} {
+  puts "MISS $database holds [$block getName], not $::level(LEVEL_TOP)"
+  exit 1
+}
 
 # Extract a routed layout, else estimate from placement
 set routed 0
@@ -53,7 +60,7 @@ if {$routed} {
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef build/checks/figures/clocks_${mode}_$corner.spef
+  set spef $checks/figures/clocks_${mode}_$corner.spef
   file mkdir [file dirname $spef]
   write_spef $spef
   read_spef $spef

@@ -6,9 +6,12 @@ proc setting {name default} {
   return $default
 }
 
-set placed [setting PLACED_DB build/flow/4_place.odb]
-set final [setting FINAL_DB build/flow/6_final.odb]
-set ir_folder [setting IR_DIR build/signoff/nerite_rts/ir]
+# Take the level's folders
+source [file join [file dirname [info script]] .. flow level.tcl]
+set build [setting BUILD_DIR $::level(LEVEL_BUILD)]
+set placed [setting PLACED_DB $build/4_place.odb]
+set final [setting FINAL_DB $build/6_final.odb]
+set ir_folder [setting IR_DIR $::level(LEVEL_SIGNOFF)/ir]
 set slvt_limit [setting SLVT_LIMIT_PCT 25]
 set ir_limit [setting IR_LIMIT_PCT 3.0]
 set supply 0.7
@@ -27,7 +30,9 @@ proc open_block {file} {
   odb::read_db $db $file
   set chip [$db getChip]
   if {$chip eq "NULL"} { error "$file holds no design" }
-  return [$chip getBlock]
+  set block [$chip getBlock]
+  if {[$block getName] ne $::level(LEVEL_TOP)} { error "$file holds [$block getName], not $::level(LEVEL_TOP)" }
+  return $block
 }
 
 # Measure cells, taps and macros over the core, without fill and decap

@@ -4,22 +4,27 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 platform=${PLATFORM_DIR:-${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7}
-work=build/checks/reset_xcheck
 timeout=${XCHECK_TIMEOUT:-1200}
 orders=(both,core,host core,host,both host,core,both)
-rm -rf "$work"
-mkdir -p "$work"
 
 # Check the tools
 for tool in iverilog vvp python3; do
   command -v "$tool" > /dev/null || { echo "reset_xcheck: $tool not found"; exit 2; }
 done
 
+# Read the level's top and folders
+level=$(python3 scripts/level.py LEVEL) || { echo "reset_xcheck: cannot read the level settings"; exit 2; }
+top=$(python3 scripts/level.py LEVEL_TOP)
+flow=${BUILD_DIR:-$(python3 scripts/level.py LEVEL_BUILD)}
+work=${CHECKS_DIR:-$(python3 scripts/level.py LEVEL_CHECKS)}/reset_xcheck
+echo "Level $level: top $top, build folder $flow"
+rm -rf "$work"
+mkdir -p "$work"
+
 # Find the synthesized netlist of the build folder, and the final one once it exists
 if [[ -n ${XCHECK_NETLISTS:-} ]]; then
   read -r -a netlists <<< "$XCHECK_NETLISTS"
 else
-  flow=${BUILD_DIR:-build/flow}
   netlists=("$flow/1_synth.v")
   if [[ -s $flow/final.v ]]; then
     netlists+=("$flow/final.v")
@@ -29,6 +34,7 @@ else
 fi
 for netlist in "${netlists[@]}"; do
   [[ -s $netlist ]] || { echo "reset_xcheck: no netlist $netlist"; exit 2; }
+  grep -Eq "^module $top[ (]" "$netlist" || { echo "reset_xcheck: $netlist has no module $top"; exit 2; }
 done
 
 # Derive LVT and SLVT models from the kit's RVT ones, and its empty physical cells
@@ -49,7 +55,7 @@ failed=0
 for netlist in "${netlists[@]}"; do
   name=$(basename "$netlist" .v)
   echo "Compiling $netlist"
-  iverilog -g2012 -o "$work/$name.vvp" -s reset_xcheck_tb tests/reset_xcheck_tb.sv rtl/macros/*.sv \
+  iverilog -g2012 -o "$work/$name.vvp" -s reset_xcheck_tb -DNERITE_DUT="$top" tests/reset_xcheck_tb.sv rtl/macros/*.sv \
     "${models[@]}" "$netlist" > "$work/$name.compile.log" 2>&1 \
     || { grep -v "sorry: ifnone" "$work/$name.compile.log" | head; echo "reset_xcheck: cannot compile $netlist"; exit 2; }
   for order in "${orders[@]}"; do

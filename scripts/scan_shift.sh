@@ -4,17 +4,22 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 platform=${PLATFORM_DIR:-${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7}
-flow=${BUILD_DIR:-build/flow}
-work=build/checks/scan_shift
-chains=${SCAN_CHAINS:-$flow/scan_chains.txt}
 timeout=${SCAN_TIMEOUT:-1200}
-rm -rf "$work"
-mkdir -p "$work"
 
-# Check the tools and inputs
+# Check the tools
 for tool in verilator yosys openroad python3; do
   command -v "$tool" > /dev/null || { echo "scan_shift: $tool not found"; exit 2; }
 done
+
+# Read the level's top and folders
+level=$(python3 scripts/level.py LEVEL) || { echo "scan_shift: cannot read the level settings"; exit 2; }
+top=$(python3 scripts/level.py LEVEL_TOP)
+flow=${BUILD_DIR:-$(python3 scripts/level.py LEVEL_BUILD)}
+work=${CHECKS_DIR:-$(python3 scripts/level.py LEVEL_CHECKS)}/scan_shift
+chains=${SCAN_CHAINS:-$flow/scan_chains.txt}
+echo "Level $level: top $top, build folder $flow"
+rm -rf "$work"
+mkdir -p "$work"
 [[ -s $chains ]] || { echo "scan_shift: no chain list $chains"; exit 2; }
 
 # Pick the netlist with scan: given, final, or written from the latest database
@@ -45,6 +50,7 @@ EOF
   done
 fi
 [[ -n $netlist && -s $netlist ]] || { echo "scan_shift: no netlist with scan"; exit 2; }
+grep -Eq "^module $top[ (]" "$netlist" || { echo "scan_shift: $netlist has no module $top"; exit 2; }
 echo "Netlist: $netlist"
 echo "Chains: $chains"
 if [[ -n ${database:-} && $chains -nt $database ]]; then
@@ -122,7 +128,7 @@ EOF
 # Compile without optimization: the run is short, and -O1 takes ten times longer to build.
 echo "Building with Verilator"
 timeout "$timeout" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  --top-module scan_shift_tb --Mdir "$work/obj" --build-jobs 3 \
+  --top-module scan_shift_tb --Mdir "$work/obj" --build-jobs 3 -DNERITE_DUT="$top" \
   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
   -I"$work" tests/scan_shift_tb.sv "$work/cells.v" rtl/macros/*.sv "$netlist" \
   > "$work/build.log" 2>&1 || { grep -m 10 -E "%Error|Error" "$work/build.log"; echo "scan_shift: build failed or timed out, see $work/build.log"; exit 2; }

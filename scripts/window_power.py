@@ -9,11 +9,24 @@ import subprocess
 import sys
 import time
 
-CONFIG = "signoff/nerite_rts.toml"
-BUILD_DIR = os.environ.get("BUILD_DIR", "build/flow")
-SIGNOFF_OUT = os.environ.get("SIGNOFF_OUT", "build/signoff/nerite_rts")
-WINDOW_OUT = os.environ.get("WINDOW_OUT", "build/signoff/window_power")
-WINDOW_CONFIGS = os.environ.get("WINDOW_CONFIGS", "build/window_power")
+import level
+
+
+def fail(message):
+    print(f"window_power: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+# Take the configuration and folders of the level
+# The runs lie beside the level's function checks, and the copies of the
+# configuration beside its back-end scratch folder.
+SETTINGS = level.read(fail)
+CONFIG = SETTINGS["LEVEL_CONFIG"]
+PREFIX = SETTINGS["LEVEL_PREFIX"]
+BUILD_DIR = os.environ.get("BUILD_DIR", SETTINGS["LEVEL_BUILD"])
+SIGNOFF_OUT = os.environ.get("SIGNOFF_OUT", SETTINGS["LEVEL_SIGNOFF"])
+WINDOW_OUT = os.environ.get("WINDOW_OUT", SETTINGS["LEVEL_FUNCTION"].replace("/function", "/window_power"))
+WINDOW_CONFIGS = os.environ.get("WINDOW_CONFIGS", os.path.join(os.path.dirname(SETTINGS["LEVEL_SCRATCH"]), "window_power"))
 THREADS = os.environ.get("THREADS", "4")
 SELECTED = os.environ.get("WINDOWS", "").split()
 EXTRA = os.environ.get("EXTRA_WINDOWS", "").split()
@@ -33,11 +46,6 @@ LAST_STAGE_END_EDGE = FIRST_STAGE_EDGE + STAGES * STAGE_CYCLES
 FIGURES = ["power_mw", "macro_power_mw", "clock_power_mw", "internal_power_mw",
            "switching_power_mw", "leakage_power_mw", "workload_ns"]
 UNITS = ["u_transform", "u_render_engine", "u_dac_streamer"]
-
-
-def fail(message):
-    print(f"window_power: FAIL: {message}", flush=True)
-    sys.exit(1)
 
 
 def read_text(path):
@@ -132,7 +140,7 @@ def write_config(window):
         fail(f"{CONFIG} should have one from_ns and one to_ns line, not {count_from} and {count_to}")
     folder = os.path.join(WINDOW_CONFIGS, window["name"])
     os.makedirs(folder, exist_ok=True)
-    path = os.path.join(folder, "nerite_rts.toml")
+    path = os.path.join(folder, os.path.basename(CONFIG))
     with open(path, "w") as stream:
         stream.write(changed)
     return path
@@ -184,7 +192,7 @@ def collect(window, trigger, middle):
     if row["power_mw"] <= 0:
         fail(f"{report_path} gives {row['power_mw']} mW")
 
-    # Sum the units' instances
+    # Sum the units' instances, below the wrapper of a derivative
     instances = os.path.join(out, "power", "instances.tsv")
     sums = dict.fromkeys(UNITS, 0.0)
     with open(instances) as stream:
@@ -195,7 +203,7 @@ def collect(window, trigger, middle):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(header):
                 fail(f"{instances}: cannot read '{line.strip()}'")
-            unit = fields[0].split(".", 1)[0]
+            unit = fields[0].removeprefix(PREFIX).split(".", 1)[0]
             if unit in sums:
                 sums[unit] += float(fields[-1]) * 1000.0
     for unit in UNITS:

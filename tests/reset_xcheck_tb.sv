@@ -16,8 +16,8 @@ module reset_xcheck_tb;
   wire  [1:0]   dac_tuser;
   wire  [15:0]  scan_out;
 
-  // Hold functional mode with the ports quiet
-  nerite_rts dut (
+  // Hold the level's top (NERITE_DUT) in functional mode with the ports quiet
+  `NERITE_DUT dut (
     .host_clk     (host_clk),
     .host_rst_n   (host_rst_n),
     .host_tdata   (64'd0),

@@ -17,8 +17,8 @@ module scan_shift_tb;
   wire         dac_tlast;
   wire  [1:0]  dac_tuser;
 
-  // Hold shift mode, with the resets released and the ports quiet
-  nerite_rts dut (
+  // Hold the level's top (NERITE_DUT) in shift mode, with the resets released and the ports quiet
+  `NERITE_DUT dut (
     .host_clk     (host_clk),
     .host_rst_n   (1'b1),
     .host_tdata   (64'd0),
