@@ -14,6 +14,14 @@ every check of the sign-off tool passed on it (run ``clean_rebuild_2``,
 runs/clean_rebuild.rst, figures in runs/signoff.csv). Every figure below
 names the run that made it.
 
+A second block, ``nerite_rts4``, is built from the same RTL with four
+receive channels (Nerite-RTS implementation plan, Four-channel
+derivative). It has the same ports in the same order on the same edges,
+but its own outline, pin positions and bump origin, so a top-level
+floorplan made for one block does not take the other. The section
+Four-channel level gives the two side by side, and everywhere else these
+notes describe ``nerite_rts``.
+
 Outline
 -------
 
@@ -114,7 +122,7 @@ checkerboard directly over the block, with the array's origin at the die
 centre. The south-west bump is ``VDD`` and the nets alternate in x and y,
 so ``VDD`` gets the four corner bumps. Each bump is a 16 um pad, and the
 script places as many columns and rows as fit with the whole pad on the die.
-On the recorded die (runs/power_grid_estimate.rst) the array is as follows.
+On the die of the frozen outline the array is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +130,9 @@ On the recorded die (runs/power_grid_estimate.rst) the array is as follows.
    * - item
      - value
    * - array origin, the die centre
-     - (116.586, 78.570) um
+     - (116.559, 78.570) um
    * - south-west bump, ``VDD``
-     - (16.586, 28.570) um
+     - (16.559, 28.570) um
    * - array
      - 5 columns x 3 rows
    * - ``VDD`` bumps
@@ -453,6 +461,92 @@ mode in OpenSTA, read the kit's sequential Liberty files through
 scripts/clock_gate_liberty.tcl, which writes run-time copies in which the
 clock gate's clock arc has no enable condition, and nothing else changes.
 Functional mode reads the kit's files as they are.
+
+Four-channel level
+------------------
+
+``nerite_rts4`` is hardened as a block of its own. Its ports, pin order,
+edges and layers, clocks, modes, port budgets and scan ports are those of
+``nerite_rts``, and all four lanes of ``dac_tdata`` carry samples
+(Nerite-RTS interface, Levels). Its outline was fixed at the first global
+placement of its netlist (run ``first_pass_4ch``), and the floorplan places
+the pins and bumps on the larger die by the same rules. Most pins and every
+bump therefore stand elsewhere, so plan the top for the level that it
+uses.
+
+The table gives positions in um from the die's south-west corner, pin
+centres for pins. The pins are read from the placed DEF of each level and
+the bumps from the bump files of the same build's power grid stage. For
+``nerite_rts4`` that build is run ``first_pass_4ch``. For ``nerite_rts``
+it is the build at commit da15ae5, whose global placement has the checksum
+recorded from release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``nerite_rts``
+     - ``nerite_rts4``
+   * - die
+     - 233.118 x 157.140 um
+     - 241.542 x 162.540 um
+   * - core
+     - 228.798 x 152.820 um
+     - 237.222 x 158.220 um
+   * - east pins (M4), x
+     - 233.022
+     - 241.446
+   * - east pin pitch
+     - 1.128 mean (steps of 1.104 and 1.152)
+     - 1.168 mean (steps of 1.152 and 1.200)
+   * - ``dac_tdata[0]``, y
+     - 4.140
+     - 4.140
+   * - ``dac_tready``, y
+     - 80.844
+     - 83.628
+   * - ``dac_tdata[127]``, y
+     - 152.988
+     - 158.364
+   * - ``chirp_trigger`` (M4, west), y
+     - 6.156
+     - 6.156
+   * - host pins, ``host_clk`` to ``host_tdata[63]``, y
+     - 7.404 to 93.180
+     - 7.500 to 99.660
+   * - west pin pitch
+     - 1.261 mean (steps of 1.248 and 1.296)
+     - 1.355 mean (steps of 1.344 and 1.392)
+   * - ``core_clk`` (M5, north), x
+     - 116.556
+     - 120.780
+   * - north pins, ``scan_in[15]`` to ``scan_out[14]``, x
+     - 12.012 to 215.292
+     - 12.012 to 223.500
+   * - north pin pitch
+     - 5.808
+     - 6.043 mean (steps of 6.000 and 6.048)
+   * - bump array origin, the die centre
+     - (116.559, 78.570)
+     - (120.771, 81.270)
+   * - south-west bump, ``VDD``
+     - (16.559, 28.570)
+     - (20.771, 31.270)
+   * - bumps
+     - 5 x 3, 8 ``VDD`` and 7 ``VSS``
+     - 5 x 3, 8 ``VDD`` and 7 ``VSS``
+
+Its scan chains have the same clocks and ports. Scan insertion in run
+``first_pass_4ch`` put 5,660 flops on them: chains 0 to 14 on ``core_clk``
+hold 363 or 364 flops each, and chain 15 on ``host_clk`` holds 207.
+
+The insertion delays, timing models and drop figures in these notes are
+those of ``nerite_rts``. ``nerite_rts4`` gets its own figures from its
+build in build/nerite_rts4/flow (``make signoff LEVEL=nerite_rts4``). At
+its first floorplan in run ``first_pass_4ch``, the drop estimate with the
+plan's 76.2 mW load gave 6.10 mV on ``VDD`` and 5.52 mV on ``VSS`` at its
+own bump origin, against 6.54 and 6.55 mV for ``nerite_rts`` in the same
+run. These are estimates of the grid, not results at the peak workload.
 
 Open items
 ----------

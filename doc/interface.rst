@@ -10,9 +10,37 @@ started by each accepted rising edge of ``chirp_trigger``. This document gives
 what you see at the ports and in the registers, bit for bit, so that you can
 drive and check the block from it.
 
-The parameter ``CHANNELS`` sets the number of receive channels (2 to 4). The
-built design has ``CHANNELS = 3``, so bits 127 to 96 of ``dac_tdata`` are
-always 0.
+Levels
+------
+
+The parameter ``CHANNELS`` sets the number of receive channels (2 to 4),
+and two blocks are built from the same RTL. ``nerite_rts`` is release 1.0.1
+and has ``CHANNELS = 3``, so bits 127 to 96 of ``dac_tdata`` are always 0.
+``nerite_rts4`` is the four-channel derivative, in which all four 32-bit
+lanes of ``dac_tdata`` carry samples. At the ports the two levels differ
+only in the DAC word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``CHANNELS``
+     - ``dac_tdata`` carries
+     - bits 127 to 96
+   * - ``nerite_rts``
+     - 3
+     - channels 0 to 2
+     - always 0
+   * - ``nerite_rts4``
+     - 4
+     - channels 0 to 3
+     - channel 3
+
+The port list, widths, directions and clocks, the packets and registers,
+the chirp timing, the markers, the arithmetic and the resets are the same
+for both levels, and everything in this document applies to both. The pin
+positions on the die differ (Nerite-RTS integration notes, Four-channel
+level).
 
 Ports
 -----

@@ -577,6 +577,55 @@ The trial synthesis (runs/trial_synthesis.rst) gave 57,710 cells at
 Each lane came out at about 9,300 cells against the 6,000 budgeted, so
 the built design has ``CHANNELS`` = 3, the count nearest to 50,000.
 
+The table below gives the synthesized cells of both levels from the flow
+at commit da15ae5, before scan and repair. Each SRAM macro counts as one
+cell, and the units of ``nerite_rts4`` are counted one level below its
+wrapper, so that the rows compare. The netlist of ``nerite_rts`` is that of
+release 1.0.1, byte for byte (md5 b0aff517...), so its counts are those of
+run ``clean_rebuild_3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``nerite_rts4``, ``CHANNELS`` = 4, run ``first_pass_4ch``
+     - ``nerite_rts``, ``CHANNELS`` = 3, run ``clean_rebuild_3``
+   * - ``u_transform`` (lanes, control, twiddle table, formatter)
+     - 40,675
+     - 31,023
+   * - ``u_render_engine``
+     - 8,006
+     - 7,513
+   * - ``u_dac_streamer``
+     - 4,288
+     - 4,288
+   * - ``u_host_side`` (host domain units and scene tables)
+     - 1,362
+     - 1,367
+   * - ``u_chirp_sequencer``
+     - 281
+     - 281
+   * - ``g_parity_copy`` (the eight ``bank_select`` copies)
+     - 32
+     - 32
+   * - ``u_core_reset``
+     - 6
+     - 6
+   * - 256x128 macros
+     - 8
+     - 8
+   * - top (bank multiplexers)
+     - 3,130
+     - 2,850
+   * - total
+     - 57,788
+     - 47,368
+
+The fourth channel adds 10,420 cells (22%), 9,652 of them in the
+transform. ``nerite_rts4`` is 16% over the estimate of 50,000 before scan
+and repair. The run record Trial synthesis and the channel count compares
+these counts with the trial.
+
 Settled cases
 -------------
 
@@ -758,3 +807,197 @@ scan flops, at global placement, and the ten macros fill 52.3% of the core
 The die adds a 2.16 um margin on every side. flow/floorplan.tcl states the
 outline as numbers and still prints the utilization that the netlist would
 give, so that a later netlist shows how far it has moved from 52%.
+
+Four-channel derivative
+-----------------------
+
+The product is specified for four receive channels. Release 1.0.1 builds
+``CHANNELS`` = 3, because three channels came nearest to the estimate of
+50,000 cells at the trial synthesis (Size budget). The level
+``nerite_rts4`` builds the same RTL at ``CHANNELS`` = 4 as a second block
+beside ``nerite_rts``, with an outline of its own. ``nerite_rts`` stays
+exactly as released, and the sections above describe it.
+
+Names
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``nerite_rts`` (release 1.0.1)
+     - ``nerite_rts4``
+   * - level and top module
+     - ``nerite_rts``
+     - ``nerite_rts4``
+   * - RTL top
+     - rtl/nerite_rts.sv, ``CHANNELS`` = 3
+     - rtl/nerite_rts4.sv, a wrapper with one instance ``u_core`` of
+       ``nerite_rts`` at ``CHANNELS`` = 4
+   * - design file
+     - design.json
+     - designs/nerite_rts4.json
+   * - sign-off configuration
+     - signoff/nerite_rts.toml
+     - signoff/nerite_rts4.toml, including signoff/nerite_rts4.limits.toml
+   * - settings file
+     - flow/levels/nerite_rts.mk
+     - flow/levels/nerite_rts4.mk
+   * - build folder
+     - build/flow
+     - build/nerite_rts4/flow
+   * - instance paths
+     - as in this document
+     - the same paths under ``u_core.``
+
+Only the derivative's design file lists the wrapper, and the build of
+``nerite_rts`` never reads it. The settings file of a level holds every
+value that differs between the levels: the top, the instance prefix, the
+design file, the configuration, the build folders and the core outline. The
+Makefile and every flow script read it, and both levels are built by the
+same scripts. The entries for ``nerite_rts`` are the values of release
+1.0.1. At commit da15ae5 its netlist and its global placement still have
+the checksums recorded from the release build, which ``make release-check``
+compares.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+No unit of ``nerite_rts`` changes, and the wrapper is the only new RTL
+file. The ports, their order and edges, the clocks and their periods, the
+modes, the port budgets, the uncertainty and derates and the ``FIGURE``
+names of the bench are those of ``nerite_rts``. Both levels read the same
+constraint files. The derivative's limits are those of ``nerite_rts``
+except the die-area goal, which belongs to the outline of ``nerite_rts``.
+The chirp schedule does not change. The transform still takes 9 stages of
+520 cycles, the streamer keeps its slots and the trigger latency stays at 4
+cycles.
+
+What differs
+~~~~~~~~~~~~
+
+The parameter adds the fourth butterfly lane, the fourth channel of the
+render's slot and the fourth lane of the formatter. The render's 4-cycle
+slot is then full, with one channel a cycle, and its 3-cycle loop from read
+to write is unchanged. All four 32-bit lanes of ``dac_tdata`` carry samples
+(Nerite-RTS interface, Levels). The memories are the same, because the
+spectrum and frame words already held four channels.
+
+The netlist has 57,788 cells before scan and repair against 47,368 for
+``nerite_rts`` (Size budget). Scan insertion in run ``first_pass_4ch``
+swapped 5,660 flops and stitched the same 16 chains, 15 of 363 or 364
+flops on ``core_clk`` and one of 207 on ``host_clk``.
+
+The testbench and the reference model run at four channels from cases of
+their own in tests/cases/channels4/, written by
+``python3 model/make_cases.py --channels 4``. The bench cannot override a
+parameter, so it takes its DUT module and channel count from the bench
+defines ``NERITE_DUT`` and ``NERITE_CHANNELS`` of each design file. The
+function checks of the sign-off tool passed at four channels, at commit
+3cf7671::
+
+   signoff run signoff/nerite_rts4.toml --only lock,design,bench,coverage,mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - ``nerite_rts4``
+   * - bench
+     - every run passes
+     - all 12 runs (16 of 16 items)
+   * - DAC rate, sustained workload
+     - 100 MS/s
+     - 100.046 MS/s
+   * - trigger to first sample
+     - at most 6 cycles, constant
+     - 4 cycles in all 205 paced chirps
+   * - coverage
+     - 90% of lines and branches
+     - 99.85% of lines, 99.67% of branches
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 86.7% (26 of 30), 100% (20 of 20)
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of ``nerite_rts``. The core is about 3:2, and
+the netlist's cells, with scan flops and taps at global placement, plus the
+ten macros fill 52% of it. The first floorplan of run ``first_pass_4ch``
+sized the core from the netlist (7,177.1 um2 of cells, 413.6 um2 more for
+scan flops, 204.9 um2 of taps and 11,704 um2 of macros) at an estimated
+52.0%. Its global placement gave 52.3%, and the outline was fixed there.
+flow/levels/nerite_rts4.mk states it as numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``nerite_rts4``, run ``first_pass_4ch``
+     - ``nerite_rts``, RTL freeze
+   * - core
+     - 237.222 x 158.220 um, 37,533.3 um2, sides 1.499:1
+     - 228.798 x 152.820 um, 34,964.9 um2, sides 1.497:1
+   * - die, 2.16 um margin
+     - 241.542 x 162.540 um, 39,260.2 um2
+     - 233.118 x 157.140 um, 36,632.2 um2
+   * - utilization at global placement
+     - 52.3%
+     - 52.3% (run ``place_rtl_freeze``)
+
+The floorplan is that of ``nerite_rts``, found by the same queries on the
+larger outline. The eight 256x128 macros stand in the same band along the
+south edge, in the same order and orientations, the scene tables stand in
+the north-west, and the DAC output stage is fenced in the east strip, where
+131 of its 132 registers stand level with their pins. The pins keep their
+edges and order and spread over the longer edges. Their positions therefore
+differ from those of ``nerite_rts`` (Nerite-RTS integration notes,
+Four-channel level).
+
+The bumps form the same 50 um checkerboard, centred on the larger die at
+(120.771, 81.270) um. The array still has 5 columns and 3 rows, with 8
+``VDD`` bumps, including the four corners, and 7 ``VSS`` bumps. The drop
+estimate at the first floorplan of run ``first_pass_4ch`` spread the plan's
+76.2 mW over the placement and fed each rail at its bumps with
+``analyze_power_grid``. The figures are estimates, because the load is the
+plan's and the macros have abstract views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - ``nerite_rts4``
+     - ``nerite_rts``, same run
+     - limit
+   * - ``VDD``
+     - 6.10 mV (0.87%)
+     - 6.54 mV (0.93%)
+     - 16.8 mV (2.4%)
+   * - ``VSS``
+     - 5.52 mV (0.79%)
+     - 6.55 mV (0.94%)
+     - 16.8 mV (2.4%)
+
+At global placement of run ``first_pass_4ch``, with ideal clocks at SS,
+the worst setup slack was -14.9 ps, against -8.6 ps for the netlist of
+``nerite_rts`` (run ``dev_1_0_1_place``).
+
+Building it
+~~~~~~~~~~~
+
+Every make target takes the level from ``LEVEL``, which defaults to
+``nerite_rts``::
+
+   make <target> LEVEL=nerite_rts4
+
+For example, ``make place LEVEL=nerite_rts4`` runs the flow through global
+placement, and ``make signoff LEVEL=nerite_rts4`` builds every stage in
+build/nerite_rts4/flow and runs the same checks as ``make signoff`` does
+for ``nerite_rts``. The bench alone runs with
+``LEVEL=nerite_rts4 tb/run_bench.sh``. ``make ci`` runs both levels side by
+side, and ``make release-check`` applies to ``nerite_rts`` only. Detailed
+routing of ``nerite_rts`` alone takes about 24 GB of memory. On a machine
+with less than about 50 GB, run the two levels' full builds one after the
+other.

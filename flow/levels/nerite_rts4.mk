@@ -15,8 +15,7 @@ LEVEL_FUNCTION = build/signoff/function_nerite_rts4
 LEVEL_HANDOFF = build/nerite_rts4/handoff
 LEVEL_BENCH = build/nerite_rts4/tb
 
-# Core outline in um
-# Empty until it is fixed: flow/floorplan.tcl then sizes a 3:2 core at 52%
-# from the netlist.
-LEVEL_CORE_WIDTH =
-LEVEL_CORE_HEIGHT =
+# Core outline in um, fixed at the first global placement of the
+# four-channel netlist (run first_pass_4ch): 52.3% utilization, 1.499:1
+LEVEL_CORE_WIDTH = 237.222
+LEVEL_CORE_HEIGHT = 158.220
