@@ -49,3 +49,6 @@ route_margin_1_0_1,2886c9b,route to sign-off,0.009768,,0.010395,0,0,,build/flow_
 clean_rebuild_3,4c00871,whole make signoff,0.009768,0,0.010395,0,0,,SIGNOFF PASS: 30 passed; own checks and hand-off pass; 6870 s on 8 threads; power 41.44 mW; release 1.0.1 build; runs/clean_rebuild.rst
 record_1_0_1,4c00871,signoff --record,0.009768,,0.010395,,0,,signoff run --record on the build of clean_rebuild_3: SIGNOFF PASS 29 passed (record written); 1560 s beside the run's own checks and hand-off; runs/signoff.csv
 release_1_0_1,4c00871,signoff --release,0.009768,,0.010395,,0,,signoff run --release on the build of clean_rebuild_3: SIGNOFF PASS 30 passed; report marks a release with nothing unrun; doc/release_notes.rst
+first_pass_4ch_place,85322a4,global placement,-0.01487,-27.90,0.03027,0.0998,,,nerite_rts4 first pass: outline 237.222 x 158.220 um fixed here (52.3%); lanes in placer order 1 2/0 3; runs/lane_order.rst
+lane_seed_box,85322a4,global placement,-0.01308,-42.18,,0.197,,,nerite_rts4 lanes seeded in channel-order columns (middle 60%); placer diverged and reverted; not taken; runs/lane_order.rst
+lane_seed_column,85322a4,global placement,-0.01237,-64.29,,0.195,,,nerite_rts4 lanes seeded over whole columns; placer diverged and reverted; not taken; runs/lane_order.rst
