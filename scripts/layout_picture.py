@@ -1,6 +1,7 @@
 # Layout picture for the README
 #
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def=build/flow/6_final.def -rd out=runs/layout.png
+# Optional: -rd stage=TEXT names another stage in the title, -rd lanes=1 shades each lane apart
 import glob
 import os
 import statistics
@@ -145,6 +146,14 @@ units = [
     ("DAC streamer and output stage", "streamer", "#e58a8a", ("u_dac_streamer",)),
     ("sequencer, resets, buffers", None, "#cfcfcf", ("",)),
 ]
+
+# Give each lane its own shade on request (-rd lanes=1), to show their order
+if globals().get("lanes"):
+    shades = ["#1f4e89", "#3c78c3", "#7fa9dc", "#bcd3ee"]
+    lane_units = [(f"butterfly lane {lane}", f"lane {lane}", shades[lane % len(shades)],
+                   (f"u_transform.g_lane[{lane}]", f"u_transform.g_lane\\[{lane}\\]"))
+                  for lane in range(4)]
+    units = lane_units + units[1:]
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
@@ -261,7 +270,8 @@ if east_pins:
     label("DAC stream", die.right + 4.2, statistics.mean(east_pins), 3.4, vertical=True, halo=False)
 
 # Add a title above the die and a legend below it
-label(f"{settings['LEVEL']} final layout: SRAM macros and standard cells by unit", die.center().x, die.top + 6.5, 4.0, halo=False)
+stage = globals().get("stage") or "final layout"
+label(f"{settings['LEVEL']} {stage}: SRAM macros and standard cells by unit", die.center().x, die.top + 6.5, 4.0, halo=False)
 masters = ", ".join(sorted(set(master for _, master, _, _ in macros)))
 entries = [(text, unit_layers[index]) for index, (text, _, _, _) in enumerate(units)]
 entries.append(("fence of the DAC output stage", fence_layer))

@@ -95,25 +95,35 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
     make ci THREADS=4
 
-It runs the sign-off tool's function checks (lock, design, bench, coverage
+It runs both levels side by side, each in its own folders (`make ci-level
+LEVEL=nerite_rts4` in the background, its log in build/ci). For each level
+it runs the sign-off tool's function checks (lock, design, bench, coverage
 and mutants), the flow from synthesis through global placement with the
 floorplan and scan check, and the sign-off tool's early check on the placed
-database, and synthesizes again in a second folder under /tmp and
-compares the two netlists byte for byte (`make synth-repeat`). .ci/run
-first installs make, gzip and util-linux from Debian and NumPy from PyPI
-(requirements.txt). On clean checkouts with an empty home folder it passed
-in 17.0 minutes on 4 threads (commit 1e30da4) and in 22.4 minutes (commit
-2f1fceb, beside the release run's sign-off runs); later commits change
-only documents and run records.
+database. For `nerite_rts` it also synthesizes again in a second folder
+under /tmp and compares the two netlists byte for byte (`make
+synth-repeat`), and checks that the netlist and the global placement are
+still those of release 1.0.1 (`make release-check`, against the checksums
+in flow/release_1_0_1.md5). .ci/run first installs make, gzip and
+util-linux from Debian and NumPy from PyPI (requirements.txt). On a clean
+clone of commit 85322a4 with an empty home folder it passed in 19.0
+minutes on 4 threads a level, beside a detailed routing run; later commits
+change only documents, run records and a trial script.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
     make signoff THREADS=8
+    make signoff THREADS=8 LEVEL=nerite_rts4
 
-It builds every stage, runs every check of `signoff run
-signoff/nerite_rts.toml` on the build folder, then the project's own checks
-(`make own-checks`), then collects and reads back the hand-off set
-(`make handoff`). It fails if any of the three fails. Run
+The first builds release 1.0.1 (`nerite_rts`) in build/flow, the second the
+four-channel derivative in build/nerite_rts4/flow. Run them one after the
+other, because detailed routing of one level takes most of the machine's
+memory. Each builds every stage, runs every check of `signoff run` with the
+level's configuration (signoff/nerite_rts.toml or signoff/nerite_rts4.toml)
+on its build folder, then the project's own checks (`make own-checks`),
+then collects and reads back the hand-off set (`make handoff`). It fails if
+any of the three fails. Every target below takes `LEVEL=nerite_rts4`, and
+flow/levels/LEVEL.mk holds every value that differs between the levels. Run
 `clean_rebuild_3` took 1 h 55 min on 8 threads, 50 minutes of it in
 routing; detailed routing needs about 24 GB of memory.
 
@@ -121,6 +131,7 @@ routing; detailed routing needs about 24 GB of memory.
 |---|---|
 | `make synth` | netlist build/flow/1_synth.v, on one thread with address randomization off, sorted after `splitnets` |
 | `make synth-repeat` | synthesis again in /tmp/nerite-synth-repeat/second-folder, compared byte for byte (part of `make ci`) |
+| `make release-check` | md5 of nerite_rts's 1_synth.v and of its placed cells against release 1.0.1 (part of `make ci`) |
 | `make floorplan pdn scan place` | checkpoints build/flow/1_floorplan.odb to 4_place.odb |
 | `make cts route eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb and 6_final.odb |
 | `make gds` | build/flow/6_final.gds |
