@@ -15,7 +15,7 @@ check-scan:
 check-reset:
 	scripts/reset_xcheck.sh
 
-# Report utilization, SLVT share, static drop, clock insertion and skew
+# Report utilization, SLVT share, static drop, clock insertion, skew and slew
 # Each clock run keeps its full log, and only its figures are printed.
 IR_DIR ?= $(SIGNOFF_OUT)/ir
 figures:
@@ -25,7 +25,7 @@ figures:
 	for run in $(CLOCK_RUNS); do \
 	  log=$(CHECKS_DIR)/figures/clocks_$$(echo $$run | tr / _).log; \
 	  FINAL_DB=$(BUILD_DIR)/6_final.odb MODE=$${run%/*} CORNER=$${run#*/} $(CHECKS_OPENROAD) scripts/report_clocks.tcl > $$log 2>&1 || status=1; \
-	  grep -E "^(Clocks|Extracting|Estimating|MISS|CLOCKS|\[ERROR)|insertion" $$log || { echo "no figures in $$log"; status=1; }; \
+	  grep -E "^(Clocks|Extracting|Estimating|MISS|CLOCKS|\[ERROR)|insertion|clock slew" $$log || { echo "no figures in $$log"; status=1; }; \
 	done; \
 	exit $$status
 

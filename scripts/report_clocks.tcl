@@ -111,6 +111,62 @@ foreach clock [get_clocks *] {
     $name $mode $corner $first $last $mean [expr {$last - $first}] [llength $arrivals]]
 }
 
+# Measure slew at every pin of the clock tree
+# Tree buffer and clock gate pins, macro clock pins and register clock pins
+# all lie on the nets that the tree marks as clock nets. The specification
+# limits the slew at the registers to 60 ps at the typical corner; it is
+# held here at the registers' and macros' clock pins at every corner and
+# mode, because the tree was built to meet it at the slow corner. The
+# tree's inner pins have no limit of their own beyond Liberty's, which
+# sign-off judges, so their worst slew is reported only.
+set slew_limit [setting CLOCK_SLEW_LIMIT_PS 60]
+set worst [dict create sink {0.0 ""} inner {0.0 ""}]
+set counts [dict create sink 0 inner 0 inner_over 0]
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} {
+      puts "MISS the timer has no pin [$iterm getName]"
+      incr misses
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      puts "MISS no slew at [get_full_name $pin]"
+      incr misses
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    set sink [expr {[$iterm isInputSignal] && [get_property $pin is_clock] && ![string match ICG* $master]}]
+    set kind [expr {$sink ? "sink" : "inner"}]
+    dict incr counts $kind
+    if {$slew > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $slew [get_full_name $pin]]
+    }
+    if {$slew > $slew_limit} {
+      if {$sink} {
+        if {$over < 5} { puts [format "MISS clock slew %.1f ps at %s, over %s ps" $slew [get_full_name $pin] $slew_limit] }
+        incr over
+      } else {
+        dict incr counts inner_over
+      }
+    }
+  }
+}
+if {[dict get $counts sink] == 0} {
+  puts "MISS no register or macro clock pin on a clock net"
+  incr misses
+}
+lassign [dict get $worst sink] sink_slew sink_pin
+lassign [dict get $worst inner] inner_slew inner_pin
+puts [format "clock slew %s %s: registers and macros worst %.1f ps at %s over %d pins, %d over %s ps" \
+  $mode $corner $sink_slew $sink_pin [dict get $counts sink] $over $slew_limit]
+puts [format "clock slew %s %s: tree buffers and gates worst %.1f ps at %s over %d pins, %d over %s ps (not judged)" \
+  $mode $corner $inner_slew $inner_pin [dict get $counts inner] [dict get $counts inner_over] $slew_limit]
+incr misses $over
+
 # Report
 if {$misses > 0} {
   puts "CLOCKS FAIL: $misses misses"
