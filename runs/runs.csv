@@ -52,3 +52,5 @@ release_1_0_1,4c00871,signoff --release,0.009768,,0.010395,,0,,signoff run --rel
 first_pass_4ch_place,85322a4,global placement,-0.01487,-27.90,0.03027,0.0998,,,nerite_rts4 first pass: outline 237.222 x 158.220 um fixed here (52.3%); lanes in placer order 1 2/0 3; runs/lane_order.rst
 lane_seed_box,85322a4,global placement,-0.01308,-42.18,,0.197,,,nerite_rts4 lanes seeded in channel-order columns (middle 60%); placer diverged and reverted; not taken; runs/lane_order.rst
 lane_seed_column,85322a4,global placement,-0.01237,-64.29,,0.195,,,nerite_rts4 lanes seeded over whole columns; placer diverged and reverted; not taken; runs/lane_order.rst
+first_pass_4ch,85322a4,whole make signoff LEVEL=nerite_rts4,0.009176,0,0.009631,0,0,,build/nerite_rts4/flow in the project checkout (flow scripts of 87ee904); SIGNOFF FAIL on record alone (no row for the new level); own checks and hand-off pass; power 45.76 mW; runs/first_pass_4ch.rst
+record_4ch,9262680,signoff --record,0.009176,,0.009631,,0,,signoff run --record on the build of first_pass_4ch: SIGNOFF PASS 29 passed (record written); 1392 s on 6 threads; runs/signoff.csv
