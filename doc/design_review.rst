@@ -23,7 +23,8 @@ titles.
 
 Eleven rows are covered. R3, R4, R5, R6, R8, R11 and S3 are covered only in
 part, and their cells say what is missing. Every row has at least a partial
-test or run. No bench run has two or four channels.
+test or run. Every bench run also passes at four channels on the derivative
+``nerite_rts4``, and no bench run has two channels.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +77,10 @@ test or run. No bench run has two or four channels.
        write exactly 3 cycles after the read of its word. The fault
        ``render_loop_check`` makes it expect 2 cycles and fails the bench
        (run record *Loop assertions seen to fail*, and the faults check of
-       ``clean_rebuild_3``). Every run has three channels, so the row's case
-       at 2 channels and the full slot at 4 channels are not simulated.
+       ``clean_rebuild_3``). The same runs pass at four channels on
+       ``nerite_rts4``, whose render slot is full (run ``first_pass_4ch``
+       and continuous integration), so only the row's case at 2 channels is
+       not simulated.
    * - R4
      - **Lane schedule for odd loops only.** With a lane loop of 8, the
        write-back of butterfly 0 met the read of butterfly 4 on both macros
@@ -314,5 +317,82 @@ test or run. No bench run has two or four channels.
        raised by edge T' + 2 to be delivered and moves to the new chirp at
        T' + 3.
 
-.. The section "Review of the four-channel derivative", with its own table,
-   follows here.
+Review of the four-channel derivative
+-------------------------------------
+
+The plan's section on the four-channel derivative ``nerite_rts4`` was
+reviewed in the same way, against the requirements, the rest of the plan
+and release 1.0.1. Four faults could be shown, and each is fixed in the
+plan. The last column names what covers each now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - D1
+     - **No RTL top for the derivative.** ``nerite_rts`` has
+       ``CHANNELS`` = 3, a design file cannot override a parameter, and the
+       bench instantiated ``nerite_rts`` with three channels. A wrapper
+       adds ``u_core.`` to every path, so the crossing names and the unit
+       counts no longer matched.
+     - serious
+     - rtl/nerite_rts4.sv wraps one ``nerite_rts`` at ``CHANNELS`` = 4 as
+       ``u_core``, listed only in the derivative's design file. Its paths
+       carry the prefix, units are counted one level down, and the bench
+       takes its DUT and channel count from each design file's bench
+       defines.
+     - **Covered.** Run ``first_pass_4ch`` passed design, bench (12 runs at
+       four channels) and crossings (6 of 6, with the ``u_core.`` names) in
+       its whole sign-off run, and continuous integration runs design and
+       bench of both levels. The unit counts of both levels stand side by
+       side in the run record *Trial synthesis and the channel count*.
+   * - D2
+     - **Release guarded only at synthesis.** Floorplan, synthesis, views,
+       model comparison and power sources named ``nerite_rts`` and its
+       outline as literals. The release's +9.8 ps margin had moved by more
+       than that with post-synthesis changes alone, so a rounding step could
+       fail it with the same netlist.
+     - serious
+     - One settings file per level, read by the Makefile and every flow
+       script, with the release's entries equal to its literals.
+     - **Covered in part.** ``make release-check``, part of continuous
+       integration, compares nerite_rts's 1_synth.v and the cells of its
+       global placement with the checksums of the release build, and
+       failed on a checksum changed by one digit. On the release layout the
+       own checks, model comparison, hand-off read-back, drop report, power
+       sources and layout picture gave the recorded results byte for byte.
+       The final DEF of a rebuild of ``nerite_rts`` has not been compared
+       with ``clean_rebuild_3``'s, because no full rebuild of it was run
+       after the change.
+   * - D3
+     - **CI and machine time for two levels not budgeted.** One level's CI
+       took 17 to 22 minutes, and two sign-off builds side by side need about
+       53 GB on a 47 GB machine.
+     - moderate
+     - The two levels' CI chains run side by side, and the two sign-off
+       builds run one after the other.
+     - **Covered.** ``.ci/run`` on a clean clone of commit 85322a4 with an
+       empty home folder passed in 19.0 minutes, beside a detailed routing
+       run. Detailed routing of ``nerite_rts4`` peaked at 29.4 GB (run
+       ``first_pass_4ch``), and the README tells you to run the two sign-off
+       builds one after the other.
+   * - D4
+     - **"One socket takes either block" is false.** The larger die spreads
+       the 133 east pins from 1.127 to about 1.174 um pitch and moves the
+       bump origin, so a top built for one block misses the other's pins
+       and bumps.
+     - moderate
+     - Claim removed. The levels share the port list and pin order, and
+       each has its own outline, pin table and bump origin in the
+       integration notes.
+     - **Covered.** The integration notes, Four-channel level, give both
+       levels' pins and bump origins from their placed DEFs. The hand-off
+       LEF of ``first_pass_4ch`` has the die 241.542 x 162.540 um and
+       ``dac_tready`` at y 83.628 um, against 233.118 x 157.140 um and
+       80.844 um in the release's. Each level's drop was solved at its own
+       bump origin.
