@@ -1,6 +1,31 @@
 Nerite-RTS release notes
 ========================
 
+Four-channel derivative (not released)
+--------------------------------------
+
+The level ``nerite_rts4`` builds the frozen RTL at four receive channels
+beside release 1.0.1 (specification, Four-channel derivative). It is not a
+release yet, because its die area is not a locked goal. What it has:
+
+- Its function checks pass at four channels in continuous integration:
+  all twelve bench runs at 100.05 MS/s with a trigger latency of 4 cycles,
+  99.85% of lines and 99.67% of branches, 26 of 30 and 20 of 20 mutants.
+- Its outline is fixed at its first global placement: core 237.222 x
+  158.220 um, die 241.542 x 162.540 um, 52.3% utilization.
+- Its first full pass, run ``first_pass_4ch`` (runs/first_pass_4ch.rst),
+  failed only the sign-off record check, which a new level cannot pass
+  before its first ``--record``. The run with ``--record`` on the same
+  build passed all 29 checks, with setup +9.2 ps and hold +9.6 ps, 45.76 mW,
+  and a drop at 1.25 times peak power of 1.03% (VDD) and 1.02% (VSS).
+- Release 1.0.1 is unchanged by it: its netlist and global placement match
+  the release build's checksums (``make release-check`` in continuous
+  integration).
+
+Open for the derivative: the die-area goal, the lanes' channel order
+(runs/lane_order.rst), and a clean rebuild from one commit in a folder of
+its own.
+
 Release 1.0.1
 -------------
 

@@ -969,7 +969,7 @@ plan's and the macros have abstract views.
 
    * - rail
      - ``nerite_rts4``
-     - ``nerite_rts``, same run
+     - ``nerite_rts``, the same estimate on its frozen outline
      - limit
    * - ``VDD``
      - 6.10 mV (0.87%)
@@ -982,7 +982,36 @@ plan's and the macros have abstract views.
 
 At global placement of run ``first_pass_4ch``, with ideal clocks at SS,
 the worst setup slack was -14.9 ps, against -8.6 ps for the netlist of
-``nerite_rts`` (run ``dev_1_0_1_place``).
+``nerite_rts`` (run ``dev_1_0_1_place``). The worst paths by group were a
+lane 1 nibble product (-14.9 ps), ``dac_tready`` to the DAC output
+registers (-1.5 ps) and the DAC output registers to their pins (+113.6 ps),
+as scripts/dac_stage_slack.tcl reads them.
+
+The floorplan places no lane, so their order is the global placer's. It
+put lane 1 in the west, lanes 2 and 0 together over the middle and lane 3
+in the east, not the channel order from west to east that the plan asks
+for. Seeding each lane in its own column gave channel order, but the
+placer then diverged and stopped at about twice the usual overflow, with
+no gain in setup, so the flow keeps the placer's order (run record Lane
+order at global placement of nerite_rts4). Each lane reads its 32 bits of
+every spectrum word from all four spectrum macros, so the order sets no
+lane nearer its data than another.
+
+First full pass
+~~~~~~~~~~~~~~~
+
+Run ``first_pass_4ch`` built the derivative from synthesis to GDS and ran
+``make signoff LEVEL=nerite_rts4`` on it. The sign-off run failed only its
+record check, as a new level must before its first ``--record``, and the
+own checks and the hand-off passed. ``signoff run
+signoff/nerite_rts4.toml --record`` on the same build passed all 29
+checks. Setup slack at SS was +9.2 ps, from ``dac_tready`` to a DAC output
+register, and hold slack +9.6 ps at FF in shift mode. The port registers of
+``core_clk`` stayed within 40.8 ps of the mean clock arrival (limit
+47.2 ps). The power at TT on the bench's peak window was 45.76 mW, and the
+drop at 1.25 times that power was 1.03% on ``VDD`` and 1.02% on ``VSS``.
+The run record First full pass of nerite_rts4 gives every figure beside
+those of release 1.0.1.
 
 Building it
 ~~~~~~~~~~~

@@ -28,10 +28,22 @@ or when it cannot run.
      - scripts/report_figures.tcl, scripts/report_clocks.tcl
      - Utilization, SLVT share (25% at most), static drop per rail and at the
        worst SRAM supply pin at 1.25 times peak power (3% of 0.7 V at most),
-       and clock insertion delay and skew for each clock, mode and corner.
+       and clock insertion delay, skew and slew for each clock, mode and
+       corner.
 
-The SDC files set no clock-path transition limit, so there is no own clock
-slew check. The flow's 60 ps limit during tree building is a flow setting.
+The SDC files set no clock-path transition limit. The clock figures still
+read the slew at every pin of the clock tree in each mode at the slow and
+fast corners, and hold the registers' and macros' clock pins to the
+specification's 60 ps (at the typical corner in the specification, at
+every corner here, since the tree is built to it at the slow corner). The
+tree's inner pins are reported, not judged. This part was added at commit
+d06541c. On the release layout of ``nerite_rts`` it read 32.7 ps at the
+registers at SS, and 136.8 ps at an inner pin.
+
+Every check takes the level from ``LEVEL`` (``make own-checks
+LEVEL=nerite_rts4``), with its logs in build/nerite_rts4/checks. The
+four-channel level's results are in the run record First full pass of
+nerite_rts4, section Own checks.
 
 Seen to fail
 ------------
@@ -60,6 +72,9 @@ Seen to fail
    * - SLVT share
      - a copy of 4_place.odb with every third LVT cell swapped to SLVT
      - 33.3% (17,417 of 52,253 cells), over 25%
+   * - clock slew
+     - ``CLOCK_SLEW_LIMIT_PS=25`` on the first pass of ``nerite_rts4``
+     - 350 register and macro clock pins over 25 ps at SS, ``CLOCKS FAIL``
    * - static drop
      - ``IR_LIMIT_PCT=1.0``
      - VDD 1.28% and VSS 1.18%, over 1.0%

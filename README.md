@@ -7,7 +7,9 @@ turns each chirp's spectrum into 512 baseband samples with an in-place
 inverse FFT, and streams one 128-bit word per sample to the DAC lane tiles at
 100 MS/s. A chirp trigger starts each chirp. The block is one flat ASAP7
 design, `nerite_rts`, with a 1.06 GHz core clock, three receive channels,
-about 48,000 synthesized cells and ten SRAM macros.
+about 48,000 synthesized cells and ten SRAM macros. Its four-channel
+derivative `nerite_rts4` wraps the same RTL at four channels (about 58,000
+cells) on a die of its own, with the same ports, clocks and targets.
 
 ![Final layout of run clean_rebuild_3: SRAM macros and standard cells by unit](runs/layout.png)
 
@@ -31,10 +33,13 @@ back the hand-off set. On the same build, `signoff run
 signoff/nerite_rts.toml --record` renewed runs/signoff.csv, and
 `signoff run signoff/nerite_rts.toml --release` printed
 `SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna,
-rebuilt, levels`, its report marked as a release with no check unrun. signoff/pending is empty. Later commits change
-only documents and run records. The RTL is frozen at commit 1f481c7 and
-the outline is fixed (doc/specification.rst, RTL freeze); the die area is
-a locked goal.
+rebuilt, levels`, its report marked as a release with no check unrun.
+signoff/pending is empty. The RTL is frozen at commit 1f481c7 and the
+outline is fixed (doc/specification.rst, RTL freeze); the die area is a
+locked goal. Later commits add the derivative. They move every value that
+differs by level into flow/levels/LEVEL.mk, and `make release-check` shows
+in continuous integration that `nerite_rts`'s netlist and global placement
+are still those of the release build.
 
 Release 1.0.1's build repeated bit for bit in every folder tried: the
 release clone synthesized the same netlist as the project's own checkout,
@@ -46,34 +51,54 @@ that are never optimistic against the block's own derated timing at the
 hand-off conditions (runs/timing_model_compare.rst). Release 1.0 (commit
 99c65b0) stays described in the release notes.
 
-Continuous integration runs the function checks, the flow through global
-placement, synthesis again in a second folder with a byte comparison,
-and the early sign-off check; it does not rebuild the layout.
+Continuous integration runs both levels' function checks, their flow
+through global placement and their early sign-off checks side by side,
+with synthesis again in a second folder and the release checksums for
+`nerite_rts`; it does not rebuild the layout.
+
+### Four-channel derivative
+
+`nerite_rts4` is not released. Its function checks pass at four channels
+(bench, coverage and mutants, in continuous integration), its outline is
+fixed at its first global placement (core 237.222 x 158.220 um, 52.3%),
+and its first full pass, run `first_pass_4ch` (runs/first_pass_4ch.rst),
+went from synthesis to GDS, the sign-off run, the own checks and the
+hand-off set. That sign-off run failed only its record check, because
+runs/signoff.csv had no row for the new level. `signoff run
+signoff/nerite_rts4.toml --record` on the same build printed
+`SIGNOFF PASS nerite_rts4: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, record` and wrote the row. Its die area is not yet a
+locked goal, so no release of the derivative can be signed off until it
+is. The layout of that pass, with each butterfly lane shaded apart, is
+runs/nerite_rts4/layout.png.
 
 ## Targets and results
 
-All figures are from run `clean_rebuild_3` (commit 4c00871), from the
-sign-off run unless the row names another source.
+The `nerite_rts` figures are from run `clean_rebuild_3` (commit 4c00871),
+the `nerite_rts4` figures from run `first_pass_4ch` (runs/first_pass_4ch.rst),
+each from its sign-off run unless the row names another source. The
+specification's outline rule (about 3:2, 52%) was fixed for `nerite_rts`
+at RTL freeze and for `nerite_rts4` at its first global placement.
 
-| target | specification | result |
-|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +9.8 ps at SS, +68.2 ps at TT, +97.0 ps at FF |
-| hold at SS, TT and FF | 8 ps uncertainty | +24.9 ps at SS, +19.9 ps at TT, +10.4 ps at FF |
-| host clock | 2,560 ps, asynchronous | met in the same run (slack check, 42 items) |
-| scan shift | 10 ns | setup +3,178 ps, hold +10.4 ps (worst corner) |
-| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 42.3 ps of the mean at SS (limit 47.2 ps) |
-| clock slew at register pins | 60 ps at TT | 26.2 ps |
-| SLVT share | at most 25% of cells | 5.2% of final cells (2,735 of 52,684), 4.7% at global placement (own check) |
-| outline and utilization | about 3:2, 52%, fixed at RTL freeze | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.4% final |
-| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass |
-| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 1.06%, VSS 1.20%, worst SRAM supply pin 0.57% (own check, build/handoff/ir_report.rst); 0.96% at the peak power itself (limit 2.4%) |
-| peak power | on the sustained 64-target run | 41.44 mW at TT on the render window (21.61 mW of it the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) |
-| DAC rate, sustained workload | 100 MS/s | 100.05 MS/s (bench) |
-| trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run (bench) |
-| lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every bench run |
-| cells | about 50,000 (estimate) | 47,358 synthesized at three channels (57,710 at four in the trial, runs/trial_synthesis.rst); 52,684 final with taps, tree and repair |
-| coverage | 90% of lines and branches | 99.85% of lines, 99.67% of branches |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) |
+| target | specification | `nerite_rts`, release 1.0.1 | `nerite_rts4`, first pass |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +9.8 ps at SS, +68.2 ps at TT, +97.0 ps at FF | +9.2 ps at SS, +91.1 ps at TT, +124.6 ps at FF |
+| hold at SS, TT and FF | 8 ps uncertainty | +24.9 ps at SS, +19.9 ps at TT, +10.4 ps at FF | +28.6 ps at SS, +17.6 ps at TT, +9.6 ps at FF |
+| host clock | 2,560 ps, asynchronous | met in the same run (slack check, 42 items) | met (slack check, 42 items) |
+| scan shift | 10 ns | setup +3,178 ps, hold +10.4 ps (worst corner) | setup +3,179 ps, hold +9.6 ps (worst corner) |
+| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 42.3 ps of the mean at SS (limit 47.2 ps) | sdc and slack checks pass; port registers within 40.8 ps of the mean |
+| clock slew at register pins | 60 ps at TT | 26.2 ps | 27.3 ps; 33.3 ps at SS and 24.9 ps at FF in both modes (own check) |
+| SLVT share | at most 25% of cells | 5.2% of final cells (2,735 of 52,684), 4.7% at global placement (own check) | 7.5% of final cells (4,781 of 63,735), 5.1% at global placement (own check) |
+| outline and utilization | about 3:2, 52% | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.4% final | core 237.222 x 158.220 um (1.499:1), die 241.542 x 162.540 um = 39,260.2 um2 (not yet a locked goal); 52.3% at global placement, 53.6% final |
+| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass | the same |
+| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 1.06%, VSS 1.20%, worst SRAM supply pin 0.57% (own check, build/handoff/ir_report.rst); 0.96% at the peak power itself (limit 2.4%) | VDD 1.03%, VSS 1.02%, worst SRAM supply pin 0.51% (own check, runs/nerite_rts4/ir_report.rst); 0.82% at the peak power itself |
+| peak power | on the sustained 64-target run | 41.44 mW at TT on the render window (21.61 mW of it the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) | 45.76 mW at TT on the render window (21.80 mW of it SRAM) |
+| DAC rate, sustained workload | 100 MS/s | 100.05 MS/s (bench) | 100.05 MS/s (bench) |
+| trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run (bench) | 4 cycles in every paced chirp |
+| lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every bench run | the same |
+| cells | about 50,000 (estimate) | 47,358 synthesized; 52,684 final with taps, tree and repair | 57,778 synthesized; 63,735 final |
+| coverage | 90% of lines and branches | 99.85% of lines, 99.67% of branches | 99.85% of lines, 99.67% of branches |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | 86.7% (26 of 30), 100% (20 of 20) |
 
 Figures that rest on the SRAM macros' abstract views or on their
 typical-only Liberty view (SRAM timing with a 10% derate, SRAM power, the
@@ -81,7 +106,15 @@ drop at their pins) are estimates.
 
 ## What is open
 
-Nothing is open at sign-off. The limits of the evidence and of the views
+For `nerite_rts4`: its die area is to be locked as a goal before its
+release; its lanes are not in the plan's channel order from west to east
+(the placer's order is 1, then 2 and 0 together, then 3, and seeding the
+order left the placement unconverged, runs/lane_order.rst); and the inner
+pins of its clock tree reach 106 ps of slew at SS at the input of the
+buffers beside the SRAM clock pins, where the specification sets no limit
+(the release layout reaches 137 ps at an inner pin).
+
+For release 1.0.1 nothing is open at sign-off. The limits of the evidence and of the views
 are listed in doc/release_notes.rst, Known limitations: typical-only SRAM
 views; timing models that are exact only at the hand-off's driving cell
 and load (up to 5.8 ps optimistic with a slower clock-port driver, on the
@@ -147,21 +180,27 @@ routing; detailed routing needs about 24 GB of memory.
 | `python3 model/make_cases.py` | writes the test cases in tests/cases/; `--channels 4` writes those of the four-channel level in tests/cases/channels4/ |
 
 The layout picture is drawn by
-`klayout -zz -r scripts/layout_picture.py -rd def=build/flow/6_final.def -rd out=runs/layout.png`.
+`klayout -zz -r scripts/layout_picture.py -rd def=build/flow/6_final.def -rd out=runs/layout.png`;
+that of `nerite_rts4` by the same command with `LEVEL=nerite_rts4` in the
+environment, its own DEF and `-rd lanes=1`, which shades each lane apart.
+The folders named in the table are those of `nerite_rts`; with
+`LEVEL=nerite_rts4` they lie under build/nerite_rts4 (hand-off in
+build/nerite_rts4/handoff, drop report in runs/nerite_rts4/).
 
 `THREADS` sets the thread count of every stage (default 8); placement of
 one netlist came out the same at 4 and 8 threads. `BUILD_DIR` builds in
 another folder (the sign-off run then takes `-D flow=` the same folder).
 
 You need these installed tools: `signoff` (the project's sign-off, which
-judges every check named in signoff/nerite_rts.toml), Yosys with
+judges every check named in signoff/nerite_rts.toml and
+signoff/nerite_rts4.toml), Yosys with
 read_slang, OpenROAD with OpenSTA (`sta`), Verilator, Icarus Verilog,
 KLayout, Python 3 with NumPy, setarch (util-linux), and the ASAP7 platform
 of OpenROAD-flow-scripts under `$FLOW_HOME`. The project's own checks stand
 in only where the sign-off tool measures nothing: the scan shift, the reset
 unknown-state simulation, the drop at 1.25 times peak power per rail and at
-the SRAM pins, the SLVT share, and clock insertion and skew per clock, mode
-and corner (runs/own_checks.rst).
+the SRAM pins, the SLVT share, and clock insertion, skew and slew per
+clock, mode and corner (runs/own_checks.rst).
 
 ## Documents
 
@@ -172,9 +211,10 @@ and corner (runs/own_checks.rst).
 - doc/design_review.rst: the plan review's findings and what covers them
 - doc/integration.rst: notes for chip integration
 - doc/release_notes.rst: releases 1.0.1 and 1.0, their hand-off sets and
-  known limitations
+  known limitations, and the state of the derivative
 - runs/: the run table (runs.csv) and a record of each run that decided
   something; runs/clean_rebuild.rst for the release runs,
   runs/synthesis_repeat.rst, runs/dac_output_stage.rst,
   runs/timing_model_compare.rst, runs/clock_tree.rst, runs/ir_report.rst
-  and runs/window_power.rst
+  and runs/window_power.rst; for the derivative runs/first_pass_4ch.rst,
+  runs/lane_order.rst, runs/trial_synthesis.rst and runs/nerite_rts4/
