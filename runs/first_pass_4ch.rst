@@ -171,8 +171,118 @@ end of the long feed wire from its tap buffer (99.5 ps at FF). The
 release layout of ``nerite_rts`` has 136.8 ps at an inner pin. Sign-off's
 electrical check holds these pins to Liberty's limits and passed.
 
-Run time
---------
+Peak-power window at four channels
+----------------------------------
+
+At three channels the render window, where the render, the transform's
+last stage and the streaming overlap, was the highest of the chirp, only
+about 1.4% above the first half of stage 5 (run record Power of the windows
+of one sustained chirp). The same measurement was repeated on this build
+at commit 4a584bf, 13 windows of chirp 8 of the sustained run, each a
+``signoff run --only power`` on a copy of the configuration that differs
+only in the window, 4 threads, 4 to 5 minutes a window::
+
+   make window-power LEVEL=nerite_rts4 THREADS=4 EXTRA_WINDOWS=stage5head:2602:2871
+
+Power at TT in mode ``func``, in mW, with the specification's SRAM
+figures (estimates). Edges count from the chirp's trigger edge T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - edges from T
+     - total
+     - SRAM
+     - clock
+     - transform
+     - render
+   * - stage 0
+     - 2 to 522
+     - 38.64
+     - 21.36
+     - 4.58
+     - 9.48
+     - 0.02
+   * - stage 3
+     - 1,562 to 2,082
+     - 45.03
+     - 21.48
+     - 4.58
+     - 14.19
+     - 0.02
+   * - stage 4
+     - 2,082 to 2,602
+     - 45.41
+     - 21.50
+     - 4.58
+     - 14.41
+     - 0.02
+   * - stage 5
+     - 2,602 to 3,122
+     - 45.67
+     - 21.50
+     - 4.58
+     - 14.57
+     - 0.02
+   * - first half of stage 5
+     - 2,602 to 2,871
+     - 45.83
+     - 21.51
+     - 4.58
+     - 14.68
+     - 0.02
+   * - stage 8
+     - 4,162 to 4,682
+     - 42.84
+     - 21.68
+     - 5.24
+     - 9.58
+     - 2.03
+   * - render, the sign-off window
+     - 4,162 to 4,431
+     - 45.76
+     - 21.80
+     - 5.69
+     - 9.66
+     - 3.88
+   * - streaming alone
+     - 4,682 to 5,429
+     - 24.99
+     - 21.24
+     - 1.77
+     - 0.45
+     - 0.02
+   * - whole period
+     - 2 to 5,429
+     - 40.37
+     - 21.45
+     - 4.26
+     - 10.53
+     - 0.21
+
+The render window agrees with the sign-off run (45.755 mW). At four
+channels it is no longer the highest: the first half of stage 5 is 0.07 mW
+(0.15%) above it, because the fourth lane adds to every transform stage,
+and the render adds the same fourth channel only within its 269 cycles.
+The stages not listed lie between stage 0 and stage 5. The sign-off
+configuration of ``nerite_rts4`` still takes the bench's render window, so
+its power and drop figures stand 0.15% below the chirp's highest window.
+
+The power and drop checks were run again on the highest window, with the
+window's copy of the configuration::
+
+   signoff run build/nerite_rts4/window_power/stage5head/nerite_rts4.toml --only power,ir \
+     -D flow=build/nerite_rts4/flow -j 4 --out build/signoff/ir_stage5head_4ch
+
+Both passed: 45.83 mW, and a worst drop of 6.06 mV (0.87%) at that power,
+so 1.08% at 1.25 times it (limit 3%), against 0.82% and 1.03% on the
+render window. The drop is higher there, although the power differs by
+0.15%, because the transform's lanes draw their current in the middle of
+the band, away from the render in the west. The own drop report could not
+be made from this partial run, since scripts/ir_report.py needs the
+placement check's result in the same report, so its per-rail and SRAM-pin
+figures for this window were not made.
 
 .. list-table::
    :header-rows: 1
