@@ -277,9 +277,10 @@ window's copy of the configuration::
 
 Both passed: 45.83 mW, and a worst drop of 6.06 mV (0.87%) at that power,
 so 1.08% at 1.25 times it (limit 3%), against 0.82% and 1.03% on the
-render window. The drop is higher there, although the power differs by
-0.15%, because the transform's lanes draw their current in the middle of
-the band, away from the render in the west. The own drop report could not
+render window. The drop rises by 5% where the power rises by 0.15%, so
+the current is spread differently in the two windows. The two drop maps
+were not compared, so where the extra drop lies was not read. The own
+drop report could not
 be made from this partial run, since scripts/ir_report.py needs the
 placement check's result in the same report, so its per-rail and SRAM-pin
 figures for this window were not made.
