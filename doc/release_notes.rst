@@ -23,8 +23,10 @@ release yet, because its die area is not a locked goal. What it has:
   integration).
 
 Open for the derivative: the die-area goal, the lanes' channel order
-(runs/lane_order.rst), and a clean rebuild from one commit in a folder of
-its own.
+(runs/lane_order.rst), the move of its sign-off power window to the first
+half of transform stage 5, which is 0.15% above the render window at four
+channels (runs/first_pass_4ch.rst), and a clean rebuild from one commit in
+a folder of its own.
 
 Release 1.0.1
 -------------

@@ -91,8 +91,8 @@ at RTL freeze and for `nerite_rts4` at its first global placement.
 | SLVT share | at most 25% of cells | 5.2% of final cells (2,735 of 52,684), 4.7% at global placement (own check) | 7.5% of final cells (4,781 of 63,735), 5.1% at global placement (own check) |
 | outline and utilization | about 3:2, 52% | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.4% final | core 237.222 x 158.220 um (1.499:1), die 241.542 x 162.540 um = 39,260.2 um2 (not yet a locked goal); 52.3% at global placement, 53.6% final |
 | routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass | the same |
-| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 1.06%, VSS 1.20%, worst SRAM supply pin 0.57% (own check, build/handoff/ir_report.rst); 0.96% at the peak power itself (limit 2.4%) | VDD 1.03%, VSS 1.02%, worst SRAM supply pin 0.51% (own check, runs/nerite_rts4/ir_report.rst); 0.82% at the peak power itself |
-| peak power | on the sustained 64-target run | 41.44 mW at TT on the render window (21.61 mW of it the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) | 45.76 mW at TT on the render window (21.80 mW of it SRAM) |
+| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 1.06%, VSS 1.20%, worst SRAM supply pin 0.57% (own check, build/handoff/ir_report.rst); 0.96% at the peak power itself (limit 2.4%) | VDD 1.03%, VSS 1.02%, worst SRAM supply pin 0.51% (own check, runs/nerite_rts4/ir_report.rst); 0.82% at the peak power itself; on the highest window 0.87%, so 1.08% at 1.25 times (sign-off ir check) |
+| peak power | on the sustained 64-target run | 41.44 mW at TT on the render window (21.61 mW of it the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) | 45.76 mW at TT on the render window (21.80 mW of it SRAM); the first half of transform stage 5 is 0.15% higher, 45.83 mW, the highest window (runs/first_pass_4ch.rst) |
 | DAC rate, sustained workload | 100 MS/s | 100.05 MS/s (bench) | 100.05 MS/s (bench) |
 | trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run (bench) | 4 cycles in every paced chirp |
 | lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every bench run | the same |
@@ -112,7 +112,11 @@ release; its lanes are not in the plan's channel order from west to east
 order left the placement unconverged, runs/lane_order.rst); and the inner
 pins of its clock tree reach 106 ps of slew at SS at the input of the
 buffers beside the SRAM clock pins, where the specification sets no limit
-(the release layout reaches 137 ps at an inner pin).
+(the release layout reaches 137 ps at an inner pin). Its sign-off
+configuration still takes the bench's render window for power and drop,
+while at four channels the first half of transform stage 5 is 0.15%
+higher; the drop there passes (1.08% at 1.25 times its power), and the
+configuration should move to that window before the derivative's release.
 
 For release 1.0.1 nothing is open at sign-off. The limits of the evidence and of the views
 are listed in doc/release_notes.rst, Known limitations: typical-only SRAM
