@@ -142,10 +142,11 @@ under /tmp and compares the two netlists byte for byte (`make
 synth-repeat`), and checks that the netlist and the global placement are
 still those of release 1.0.1 (`make release-check`, against the checksums
 in flow/release_1_0_1.md5). .ci/run first installs make, gzip and
-util-linux from Debian and NumPy from PyPI (requirements.txt). On a clean
-clone of commit 85322a4 with an empty home folder it passed in 19.0
-minutes on 4 threads a level, beside a detailed routing run; later commits
-change only documents, run records and a trial script.
+util-linux from Debian and NumPy from PyPI (requirements.txt). On clean
+clones with an empty home folder it passed in 19.0 minutes on 4 threads a
+level (commit 85322a4) and in 20.7 minutes (commit f1bee77), each time
+beside a detailed routing run; later commits change only documents and
+run records.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
