@@ -18,6 +18,11 @@ release yet, because its die area is not a locked goal. What it has:
   before its first ``--record``. The run with ``--record`` on the same
   build passed all 29 checks, with setup +9.2 ps and hold +9.6 ps, 45.76 mW,
   and a drop at 1.25 times peak power of 1.03% (VDD) and 1.02% (VSS).
+- A fresh clone of commit 9262680 ran ``make signoff THREADS=8
+  LEVEL=nerite_rts4`` as one command (run ``clean_rebuild_4ch``,
+  runs/clean_rebuild.rst) and ended with ``SIGNOFF PASS nerite_rts4: 30
+  passed``, with its own checks and hand-off passing and a final DEF
+  byte-identical to the first pass.
 - Release 1.0.1 is unchanged by it: its netlist and global placement match
   the release build's checksums (``make release-check`` in continuous
   integration).
@@ -25,8 +30,7 @@ release yet, because its die area is not a locked goal. What it has:
 Open for the derivative: the die-area goal, the lanes' channel order
 (runs/lane_order.rst), the move of its sign-off power window to the first
 half of transform stage 5, which is 0.15% above the render window at four
-channels (runs/first_pass_4ch.rst), and a clean rebuild from one commit in
-a folder of its own.
+channels (runs/first_pass_4ch.rst).
 
 Release 1.0.1
 -------------

@@ -1011,7 +1011,10 @@ register, and hold slack +9.6 ps at FF in shift mode. The port registers of
 47.2 ps). The power at TT on the bench's peak window was 45.76 mW, and the
 drop at 1.25 times that power was 1.03% on ``VDD`` and 1.02% on ``VSS``.
 The run record First full pass of nerite_rts4 gives every figure beside
-those of release 1.0.1.
+those of release 1.0.1. A fresh clone of commit 9262680 then rebuilt the
+derivative with ``make signoff LEVEL=nerite_rts4`` as one command (run
+``clean_rebuild_4ch``), which ended with ``SIGNOFF PASS nerite_rts4: 30
+passed`` and the same final DEF, byte for byte.
 
 Building it
 ~~~~~~~~~~~

@@ -491,3 +491,57 @@ PyPI (requirements.txt), checks the installed design tools, and runs
 ec4791b, run with an empty home folder and an empty temporary folder and
 nothing else in the environment but the path and the tool locations, it
 passed in 17.4, 16.5 and 17.9 minutes.
+
+Run clean_rebuild_4ch: the four-channel derivative
+--------------------------------------------------
+
+- Commit 9262680, cloned into /var/cache/nerite/s15/clean4/repo with the
+  locked limits in the folder beside the clone, an empty build folder and
+  an empty home folder; ``make signoff THREADS=8 LEVEL=nerite_rts4`` as one
+  command, started 17:19:01 UTC. Later commits change only documents, run
+  records and the own clock check's report (scripts/report_clocks.tcl of
+  commit d06541c is the one that ran here).
+- Netlist: build/nerite_rts4/flow/1_synth.v md5
+  1d00171340ebbe47458ae4be2b661161, the same bytes as run
+  ``first_pass_4ch`` in the project's checkout, and the final DEF
+  byte-identical to that run's (md5 48679730...).
+- Result: exit status 0 after 7,779 s (2 h 10 min).
+  ``SIGNOFF PASS nerite_rts4: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels`` (lock 2 of 2; goals 3 of 3, as no die-area goal is
+  locked for this level yet; record 20 of 20 against the row that
+  ``first_pass_4ch`` wrote). Setup +9.2 ps and hold +9.6 ps, power
+  45.76 mW, port registers within 40.8 ps of the mean, exactly as in run
+  ``first_pass_4ch``.
+- Own checks: 16 chains (5,660 flops) shift, no unknown control output
+  after any reset order on the synthesized and the final netlist, clock
+  slew at the register and macro clock pins 33.3 ps at SS and 24.9 ps at FF
+  in both modes, drop report passed.
+- Hand-off: collected in build/nerite_rts4/handoff with the late and early
+  models of each corner; ``make model-compare`` put every port edge of
+  both models 0.42 to 0.50 ps pessimistic against flat timing at every
+  corner, and ``make handoff-check`` read both modes' SDC back in OpenSTA
+  at every corner within 0.42 ps of the sign-off slack.
+
+Wall time per stage, from the time each stage's output appeared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis
+     - 1.3
+   * - floorplan, power grid, scan, global placement
+     - 13.6
+   * - clock tree
+     - 3.6
+   * - global route
+     - 17.3
+   * - detailed route
+     - 46.6
+   * - ECO, fill, extraction, GDS
+     - 7.2
+   * - views
+     - 6.0
+   * - sign-off run, own checks, hand-off
+     - 34.1

@@ -67,10 +67,16 @@ hand-off set. That sign-off run failed only its record check, because
 runs/signoff.csv had no row for the new level. `signoff run
 signoff/nerite_rts4.toml --record` on the same build printed
 `SIGNOFF PASS nerite_rts4: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, record` and wrote the row. Its die area is not yet a
-locked goal, so no release of the derivative can be signed off until it
-is. The layout of that pass, with each butterfly lane shaded apart, is
-runs/nerite_rts4/layout.png.
+rebuilt, levels, record` and wrote the row. A fresh clone of commit
+9262680 then ran `make signoff THREADS=8 LEVEL=nerite_rts4` as one command
+(run `clean_rebuild_4ch`, runs/clean_rebuild.rst, 2 h 10 min); it ended
+with `SIGNOFF PASS nerite_rts4: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`, its own checks and hand-off passed, and its
+final DEF was byte-identical to that of `first_pass_4ch`. The derivative
+is still not a release: its die area is not yet a locked goal, and its
+sign-off power window should move to the chirp's highest window (What is
+open). The layout of that build, with each butterfly lane shaded apart,
+is runs/nerite_rts4/layout.png.
 
 ## Targets and results
 
