@@ -8,11 +8,12 @@ Its ports and their behaviour are given in Nerite-RTS interface, and the
 derivation of its floorplan, grid and budgets in Nerite-RTS implementation
 plan. These notes give what you need at the top level.
 
-The block is signed off as release 1.0, commit 99c65b0: ``make signoff``
-on a fresh clone of that commit built the layout of the frozen RTL, and
-every check of the sign-off tool passed on it (run ``clean_rebuild_2``,
-runs/clean_rebuild.rst, figures in runs/signoff.csv). Every figure below
-names the run that made it.
+The block is signed off as release 1.0.1, commit 4c00871: ``make
+signoff`` on a fresh clone of that commit built the layout of the frozen
+RTL, and every check of the sign-off tool passed on it (run
+``clean_rebuild_3``, runs/clean_rebuild.rst, figures in runs/signoff.csv).
+Release 1.0, commit 99c65b0, was signed off the same way by run
+``clean_rebuild_2``. Every figure below names the run that made it.
 
 A second block, ``nerite_rts4``, is built from the same RTL with four
 receive channels (Nerite-RTS implementation plan, Four-channel
