@@ -72,3 +72,11 @@ max = 6
 figure = "trigger_latency_spread"
 value = "bench_max_trigger_latency_cycles - bench_min_trigger_latency_cycles"
 max = 0
+
+# Outline fixed at the first global placement of the four-channel netlist:
+# die 241.542 x 162.540 um (core 237.222 x 158.220 um, about 3:2, 52%
+# utilization at global placement)
+[[goal]]
+figure = "die_area_um2"
+min = 39225
+max = 39295
