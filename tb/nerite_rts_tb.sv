@@ -30,6 +30,11 @@ module nerite_rts_tb;
   // here; from RENDER_START to it the render, the transform's last stage and
   // the streamer all run, the highest-power window of the chirp.
   localparam int RENDER_END = 4431;
+  // The first 269 cycles of the transform's stage 5, the same length as the
+  // render window: at four channels the lanes draw most here, and this is
+  // the highest-power window of the chirp (runs/window_power.rst).
+  localparam int STAGE5_START = 2602;
+  localparam int STAGE5_END = 2871;
 
   // Host clock and drive timing
   localparam real HOST_PERIOD_NS = 2.56;
@@ -897,6 +902,8 @@ module nerite_rts_tb;
       $display("FIGURE dac_msps %0.3f", msps);
       $display("FIGURE peak_start_ns %0.3f", core_rise_ns(chirp_time[middle] + RENDER_START));
       $display("FIGURE peak_end_ns %0.3f", core_rise_ns(chirp_time[middle] + RENDER_END));
+      $display("FIGURE stage5_start_ns %0.3f", core_rise_ns(chirp_time[middle] + STAGE5_START));
+      $display("FIGURE stage5_end_ns %0.3f", core_rise_ns(chirp_time[middle] + STAGE5_END));
     end
     $display("BENCH PASS");
     $finish;
