@@ -116,12 +116,12 @@ release-check: $(BUILD_DIR)/4_place.odb
 	@test "$(LEVEL)" = nerite_rts || { echo "release-check is for nerite_rts, not $(LEVEL)"; exit 1; }
 	scripts/release_check.sh $(RELEASE_SUMS) $(BUILD_DIR)
 
-# Continuous integration of one level: function checks, the flow through
-# global placement with the floorplan check, and the early sign-off on the
-# placed design; for nerite_rts also synthesis in a second folder and the
-# release checksums
-CI_STEPS_nerite_rts = function flow-ci synth-repeat early release-check
-CI_STEPS_nerite_rts4 = function flow-ci early
+# Continuous integration of one level: function checks, the clock-gate
+# check, the flow through global placement with the floorplan check, and the
+# early sign-off on the placed design; for nerite_rts also synthesis in a
+# second folder and the release checksums
+CI_STEPS_nerite_rts = function check-gates flow-ci synth-repeat early release-check
+CI_STEPS_nerite_rts4 = function check-gates flow-ci early
 .PHONY: ci-level
 ci-level:
 	@for step in $(CI_STEPS_$(LEVEL)); do \

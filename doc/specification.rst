@@ -339,6 +339,67 @@ Every clock gate takes ``scan_en`` on its test enable, so every scan
 register shifts. In ``test_mode`` the reset ports drive the synchronized
 resets directly, so the tester controls reset.
 
+Clock gates
+~~~~~~~~~~~
+
+Each unit gates the clock of the registers that wait between its jobs. A
+gate passes an edge when its enable or its test enable is high in the low
+phase before that edge, so in ``func`` mode the enable alone decides. Every
+enable includes the domain's synchronized reset, so every gate is open in
+its domain's reset. Outside reset a gate is open only at the edges in the
+table and must be closed at every other edge, whatever the ports do.
+Edges are counted from T, the edge that samples an accepted trigger, and n
+is the number of targets of the scene rendered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - enable besides the reset
+     - open outside reset
+   * - ``u_host_rx.u_word_gate``
+     - host word register
+     - a word taken from the host stream
+     - at each host edge that takes a word
+   * - ``u_scene_handshake.u_scene_gate``
+     - scene count and configuration on the core side
+     - the core takes a commit
+     - one edge for each committed scene, about 5 ns after its last word
+   * - ``u_chirp_sequencer.u_spectrum_gate``
+     - clearing counter, spectrum tags
+     - clearing, spectrum tag write
+     - the 256 edges of the clearing after a core reset, and T + 4,164
+   * - ``u_chirp_sequencer.u_frame_gate``
+     - frame tags
+     - frame tag write
+     - T + 4,676
+   * - ``u_render_engine.u_render_gate``
+     - render engine
+     - render start, render busy
+     - T + 4,162 to at most T + 4,175 + 4n
+   * - ``u_transform.u_lane_gate``
+     - butterfly lanes, twiddle register
+     - transform busy
+     - T + 3 to T + 4,676
+   * - ``u_transform.u_formatter_gate``
+     - formatter
+     - last stage
+     - T + 4,161 to T + 4,676
+   * - ``u_dac_streamer.u_stream_gate``
+     - streamer, DAC output stage
+     - launch, chirp in progress, word on the port, capture of sample 0
+     - T + 2 to the transfer of the chirp's last word, or to the reset or
+       launch that cuts the chirp
+
+The transform writes its frame tag at edge T + 4,676, inside the spare
+cycles of stage 8, and the lanes, the formatter and the frame tags stop
+there. The streamer captures sample 0 while the formatter writes it in
+stage 8, which lies inside the chirp on the port. The scene tables are read
+by the render alone, one word a target at edge T + 4,165 + 4t for target t,
+so neither table's read enable is high at any other edge. The project's
+clock-gate check holds both levels to this section (Verification plan).
+
 Test
 ----
 
@@ -745,10 +806,18 @@ a wrong loop length in a scratch build, and that build's record is kept in
 Mutation testing draws single-bit faults in the RTL, and some run must fail
 on each. These faults change no output, so no run can catch them:
 
-- the enable of the render's or the lanes' clock gate stuck at 1, or the
-  lanes' reset term in that enable stuck at 1: the registers behind the
-  gate then also run between jobs, but every job refills its pipeline from
-  its own reads before it uses a result, so only power changes,
+- a clock gate held open in ``func`` mode by its enable stuck at 1, by the
+  reset term of its enable stuck at 1 or by its test enable inverted (drawn
+  at the render's, the lanes' and the formatter's gates): the registers
+  behind the gate then also run between jobs, but every job refills its
+  pipeline from its own reads before it uses a result, so only power
+  changes. Between transforms the lanes' capture selects are low, and the
+  macro enables come from ``fft_control`` on the ungated clock. The
+  formatter's frame enables follow ``format_valid``, which is high only in
+  stage 8. The render's macro enables follow its step register, which only
+  an issued target fills, and only the render start sets ``issuing``.
+  Clock gating is required, so the clock-gate check below fails on each of
+  these faults,
 - a bit of the zero word that clears spectrum bank B after a core reset
   stuck at 1: bank B is the transform's bank in the first period after
   reset, and its tag is empty, so the streamer plays zeros for it. The last
@@ -762,21 +831,48 @@ on each. These faults change no output, so no run can catch them:
   also keeps the first transform from writing zeros fails it,
 - the read enable of a scene table stuck at 1: the table is then read in
   every cycle, but the render takes its data only in the cycle after its
-  own read, so only power changes,
+  own read, so only power changes. The clock-gate check fails on it,
 - the render's phase valid (``|step[8:5]``) stuck at 1: the channel
   contributions are then also written between targets, but the channel
   count repeats every four cycles as the targets do, so each extra write
   lands after the addition that uses the register or before the next
-  target's own write.
+  target's own write,
+- a bit of the reset value of the twiddle register (``twiddle_rom``)
+  inverted: the register sits behind the lanes' gate, which stays closed
+  from the end of the reset to edge T + 3 of the first transform. At that
+  edge the register loads the table word of the first read, and the lanes'
+  factor registers load the reset value. The lanes multiply it at T + 4
+  with the difference left from before the transform, and the product
+  reaches the write-back registers at T + 7, while the macros read at
+  T + 8, so it is never written. The first write-back, at T + 9, carries
+  the read of T + 2, multiplied at T + 5 with the factors loaded at T + 4.
+  Later transforms start from the register's last table word. A scratch
+  build with both reset values at all ones passes the runs ``precision``,
+  ``workload``, ``bank_clear``, ``core_reset`` and ``triggers`` at four
+  channels.
 
 Sign-off runs the same testbench on the synthesized and final netlists,
 from three random start states and from all ones, which covers the resets
-at their minimum length from a random state. Two short scripts of the
+at their minimum length from a random state. Three short scripts of the
 project cover the rest. A scan shift simulation shifts a pattern through
 every chain of the scan-inserted netlist in ``shift`` mode and checks it at
 each ``scan_out``. A four-state simulation in Icarus checks that no control
 output (``host_tready``, ``dac_tvalid``, ``dac_tlast`` and ``dac_tuser``) is
 unknown after reset.
+
+The clock-gate check (``make check-gates``, scripts/clock_gate_check.sh)
+simulates the RTL of the level in ``LEVEL`` with Verilator, watching every
+gated clock and both scene table read enables inside the block. It applies
+both resets together at power-up, then a configuration and a scene of six
+targets, a trigger during the clearing, two periods at the minimum
+interval, an early trigger, a gap of 8,000 edges with a second scene, two
+more periods, ``core_rst_n`` alone in the transform, ``host_rst_n`` alone,
+and two periods of a third scene, with each later reset at its minimum
+length. It fails on any edge that a gate passes outside its times in Clock
+gates, on a scene table read outside the render's slots, on a gate that
+passes fewer than two edges in a reset of its domain or none in its times,
+and on a host word or commit without its edge. Continuous integration runs
+it at both levels, so at three and four channels.
 
 RTL freeze
 ----------

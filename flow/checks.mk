@@ -5,7 +5,7 @@ CHECKS_OPENROAD ?= timeout 3600 openroad -no_init -no_splash -exit
 export CHECKS_DIR
 CLOCK_RUNS ?= func/slow func/fast shift/slow shift/fast
 
-.PHONY: check-scan check-reset figures own-checks
+.PHONY: check-scan check-reset check-gates figures own-checks
 
 # Shift through every scan chain
 check-scan:
@@ -14,6 +14,10 @@ check-scan:
 # Look for unknown control outputs after each reset
 check-reset:
 	scripts/reset_xcheck.sh
+
+# Hold every clock gate to its idle times on the RTL
+check-gates:
+	scripts/clock_gate_check.sh
 
 # Report utilization, SLVT share, static drop, clock insertion, skew and slew
 # Each clock run keeps its full log, and only its figures are printed.
@@ -32,7 +36,7 @@ figures:
 # Run them all, each one even after a failure
 own-checks:
 	@status=0; \
-	for target in check-scan check-reset figures; do \
+	for target in check-scan check-reset check-gates figures; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status

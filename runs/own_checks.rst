@@ -293,3 +293,135 @@ sign-off run, with that run's drop results. Every check passed.
 
 The sign-off tool's own figures on that layout: mean ``core_clk``
 insertion 283.7 ps at SS, skew 73.4 ps, clock slew 27.5 ps at TT.
+
+Clock-gate check
+----------------
+
+The mutation draws of both levels left survivors that hold a clock gate
+open in ``func`` mode. In ``nerite_rts`` (run with ``--out
+build/signoff/mut3_1``) these were mutant 15, the render gate's enable
+stuck at 1 at its cell, and mutant 21, the lanes' reset term stuck at 1 in
+the lane gate's enable. In ``nerite_rts4`` (``--out build/signoff/mut4_1``)
+they were mutant 13, ``scan_en`` inverted at the test enable of the lane
+gate, and mutant 21, the lanes' reset term stuck at 1 in the formatter
+gate's enable. The registers behind an open gate run between jobs and
+change no output, so no testbench run can catch these faults, but clock
+gating is required. The same holds for the scene table read enable stuck at
+1 (mutant 19 of ``nerite_rts``, mutant 18 of ``nerite_rts4``).
+
+``make check-gates`` (scripts/clock_gate_check.sh with
+tests/clock_gate_tb.sv) was added for them. It builds the RTL of the level
+in ``LEVEL`` with Verilator, the kit's clock gate modelled as a latch that
+opens while the clock is low, and watches every gated clock and both scene
+table macros' read enables inside the block. A gate must pass no edge
+outside the times that the specification's Clock gates section gives, some
+edge within them, one edge for each host word or commit where the table
+says so, and at least two edges in each reset of its domain. A missing
+tool or file, a failed build, a simulation that stops early or a log
+without ``GATES PASS`` as its last line fails the check. ``make own-checks`` runs it after
+``check-reset``, and continuous integration runs it after the function
+checks of each level (``CI_STEPS_nerite_rts`` and
+``CI_STEPS_nerite_rts4`` in the Makefile).
+
+Both levels passed, each in 12.5 to 16.6 s (``/usr/bin/time`` on two runs
+of ``make check-gates`` and of ``make check-gates LEVEL=nerite_rts4``), of
+which the simulation takes 0.1 s and the Verilator build the rest. Both
+print the same counts::
+
+   6 accepted triggers, 5 whole chirps, 2749 DAC words, 23 host words, 3 scenes committed
+   host word register 23 edges in its windows, 0 outside them, at least 6 in each reset
+   scene fields       3 edges in its windows, 0 outside them, at least 13 in each reset
+   spectrum tags      517 edges in its windows, 0 outside them, at least 14 in each reset
+   frame tags         5 edges in its windows, 0 outside them, at least 13 in each reset
+   render             190 edges in its windows, 0 outside them, at least 13 in each reset
+   lanes              25368 edges in its windows, 0 outside them, at least 14 in each reset
+   formatter          2580 edges in its windows, 0 outside them, at least 13 in each reset
+   streamer           29094 edges in its windows, 0 outside them, at least 14 in each reset
+   scene table reads  30 in the render's slots, 0 outside them
+   GATES PASS
+   clock_gate_check: PASS on nerite_rts4
+
+The edge times in the specification's table were read from the first runs
+of this check, which print each gate's first and last edge in every
+period, and agree with the chirp schedule. The transform writes its frame
+tag at T + 4,676, so the lanes and the formatter stop 5 edges before the
+end of stage 8 at T + 4,681.
+
+The check was seen to fail on a scratch copy of the RTL outside the
+repository, with the formatter gate's enable stuck at 1::
+
+   cp -r rtl /tmp/nerite_gate_fault/
+   sed -i "s/(final_stage || rst)/(final_stage || 1'b1)/" /tmp/nerite_gate_fault/rtl/transform.sv
+   LEVEL=nerite_rts4 GATE_RTL_DIR=/tmp/nerite_gate_fault/rtl CHECKS_DIR=/tmp/nerite_gate_fault/checks scripts/clock_gate_check.sh
+
+::
+
+   GATE formatter: edge 31 passed while it must be closed (T = -1, core release 27)
+   formatter          2580 edges in its windows, 33021 outside them, at least 15 in each reset
+   GATES FAIL: 1 faults
+   clock_gate_check: FAIL on nerite_rts4, see /tmp/nerite_gate_fault/checks/clock_gates/clock_gate.log (simulation exit 0, last line 'GATES FAIL: 1 faults')
+
+The script exited with 1. Scratch copies with the other survivors, and one
+more fault, each failed it in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - fault in the scratch copy
+     - result
+   * - ``nerite_rts``
+     - render gate enable tied to 1 (mutant 15)
+     - render: 35,411 edges outside its windows
+   * - ``nerite_rts``
+     - ``busy || 1'b1`` at the lane gate's enable (mutant 21)
+     - lanes: 10,233 edges outside
+   * - ``nerite_rts``
+     - read of scene table 0 tied to 1 in ``host_side`` (mutant 19)
+     - scene table reads: 35,498 outside the render's slots
+   * - ``nerite_rts4``
+     - ``!scan_en`` at the lane gate's test enable (mutant 13)
+     - lanes: 10,233 edges outside
+   * - ``nerite_rts4``
+     - ``ren_in`` of scene table 0's macro tied to 1 (mutant 18)
+     - scene table reads: 35,498 outside the render's slots
+   * - ``nerite_rts``
+     - lane gate's enable without the reset term
+     - lanes: 0 edges in the core reset, at least 2 needed
+
+The sign-off tool's mutation check counts the testbench alone, so the
+scores do not move. The final runs (``--out build/signoff/mut3_2`` and
+``build/signoff/mut4_2``) drew the same mutants as the first ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - survivors, all
+     - survivors, control
+     - score
+     - caught by the clock-gate check
+   * - ``nerite_rts``
+     - 15, 19, 21, 31
+     - 99
+     - 86.7% (26 of 30), 95% (19 of 20)
+     - 15, 19, 21
+   * - ``nerite_rts4``
+     - 10, 13, 18, 21
+     - none
+     - 86.7% (26 of 30), 100% (20 of 20)
+     - 13, 18, 21
+
+Mutants 31 (a bit of spectrum bank B's clearing word), 99 (the render's
+phase valid stuck at 1) and 10 (a bit of the twiddle register's reset
+value) change no output and hold no gate open, so the check does not see
+them. The specification's verification plan gives the reason for each.
+For mutant 10, a scratch build of the testbench at four channels with both
+twiddle reset values at all ones passed the runs ``precision``,
+``workload``, ``bank_clear``, ``core_reset`` and ``triggers``.
+
+Not checked: the gates under ``dac_tready`` backpressure, with a chirp cut
+by the next trigger, in ``shift`` mode, or with a render of other than six
+targets. The render's window is the bound for six targets, so a render
+gate that stays open a few edges too long with a longer scene would pass.
+The check runs on the RTL only, not on a netlist.
