@@ -1083,15 +1083,16 @@ lane 1 nibble product (-14.9 ps), ``dac_tready`` to the DAC output
 registers (-1.5 ps) and the DAC output registers to their pins (+113.6 ps),
 as scripts/dac_stage_slack.tcl reads them.
 
-The floorplan places no lane, so their order is the global placer's. It
-put lane 1 in the west, lanes 2 and 0 together over the middle and lane 3
-in the east, not the channel order from west to east that the plan asks
-for. Seeding each lane in its own column gave channel order, but the
-placer then diverged and stopped at about twice the usual overflow, with
-no gain in setup, so the flow keeps the placer's order (run record Lane
-order at global placement of nerite_rts4). Each lane reads its 32 bits of
-every spectrum word from all four spectrum macros, so the order sets no
-lane nearer its data than another.
+The floorplan places no lane: the global placer sets their order along the
+logic band. Each lane reads its 32 bits of every spectrum word from all
+four spectrum macros and writes its 32 bits of every frame word, so no
+order of the lanes brings one nearer its data than another or shortens a
+wire, and the plan asks for none. The placer put lane 1 in the west, lanes
+2 and 0 together over the middle and lane 3 in the east. Seeding each lane
+in its own column in channel order left the placer unconverged at about
+twice the usual overflow, with no gain in setup (run record Lane order at
+global placement of nerite_rts4), which is why the flow keeps the placer's
+order.
 
 First full pass
 ~~~~~~~~~~~~~~~

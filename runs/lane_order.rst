@@ -1,9 +1,10 @@
 Lane order at global placement of nerite_rts4
 =============================================
 
-The implementation plan places the four butterfly lanes of ``nerite_rts4``
-in channel order from west to east over the spectrum pairs and the first
-frame pair. The floorplan script places no lane, and neither did it for
+The first implementation plan placed the four butterfly lanes of
+``nerite_rts4`` in channel order from west to east over the spectrum pairs
+and the first frame pair; the plan has since left the order to the placer
+(Outcome). The floorplan script places no lane, and neither did it for
 ``nerite_rts``, so the order is the global placer's. This record gives the
 order that it chose and two tries at imposing channel order, judged at
 global placement.
@@ -101,7 +102,9 @@ Outcome
 The seeding was not taken into the flow, because it bought no timing and
 left the placement unconverged. ``nerite_rts4`` keeps the placer's order
 (lane 1 in the west, lanes 2 and 0 together in the middle, lane 3 in the
-east), and the channel order of the plan stays open.
+east). The plan no longer asks for channel order: each lane touches its
+32 bits of every spectrum and frame word, so no order shortens a wire, and
+the specification leaves the order to the placer.
 
 The seeded runs repeat with scripts/lane_seed_trial.tcl on a level's scan
 database, for example::

@@ -55,3 +55,4 @@ lane_seed_column,85322a4,global placement,-0.01237,-64.29,,0.195,,,nerite_rts4 l
 first_pass_4ch,85322a4,whole make signoff LEVEL=nerite_rts4,0.009176,0,0.009631,0,0,,build/nerite_rts4/flow in the project checkout (flow scripts of 87ee904); SIGNOFF FAIL on record alone (no row for the new level); own checks and hand-off pass; power 45.76 mW; runs/first_pass_4ch.rst
 record_4ch,9262680,signoff --record,0.009176,,0.009631,,0,,signoff run --record on the build of first_pass_4ch: SIGNOFF PASS 29 passed (record written); 1392 s on 6 threads; runs/signoff.csv
 clean_rebuild_4ch,9262680,whole make signoff LEVEL=nerite_rts4,0.009176,0,0.009631,0,0,,fresh clone with the locked limits beside it; SIGNOFF PASS nerite_rts4: 30 passed; own checks and hand-off pass; 7779 s on 8 threads; final DEF byte-identical to first_pass_4ch; runs/clean_rebuild.rst
+tree_compare_1_0_1,abce86f,clock tree,,,,,,,nerite_rts built to 5_cts.odb from abce86f and from 4c00871 side by side: 1_synth.v, 4_place.odb and 5_cts.odb byte-identical; see release_tree_compare.rst
