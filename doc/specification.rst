@@ -532,9 +532,33 @@ corner, so the branch to the east strip is balanced to the mean insertion
 delay. The SRAM clock pins hang on the register tree and have no tree of
 their own: each is fed by a buffer beside the macro from a copy of the
 tree buffer whose arrival suits it, so that the feed wire loads no net of
-the tree (runs/clock_tree.rst). Each unit's clock gate sits at the top of its tree (lanes,
-render, formatter, streamer, frame and spectrum bank control). Clock slew
-is at most 60 ps at the typical corner.
+the tree (runs/clock_tree.rst). Each unit's clock gate sits at the top of
+its tree (lanes, render, formatter, streamer, frame and spectrum bank
+control).
+
+Clock slew is at most 60 ps at the typical corner at the registers. The
+tree is built under ``set_max_transition 60 -clock_path``, so that limit
+holds at every pin of the tree (buffers, gates, the SRAM feed buffers and
+every clock pin), at every corner and in both modes, and the tree meets it
+at SS. Four steps of the clock-tree script serve it (run record Clock-tree
+slew at every pin):
+
+- the tree builder works with a fanout limit of 8, so that the last level
+  of each H-tree spreads no more than 8 buffers, and each leaf cluster
+  holds at most 8 registers,
+- each clock port drives a buffer at its pin, repeated every 40 um towards
+  the middle of its loads,
+- a group of loads far from its driver, whose slew estimated at SS passes
+  50 ps, gets a buffer halfway: a copy of the driver on the driver's own
+  input where the group is tree buffers, so that their arrival stays, and
+  a repeater otherwise,
+- each SRAM feed wire is repeated every 40 um, and buffers beside the
+  macro make up the delay of a near feed, so that the feed is taken as
+  near the macro as its arrival allows.
+
+The project's clock check measures the slew at every pin of every clock
+net at SS and FF in both modes on the extracted layout, and fails on any
+pin over 60 ps.
 
 Power grid
 ----------

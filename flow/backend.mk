@@ -10,7 +10,7 @@ export SCRATCH_DIR
 cts: $(BUILD_DIR)/5_cts.odb
 $(BUILD_DIR)/5_cts.odb: flow/cts.tcl flow/corners.tcl constraints/nerite_rts_flow.sdc $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(LOG)
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/cts.log | grep -E "^(Clock|Slack|SRAM|Detached)|ERROR"; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/cts.log | grep -E "^(Clock|Slack|SRAM|Detached|Tree|Repeated)|ERROR"; test $${PIPESTATUS[0]} -eq 0
 
 # Global route with repair, then detailed route
 route: $(BUILD_DIR)/7_route.odb

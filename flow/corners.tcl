@@ -41,22 +41,37 @@ proc read_constraints {} {
 # and the SRAM clock pins are shown apart, since port budgets count from
 # the mean.
 proc report_clock_arrivals {} {
+  # Registers on the functional port paths, whose arrivals must lie within
+  # 5% of the period of the mean
+  set port_cells {}
+  set inputs [get_ports {host_tdata* host_tvalid host_tlast chirp_trigger dac_tready}]
+  set outputs [get_ports {host_tready dac_tdata* dac_tvalid dac_tlast dac_tuser*}]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} { dict set port_cells [get_full_name $cell] 1 }
+  }
   foreach clock {core_clk host_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
     foreach corner {slow fast} {
       set mean [dict get $means $corner]
       set spread {}
       set stage {}
+      set ports {}
       dict for {pin corners} $pins {
         set offset [expr {([dict get $corners $corner] - $mean) * 1e12}]
         lappend spread $offset
         if {[string match *dac_out_* [get_full_name $pin]]} { lappend stage $offset }
+        if {[dict exists $port_cells [get_full_name [$pin instance]]]} { lappend ports $offset }
       }
       set line [format "Clock %s %s: mean insertion %.1f ps, registers %+.1f to %+.1f ps" \
         $clock $corner [expr {$mean * 1e12}] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
       if {[llength $stage]} {
         append line [format ", DAC output stage %+.1f to %+.1f ps" \
           [tcl::mathfunc::min {*}$stage] [tcl::mathfunc::max {*}$stage]]
+      }
+      if {[llength $ports]} {
+        append line [format ", port registers %+.1f to %+.1f ps" \
+          [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports]]
       }
       puts $line
     }

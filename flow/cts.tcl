@@ -34,10 +34,232 @@ foreach inst [$block getInsts] {
 puts "Detached [llength $macro_clocks] SRAM clock pins"
 
 # Build the trees
+# With the tree builder's own limit of 15 loads a net, the last level of
+# each H-tree spread 12 to 19 buffers over up to 60 um, and their inputs
+# read 55 to 91 ps of slew at SS on the routed layout (run first_pass_4ch).
+# A fanout limit of 8 gives each tree one more level, so that no H-tree net
+# reaches that far, and it also makes each leaf cluster at most 8 registers
+# (sink clustering takes the same limit): about twice as many clock
+# buffers. The limit holds only for the tree builder; signal nets are
+# repaired without one, as before.
+set_max_fanout 8 [current_design]
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -apply_ndr half
+set_max_fanout 100000 [current_design]
+
+# Buffer each clock port and repeat its wire
+# The port's driver, a BUFx4 in the constraints, reached the tree's root
+# and the buffers that share its net over the wire from the pin: 68.7 ps
+# of slew at host_clk's root buffer (run first_pass_4ch), whose pin lies
+# at the south end of the west edge. A buffer at the pin drives that wire,
+# repeated every feed_segment towards the middle of its loads.
+set feed_segment 40.0
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc outside_macros {x y} {
+  set margin 1350
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] move x y
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+# Place a new clock buffer between a net and a new net
+proc clock_buffer {name input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::buffer_master $name]
+  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Put a new clock buffer in front of every load of a net
+proc buffer_loads {name net x y} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set buffered [clock_buffer $name $net $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  return $buffered
+}
+
+foreach name {core_clk host_clk} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads [[$block findNet $name] getITerms]
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set mid_x [expr {$sum_x / [llength $loads]}]
+  set mid_y [expr {$sum_y / [llength $loads]}]
+  set distance [expr {double(abs($mid_x - $pin_x) + abs($mid_y - $pin_y)) / $dbu}]
+  set repeaters [expr {max(0, int(ceil($distance / $feed_segment)) - 1)}]
+  set net [$block findNet $name]
+  for {set step 0} {$step <= $repeaters} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    lassign [outside_macros [expr {$pin_x + $fraction * ($mid_x - $pin_x)}] [expr {$pin_y + $fraction * ($mid_y - $pin_y)}]] x y
+    set net [buffer_loads clkbuf_port_${name}_$step $net $x $y]
+  }
+  puts [format "Clock port %s buffered at the pin and repeated %d times over %.1f um" $name $repeaters $distance]
+}
+
+# Repeat the wires to the tree's far loads
+# Even with the fanout limit, some tree nets reach a few loads far away:
+# 98 ps of slew estimated at SS at a leaf buffer 83 um from its driver in
+# nerite_rts's register branch, and 58 ps at the streamer's clock gate,
+# 58 um from the buffer of the gates' tree in nerite_rts4 (trials of the
+# tree stage, run record Clock-tree slew at every pin). Each group of loads
+# that lie together (within loads_together) and whose slew, estimated from
+# placement at SS, passes clock_slew_target gets a buffer of its own,
+# halfway between the net's driver and the group, where the group lies
+# repeat_span or more from the driver; nearer loads are slow from the
+# driver's own edge, which a buffer does not mend. Where the group is tree
+# buffers and the driver is one too, the new buffer is a copy of the driver
+# on the driver's own input net, so that the group keeps its number of
+# buffers and its arrival (a repeater after the driver put nerite_rts's
+# trigger register 39 ps after the mean, against 23 ps with the copy). A
+# group of gates or registers gets a repeater after the driver and arrives
+# one buffer later, less the wire that it saves. This runs for up to three
+# rounds, since a copy loads the net above. The estimate read up to about
+# 10% below the extracted routed slew on the first pass, so the target lies
+# more than that under the limit of 60 ps.
+set clock_slew_target 50.0
+set loads_together 15.0
+set repeat_span 25.0
+proc repeat_far_loads {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    # Time the edited tree afresh: after odb edits, estimating parasitics
+    # alone read back the last round's slews unchanged
+    sta::network_changed_non_sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set changes {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          set slew [sta::get_property [get_pins [$iterm getName]] slew_max]
+          if {$slew > $::clock_slew_target} {
+            lappend far $iterm
+          }
+        }
+      }
+      if {$driver eq "" || [llength $far] == 0} continue
+      # Gather the far loads into groups that lie together
+      set groups {}
+      foreach iterm $far {
+        lassign [$iterm getAvgXY] found x y
+        set placed 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+          lassign [lindex $groups $g] gx gy members
+          if {double(abs($x - $gx) + abs($y - $gy)) / $dbu <= $::loads_together} {
+            lset groups $g [list $gx $gy [concat $members [list $iterm]]]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} { lappend groups [list $x $y [list $iterm]] }
+      }
+      lappend changes [list $net $driver $groups]
+    }
+    if {[llength $changes] == 0} break
+    foreach change $changes {
+      lassign $change net driver groups
+      lassign [$driver getAvgXY] found driver_x driver_y
+      foreach group $groups {
+        lassign $group gx gy members
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $members {
+          lassign [$iterm getAvgXY] found x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set mid_x [expr {$sum_x / [llength $members]}]
+        set mid_y [expr {$sum_y / [llength $members]}]
+        set span [expr {double(abs($mid_x - $driver_x) + abs($mid_y - $driver_y)) / $dbu}]
+        if {$span < $::repeat_span} {
+          puts [format "Clock net %s: %d loads over the target only %.1f um from the driver, left as they are" \
+            [$net getName] [llength $members] $span]
+          continue
+        }
+        lassign [outside_macros [expr {($driver_x + $mid_x) / 2.0}] [expr {($driver_y + $mid_y) / 2.0}]] x y
+        set name clkbuf_far_$total
+        # A tree buffer is copied, on its own input net, so that the far
+        # loads keep the number of buffers above them; any other driver
+        # (a clock gate, a port) gets a repeater after it
+        set driver_inst [$driver getInst]
+        set buffers_only 1
+        foreach iterm $members {
+          if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffers_only 0 }
+        }
+        if {$buffers_only && [string match BUF* [[$driver_inst getMaster] getName]]} {
+          set repeated [clock_buffer $name [[$driver_inst findITerm A] getNet] $x $y]
+        } else {
+          set repeated [clock_buffer $name $net $x $y]
+        }
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $repeated
+        }
+        puts [format "Clock net %s: %d far loads repeated by %s, %.1f um from the driver" [$net getName] \
+          [llength $members] $name [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
+        incr total
+      }
+    }
+    # A tree buffer that has given all its loads to a copy goes
+    set removed 1
+    while {$removed} {
+      set removed 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver_inst ""
+        set left 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} { set driver_inst [$iterm getInst] }
+          if {[$iterm isInputSignal]} { incr left }
+        }
+        if {$left > 0 || $driver_inst eq "" || ![string match BUF* [[$driver_inst getMaster] getName]]} continue
+        puts "Clock net [$net getName]: no loads left, [$driver_inst getName] removed"
+        odb::dbInst_destroy $driver_inst
+        odb::dbNet_destroy $net
+        set removed 1
+      }
+    }
+  }
+  puts "Repeated $total groups of far clock loads"
+}
+set_propagated_clock [all_clocks]
+repeat_far_loads
 
 # Find the port net above a clock net, through the tree's buffers
 proc tree_root {net} {
@@ -68,22 +290,31 @@ proc tree_buffers {root} {
 
 # Hang each SRAM clock pin on its register tree
 # Each pin gets a buffer of its own beside it, fed from the tree buffer
-# whose arrival, plus that buffer and the wire to it, comes nearest to 15 ps
-# before the registers' mean, so that the macro is clocked with its
-# registers. Its inputs then need little hold repair. No feed takes two.
-# The feed is a copy of that tree buffer, placed beside it and driven from
-# the same net, so that the long wire to the macro loads a net of its own.
-# Hung on the tree's own nets, these wires slowed the balancing chains and
-# clocked the gated branches below them up to 84 ps after the mean (the
-# clock-tree stage of build/flow5); with the copies the registers lie
-# within -32 to +38 ps of it.
+# whose arrival, plus the feed, comes nearest to 15 ps before the
+# registers' mean, so that the macro is clocked with its registers. Its
+# inputs then need little hold repair. No feed takes two.
+# The feed starts at a copy of that tree buffer, placed beside it and
+# driven from the same net, so that the wire to the macro loads a net of
+# its own. Hung on the tree's own nets, these wires slowed the balancing
+# chains and clocked the gated branches below them up to 84 ps after the
+# mean (the clock-tree stage of build/flow5).
+# A feed wire longer than feed_segment is repeated: one unrepeated wire of
+# 217 um read 106 ps of slew at the input of the buffer beside the macro
+# (run first_pass_4ch) against the tree's 60 ps. Where a feed would arrive
+# early, buffers beside the macro make up the delay, so that a nearer tree
+# buffer can serve. Each um of feed also costs a little in the choice, so
+# that of two feeds that reach the target the nearer one is taken.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set buffer_delay 25.0
-set wire_delay 0.6
+set macro_buffer_delay 35.0
+set repeater_delay 25.0
+set pad_delay 24.0
+set wire_delay 0.3
+set max_pads 4
+set distance_cost 0.1
 set taken {}
 set index 0
+
 foreach entry $macro_clocks {
   lassign $entry iterm root
   set target [expr {[mean_clock_arrival $root slow] - 15.0}]
@@ -94,43 +325,48 @@ foreach entry $macro_clocks {
     if {[$net getName] in $taken} continue
     lassign [$inst getLocation] feed_x feed_y
     set distance [expr {double(abs($feed_x - $x) + abs($feed_y - $y)) / $dbu}]
-    set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
-    set miss [expr {abs($estimate - $target)}]
-    if {$best eq "" || $miss < $best_miss} {
+    set repeaters [expr {max(0, int(ceil($distance / $feed_segment)) - 1)}]
+    set base [expr {$arrival + $macro_buffer_delay + $repeaters * $repeater_delay + $wire_delay * $distance}]
+    set pads [expr {min($max_pads, max(0, int(round(($target - $base) / $pad_delay))))}]
+    set estimate [expr {$base + $pads * $pad_delay}]
+    set cost [expr {abs($estimate - $target) + $distance_cost * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_inst $inst
-      set best_miss $miss
+      set best_cost $cost
       set best_estimate $estimate
       set best_distance $distance
+      set best_repeaters $repeaters
+      set best_pads $pads
     }
   }
   if {$best eq ""} {
     error "no buffer of the $root tree can feed [[$iterm getInst] getName]"
   }
-  lappend taken [$best getName] clknet_sram_$index clknet_sram_tap_$index
+  lappend taken [$best getName]
   # Copy the chosen tree buffer beside it, so that the feed wire loads a
   # net of its own: on the tree net it would slow the branches below.
-  set source [$best_inst findITerm A]
-  set tap [odb::dbInst_create $block $buffer_master clkbuf_sram_tap_$index]
-  set tap_net [odb::dbNet_create $block clknet_sram_tap_$index]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect [$source getNet]
-  [$tap findITerm Y] connect $tap_net
   lassign [$best_inst getLocation] tap_x tap_y
-  $tap setLocation $tap_x $tap_y
-  $tap setPlacementStatus PLACED
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
-  [$buffer findITerm Y] connect $net
+  set feed [clock_buffer clkbuf_sram_tap_$index [[$best_inst findITerm A] getNet] $tap_x $tap_y]
+  lappend taken [$feed getName]
+  # Repeat the wire at even steps from the copy to the pin
+  for {set step 1} {$step <= $best_repeaters} {incr step} {
+    set fraction [expr {double($step) / ($best_repeaters + 1)}]
+    lassign [outside_macros [expr {$tap_x + $fraction * ($x - $tap_x)}] [expr {$tap_y + $fraction * ($y - $tap_y)}]] step_x step_y
+    set feed [clock_buffer clkbuf_sram_rep_${index}_$step $feed $step_x $step_y]
+    lappend taken [$feed getName]
+  }
+  # Make up the delay beside the macro; the legalizer moves these off the pin
+  for {set step 1} {$step <= $best_pads} {incr step} {
+    set feed [clock_buffer clkbuf_sram_pad_${index}_$step $feed $x $y]
+    lappend taken [$feed getName]
+  }
+  set net [clock_buffer clkbuf_sram_$index $feed $x $y]
+  lappend taken [$net getName]
   $iterm connect $net
-  # Place it on the pin and let the legalizer move it beside the macro
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s/%s fed from %s %.1f um away, estimated %.1f ps against %.1f" \
+  puts [format "SRAM %s/%s fed from %s %.1f um away, %d repeaters, %d delay buffers, estimated %.1f ps against %.1f" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance \
-    $best_estimate $target]
+    $best_repeaters $best_pads $best_estimate $target]
   incr index
 }
 
@@ -161,6 +397,43 @@ global_connect
 estimate_parasitics -placement
 report_cts
 write_db $scratch/5_cts_tree.odb
+# Report the worst estimated slew at any pin of the tree and the clock
+# buffers. CTS_TREE_ONLY=1 stops here, after the tree and its clock
+# arrivals, for trials of the tree alone.
+proc report_tree_slew {} {
+  set block [ord::get_db_block]
+  set worst 0.0
+  set worst_pin ""
+  set pins 0
+  set buffers 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set net_worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+      if {![$iterm isInputSignal]} continue
+      incr pins
+      set slew [sta::get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew > $net_worst} { set net_worst $slew }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [$iterm getName]
+      }
+    }
+    if {$net_worst > 45.0} { lappend nets [format "%s %.1f" [$net getName] $net_worst] }
+  }
+  puts [format "Tree slew, estimated at SS: worst %.1f ps at %s over %d pins, %d clock buffers" $worst $worst_pin $pins $buffers]
+  foreach net $nets { puts "Tree slew over 45 ps: $net" }
+}
+report_tree_slew
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  report_clock_arrivals
+  exit
+}
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1
@@ -178,6 +451,7 @@ check_placement -verbose
 
 # Report the tree and slack
 estimate_parasitics -placement
+report_tree_slew
 report_clock_arrivals
 report_corner_slack
 report_checks -path_delay max -group_path_count 10 -format end

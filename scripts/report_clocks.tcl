@@ -114,15 +114,18 @@ foreach clock [get_clocks *] {
 # Measure slew at every pin of the clock tree
 # Tree buffer and clock gate pins, macro clock pins and register clock pins
 # all lie on the nets that the tree marks as clock nets. The specification
-# limits the slew at the registers to 60 ps at the typical corner; it is
-# held here at the registers' and macros' clock pins at every corner and
-# mode, because the tree was built to meet it at the slow corner. The
-# tree's inner pins have no limit of their own beyond Liberty's, which
-# sign-off judges, so their worst slew is reported only.
+# limits the slew at the registers to 60 ps at the typical corner, and the
+# tree is built under that limit at every one of its pins
+# (set_max_transition -clock_path), to meet it at the slow corner. Every
+# pin of every clock net is judged here at the limit, in each mode and at
+# each corner; the registers' and macros' pins and the tree's inner pins
+# (buffers, gates, and the feed buffers beside the SRAMs) are reported
+# apart.
 set slew_limit [setting CLOCK_SLEW_LIMIT_PS 60]
 set worst [dict create sink {0.0 ""} inner {0.0 ""}]
-set counts [dict create sink 0 inner 0 inner_over 0]
-set over 0
+set counts [dict create sink 0 inner 0]
+set over [dict create sink 0 inner 0]
+set shown 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
@@ -146,12 +149,11 @@ foreach net [$block getNets] {
       dict set worst $kind [list $slew [get_full_name $pin]]
     }
     if {$slew > $slew_limit} {
-      if {$sink} {
-        if {$over < 5} { puts [format "MISS clock slew %.1f ps at %s, over %s ps" $slew [get_full_name $pin] $slew_limit] }
-        incr over
-      } else {
-        dict incr counts inner_over
+      if {$shown < 10} {
+        puts [format "MISS clock slew %.1f ps at %s (%s, net %s), over %s ps" $slew [get_full_name $pin] $master [$net getName] $slew_limit]
+        incr shown
       }
+      dict incr over $kind
     }
   }
 }
@@ -159,13 +161,17 @@ if {[dict get $counts sink] == 0} {
   puts "MISS no register or macro clock pin on a clock net"
   incr misses
 }
+if {[dict get $counts inner] == 0} {
+  puts "MISS no tree buffer or gate pin on a clock net"
+  incr misses
+}
 lassign [dict get $worst sink] sink_slew sink_pin
 lassign [dict get $worst inner] inner_slew inner_pin
 puts [format "clock slew %s %s: registers and macros worst %.1f ps at %s over %d pins, %d over %s ps" \
-  $mode $corner $sink_slew $sink_pin [dict get $counts sink] $over $slew_limit]
-puts [format "clock slew %s %s: tree buffers and gates worst %.1f ps at %s over %d pins, %d over %s ps (not judged)" \
-  $mode $corner $inner_slew $inner_pin [dict get $counts inner] [dict get $counts inner_over] $slew_limit]
-incr misses $over
+  $mode $corner $sink_slew $sink_pin [dict get $counts sink] [dict get $over sink] $slew_limit]
+puts [format "clock slew %s %s: tree buffers and gates worst %.1f ps at %s over %d pins, %d over %s ps" \
+  $mode $corner $inner_slew $inner_pin [dict get $counts inner] [dict get $over inner] $slew_limit]
+incr misses [expr {[dict get $over sink] + [dict get $over inner]}]
 
 # Report
 if {$misses > 0} {
