@@ -152,12 +152,14 @@ proc repeat_far_loads {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set total 0
+  set moved {}
   for {set round 1} {$round <= 3} {incr round} {
-    # Time the edited tree afresh: after odb edits, estimating parasitics
-    # alone read back the last round's slews unchanged
-    sta::network_changed_non_sdc
-    set_propagated_clock [all_clocks]
+    # A load moved in an earlier round is not judged again: after odb
+    # edits the timer read back its slew from before the move (58.9 ps at
+    # the streamer's gate, 16.7 ps in a fresh session), so only the new
+    # buffers' input pins are judged in the later rounds
     estimate_parasitics -placement
+    sta::delays_invalid
     set changes {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
@@ -166,7 +168,7 @@ proc repeat_far_loads {} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
+        } elseif {[$iterm isInputSignal] && ![dict exists $moved [$iterm getName]]} {
           set slew [sta::get_property [get_pins [$iterm getName]] slew_max]
           if {$slew > $::clock_slew_target} {
             lappend far $iterm
@@ -231,6 +233,7 @@ proc repeat_far_loads {} {
           $iterm disconnect
           $iterm connect $repeated
         }
+        foreach iterm $members { dict set moved [$iterm getName] 1 }
         puts [format "Clock net %s: %d far loads repeated by %s, %.1f um from the driver" [$net getName] \
           [llength $members] $name [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
         incr total
