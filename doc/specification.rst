@@ -759,7 +759,10 @@ nothing differed.
        the render of a sustained chirp (T + 4,162 to T + 4,431, where the
        render, the transform's stage 8 and the streamer all run), with
        ``peak_start_ns`` and ``peak_end_ns``. Of the chirp's windows it
-       draws the most power (runs/window_power.rst).
+       draws the most power at three channels (runs/window_power.rst). It
+       also marks the first 269 cycles of stage 5 (T + 2,602 to T + 2,871)
+       with ``stage5_start_ns`` and ``stage5_end_ns``, the highest window
+       at four channels (Four-channel derivative).
    * - ``config``
      - Configuration packets inside a frame, and changes of stage scaling,
        output shift and chirps per frame between frames. Each chirp's gain
@@ -988,7 +991,18 @@ file. The ports, their order and edges, the clocks and their periods, the
 modes, the port budgets, the uncertainty and derates and the ``FIGURE``
 names of the bench are those of ``nerite_rts``. Both levels read the same
 constraint files. The derivative's limits are those of ``nerite_rts``
-except the die-area goal, which belongs to the outline of ``nerite_rts``.
+except the die-area goal: each level has its own for its own outline, for
+``nerite_rts4`` a die of 241.542 x 162.540 um, 39,260.2 um2, held between
+39,225 and 39,295 um2 by its locked limits.
+
+Each level's sign-off power window is its chirp's highest. At three
+channels that is the render window (T + 4,162 to T + 4,431). At four
+channels the first 269 cycles of the transform's stage 5 (T + 2,602 to
+T + 2,871, the bench's ``stage5_start_ns`` and ``stage5_end_ns``) draw
+45.83 mW against 45.76 mW for the render window (run ``first_pass_4ch``),
+because the fourth lane adds more in stage 5 than the render adds in
+stage 8. ``nerite_rts4``'s configuration takes that window for power, drop
+and the IR report.
 The chirp schedule does not change. The transform still takes 9 stages of
 520 cycles, the streamer keeps its slots and the trigger latency stays at 4
 cycles.
