@@ -32,13 +32,16 @@ or when it cannot run.
        corner.
 
 The SDC files set no clock-path transition limit. The clock figures still
-read the slew at every pin of the clock tree in each mode at the slow and
-fast corners, and hold the registers' and macros' clock pins to the
-specification's 60 ps (at the typical corner in the specification, at
-every corner here, since the tree is built to it at the slow corner). The
-tree's inner pins are reported, not judged. This part was added at commit
-d06541c. On the release layout of ``nerite_rts`` it read 32.7 ps at the
-registers at SS, and 136.8 ps at an inner pin.
+read the slew at every pin of every clock net in each mode at the slow and
+fast corners, and hold every one of them to the specification's 60 ps:
+the registers' and macros' clock pins and the tree's inner pins (buffers,
+gates and the SRAM feed buffers), since the tree is built under
+``set_max_transition 60 -clock_path`` to meet it at the slow corner. The
+reading was added at commit d06541c, with the inner pins only reported;
+they are judged from commit eeacd4e. On the release layout of
+``nerite_rts`` (run ``clean_rebuild_3``) the check fails: 32.7 ps at the
+registers at SS, but 136.8 ps at an inner pin and 42 inner pins over the
+limit (run record Clock-tree slew at every pin).
 
 Every check takes the level from ``LEVEL`` (``make own-checks
 LEVEL=nerite_rts4``), with its logs in build/nerite_rts4/checks. The
@@ -75,6 +78,12 @@ Seen to fail
    * - clock slew
      - ``CLOCK_SLEW_LIMIT_PS=25`` on the first pass of ``nerite_rts4``
      - 350 register and macro clock pins over 25 ps at SS, ``CLOCKS FAIL``
+   * - clock slew at every tree pin
+     - the final database of release 1.0.1 (run ``clean_rebuild_3``),
+       limit 60 ps
+     - 42 inner pins over 60 ps at SS, worst 136.8 ps at
+       ``clkbuf_leaf_10_u_render_engine.render_clk/A``; 27 at FF;
+       ``CLOCKS FAIL`` in both modes
    * - static drop
      - ``IR_LIMIT_PCT=1.0``
      - VDD 1.28% and VSS 1.18%, over 1.0%

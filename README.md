@@ -141,7 +141,8 @@ The test command, which continuous integration runs through `.ci/run`, is:
 It runs both levels side by side, each in its own folders (`make ci-level
 LEVEL=nerite_rts4` in the background, its log in build/ci). For each level
 it runs the sign-off tool's function checks (lock, design, bench, coverage
-and mutants), the flow from synthesis through global placement with the
+and mutants), the project's clock-gate check on the RTL (`make
+check-gates`), the flow from synthesis through global placement with the
 floorplan and scan check, and the sign-off tool's early check on the placed
 database. For `nerite_rts` it also synthesizes again in a second folder
 under /tmp and compares the two netlists byte for byte (`make
@@ -183,7 +184,8 @@ routing; detailed routing needs about 24 GB of memory.
 | `make handoff` | GDS, LEF, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make model-compare` and `make handoff-check` |
 | `make handoff-check` | each hand-off SDC read in OpenSTA with the netlist and SPEF at every corner, against the sign-off slack |
 | `make model-compare` | the late and early Liberty models of each corner written into build/handoff, and timed against flat timing per port, edge and corner (fails on any optimistic edge or on more than 10 ps of pessimism) |
-| `make own-checks` | scan shift through every chain, reset unknown-state simulation, project figures |
+| `make own-checks` | scan shift through every chain, reset unknown-state simulation, clock gates against their idle times, project figures (clock slew judged at every pin of every clock net) |
+| `make check-gates` | every clock gate and scene-table read against the times in the specification, Clock gates, on the RTL (part of `make ci`) |
 | `make ir-report` | drop at 1.25 times peak power per rail and at the SRAM pins, with drop maps |
 | `make window-power` | power of each window of a sustained chirp, by the sign-off power check |
 | `make power-sources` | the bump feed points of the sign-off configuration |
@@ -209,9 +211,10 @@ read_slang, OpenROAD with OpenSTA (`sta`), Verilator, Icarus Verilog,
 KLayout, Python 3 with NumPy, setarch (util-linux), and the ASAP7 platform
 of OpenROAD-flow-scripts under `$FLOW_HOME`. The project's own checks stand
 in only where the sign-off tool measures nothing: the scan shift, the reset
-unknown-state simulation, the drop at 1.25 times peak power per rail and at
-the SRAM pins, the SLVT share, and clock insertion, skew and slew per
-clock, mode and corner (runs/own_checks.rst).
+unknown-state simulation, the clock gates against their idle times, the
+drop at 1.25 times peak power per rail and at the SRAM pins, the SLVT
+share, and clock insertion, skew and slew per clock, mode and corner, the
+slew at every pin of the clock tree (runs/own_checks.rst).
 
 ## Documents
 
