@@ -11,9 +11,20 @@ plan. These notes give what you need at the top level.
 The block is signed off as release 1.0.1, commit 4c00871: ``make
 signoff`` on a fresh clone of that commit built the layout of the frozen
 RTL, and every check of the sign-off tool passed on it (run
-``clean_rebuild_3``, runs/clean_rebuild.rst, figures in runs/signoff.csv).
+``clean_rebuild_3``, runs/clean_rebuild.rst, figures in runs/signoff.csv as
+of that commit; its rows now hold run ``tree_slew_3ch``'s, a build with
+release 1.1's scripts).
 Release 1.0, commit 99c65b0, was signed off the same way by run
 ``clean_rebuild_2``. Every figure below names the run that made it.
+
+Release 1.1, in preparation and not yet signed off, rebuilds the clock
+tree of both levels so that every pin of the tree meets 60 ps of slew.
+Its builds in the project's folders (runs ``tree_slew_3ch`` and
+``tree_slew_4ch``, runs/clock_tree_slew.rst) put the sign-off tool's
+mean ``core_clk`` insertion at SS at 310.0 ps for ``nerite_rts`` and
+319.3 ps for ``nerite_rts4``, and add about 3 mW at TT to each. The pins,
+outline, bumps and port budgets do not change. The figures below stay
+those of release 1.0.1 until release 1.1's own builds replace them.
 
 A second block, ``nerite_rts4``, is built from the same RTL with four
 receive channels (Nerite-RTS implementation plan, Four-channel

@@ -1,36 +1,62 @@
 Nerite-RTS release notes
 ========================
 
-Four-channel derivative (not released)
---------------------------------------
+Release 1.1 (in preparation, not signed off)
+--------------------------------------------
 
-The level ``nerite_rts4`` builds the frozen RTL at four receive channels
-beside release 1.0.1 (specification, Four-channel derivative). It is not a
-release yet, because its die area is not a locked goal. What it has:
+Release 1.1 is to hold both levels, ``nerite_rts`` and the four-channel
+derivative ``nerite_rts4``, each signed off by a clean ``make signoff`` of
+its own from one release commit. Its release builds have not run yet.
+What changed since release 1.0.1, and why:
 
-- Its function checks pass at four channels in continuous integration:
-  all twelve bench runs at 100.05 MS/s with a trigger latency of 4 cycles,
-  99.85% of lines and 99.67% of branches, 26 of 30 and 20 of 20 mutants.
-- Its outline is fixed at its first global placement: core 237.222 x
-  158.220 um, die 241.542 x 162.540 um, 52.3% utilization.
-- Its first full pass, run ``first_pass_4ch`` (runs/first_pass_4ch.rst),
-  failed only the sign-off record check, which a new level cannot pass
-  before its first ``--record``. The run with ``--record`` on the same
-  build passed all 29 checks, with setup +9.2 ps and hold +9.6 ps, 45.76 mW,
-  and a drop at 1.25 times peak power of 1.03% (VDD) and 1.02% (VSS).
-- A fresh clone of commit 9262680 ran ``make signoff THREADS=8
-  LEVEL=nerite_rts4`` as one command (run ``clean_rebuild_4ch``,
-  runs/clean_rebuild.rst) and ended with ``SIGNOFF PASS nerite_rts4: 30
-  passed``, with its own checks and hand-off passing and a final DEF
-  byte-identical to the first pass.
-- Release 1.0.1 is unchanged by it: its netlist and global placement match
-  the release build's checksums (``make release-check`` in continuous
-  integration).
+- **The clock tree meets 60 ps of slew at every pin.** The tree is built
+  under ``set_max_transition 60 -clock_path``, so the limit holds at the
+  tree's own buffers, gates and SRAM feed buffers as well as at the clock
+  pins. Release 1.0.1 met it only at the clock pins: 136.8 ps at SS at a
+  leaf buffer of the render's tree, whose last H-tree level spread 13
+  buffers over 131.6 um of wire, and up to 106.3 ps at an SRAM feed
+  buffer in ``nerite_rts4``, fed over 170.9 um. flow/cts.tcl now builds
+  with a fanout limit of 8, buffers and repeats each clock port's wire,
+  gives far loads a buffer halfway (a copy of their driver where they are
+  tree buffers, so their arrival stays) and repeats each SRAM feed every
+  40 um, taking it near the macro with delay buffers beside it. The
+  project's clock check now fails on any clock-net pin over 60 ps
+  (runs/clock_tree_slew.rst). This changes ``nerite_rts``'s clock tree and
+  routing, so it is signed off again; its netlist and global placement
+  stay those of release 1.0.1, which ``make release-check`` proves in
+  continuous integration.
+- **The derivative is part of the release.** ``nerite_rts4`` (RTL wrapper
+  rtl/nerite_rts4.sv, configuration signoff/nerite_rts4.toml) has its own
+  outline, now a locked die-area goal of 39,225 to 39,295 um2 for its
+  241.542 x 162.540 um die, its own pin positions and bump origin
+  (integration notes, Four-channel level), and its own sign-off power
+  window: the first 269 cycles of transform stage 5, its chirp's highest
+  (45.83 mW against 45.76 mW for the render window before the tree
+  changed). The bench marks that window with ``stage5_start_ns`` and
+  ``stage5_end_ns``.
+- **Clock gates are checked.** ``make check-gates`` simulates each
+  level's RTL and fails on any edge that a clock gate passes outside the
+  times in the specification's section Clock gates, or on a scene-table
+  read outside the render's slots. It catches the gate and scene-table
+  mutants that no output shows; the other surviving mutants are listed
+  with their reasons in the specification's verification plan.
+- **The level settings leave the released level unchanged.** Built from
+  the level settings, ``nerite_rts``'s clock-tree database is
+  byte-identical to one built from release 1.0.1's commit (run
+  ``tree_compare_1_0_1``).
 
-Open for the derivative: the die-area goal, the lanes' channel order
-(runs/lane_order.rst), the move of its sign-off power window to the first
-half of transform stage 5, which is 0.15% above the render window at four
-channels (runs/first_pass_4ch.rst).
+Builds with the release scripts in the project's folders, not yet the
+clean release builds (runs ``tree_slew_3ch`` and ``tree_slew_4ch``): worst
+tree pin at SS 47.3 and 58.8 ps, setup at SS +16.2 and +14.0 ps, hold at FF
++11.7 and +2.5 ps, port registers within 19.4 and 29.4 ps of the mean,
+power 44.65 and 48.60 mW, for ``nerite_rts`` and ``nerite_rts4``. Their
+sign-off runs failed only the record check, on the new power and the two
+new bench figures; ``signoff run --record`` on each build then passed and
+renewed runs/signoff.csv.
+
+Known limitations added by 1.1: the new tree costs about 3 mW at TT in
+each level; ``nerite_rts4``'s worst tree pin has 1.2 ps to the limit and
+its hold at FF 2.5 ps.
 
 Release 1.0.1
 -------------

@@ -144,7 +144,9 @@ foreach name {core_clk host_clk} {
 # one buffer later, less the wire that it saves. This runs for up to three
 # rounds, since a copy loads the net above. The estimate read up to about
 # 10% below the extracted routed slew on the first pass, so the target lies
-# more than that under the limit of 60 ps.
+# more than that under the limit of 60 ps; in run tree_slew_4ch the
+# render's clock gate, estimated at 49.7 ps after repair, read 58.8 ps
+# routed at SS (run record Clock-tree slew at every pin).
 set clock_slew_target 50.0
 set loads_together 15.0
 set repeat_span 25.0

@@ -56,6 +56,43 @@ through global placement and their early sign-off checks side by side,
 with synthesis again in a second folder and the release checksums for
 `nerite_rts`; it does not rebuild the layout.
 
+### Release 1.1, in preparation
+
+Release 1.1 is to hold both levels, each signed off by a clean `make
+signoff` of its own from one release commit. Every change that it needs
+has landed; its two release builds have not run yet, so it is not signed
+off, and the figures below the heading Targets and results are still
+those of release 1.0.1 and of `nerite_rts4`'s first pass.
+
+- The clock tree is built under 60 ps of slew at every pin, not only at
+  the registers: a fanout limit of 8 for the tree builder, a buffered and
+  repeated wire at each clock port, a buffer halfway to far loads, and
+  repeated SRAM feeds taken near the macros. The own clock check now
+  fails on any clock-net pin over 60 ps; it fails on release 1.0.1's
+  layout (136.8 ps at an inner pin). Builds of both levels with these
+  scripts (runs `tree_slew_3ch` and `tree_slew_4ch`, commit f06ceb9, in
+  the project's build folders) read 47.3 and 58.8 ps at the worst tree pin
+  at SS, setup +16.2 and +14.0 ps at SS, port registers within 19.4 and
+  29.4 ps of the mean, and 44.65 and 48.60 mW; their sign-off runs failed
+  only the record check (new power and two new bench figures), and
+  `--record` on each build then passed (runs/clock_tree_slew.rst). This
+  changes `nerite_rts`'s clock tree and routing, so release 1.1 signs it
+  off again; its netlist and global placement stay those of 1.0.1 (`make
+  release-check`).
+- `nerite_rts4`'s die area is a locked goal (241.542 x 162.540 um,
+  39,225 to 39,295 um2), and its sign-off power window is the first 269
+  cycles of transform stage 5, its chirp's highest.
+- The clock gates are checked against their idle times on the RTL of both
+  levels (`make check-gates`, in continuous integration), which fails on
+  the gate and scene-table mutants that the bench cannot see at the
+  ports; the specification's verification plan gives the reason for each
+  mutant that changes no output.
+- `nerite_rts`'s clock-tree database built from the level settings is
+  byte-identical to one built from release 1.0.1's commit (run
+  `tree_compare_1_0_1`, runs/release_tree_compare.rst).
+- The lanes' order is left to the placer, with the reason in the
+  specification (runs/lane_order.rst).
+
 ### Four-channel derivative
 
 `nerite_rts4` is not released. Its function checks pass at four channels
@@ -63,20 +100,16 @@ with synthesis again in a second folder and the release checksums for
 fixed at its first global placement (core 237.222 x 158.220 um, 52.3%),
 and its first full pass, run `first_pass_4ch` (runs/first_pass_4ch.rst),
 went from synthesis to GDS, the sign-off run, the own checks and the
-hand-off set. That sign-off run failed only its record check, because
-runs/signoff.csv had no row for the new level. `signoff run
-signoff/nerite_rts4.toml --record` on the same build printed
-`SIGNOFF PASS nerite_rts4: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, record` and wrote the row. A fresh clone of commit
-9262680 then ran `make signoff THREADS=8 LEVEL=nerite_rts4` as one command
-(run `clean_rebuild_4ch`, runs/clean_rebuild.rst, 2 h 10 min); it ended
-with `SIGNOFF PASS nerite_rts4: 30 passed; not applicable: frozen,
-antenna, rebuilt, levels`, its own checks and hand-off passed, and its
-final DEF was byte-identical to that of `first_pass_4ch`. The derivative
-is still not a release: its die area is not yet a locked goal, and its
-sign-off power window should move to the chirp's highest window (What is
-open). The layout of that build, with each butterfly lane shaded apart,
-is runs/nerite_rts4/layout.png.
+hand-off set. A fresh clone of commit 9262680 then ran `make signoff
+THREADS=8 LEVEL=nerite_rts4` as one command (run `clean_rebuild_4ch`,
+runs/clean_rebuild.rst, 2 h 10 min); it ended with `SIGNOFF PASS
+nerite_rts4: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+its own checks and hand-off passed, and its final DEF was byte-identical
+to that of `first_pass_4ch`. That layout fails the clock check at every
+tree pin that the project now runs (106.3 ps at an SRAM feed buffer), so
+the derivative is released only with release 1.1. The layout of that
+build, with each butterfly lane shaded apart, is
+runs/nerite_rts4/layout.png.
 
 ## Targets and results
 
@@ -112,19 +145,20 @@ drop at their pins) are estimates.
 
 ## What is open
 
-For `nerite_rts4`: its die area is to be locked as a goal before its
-release; its lanes are not in the plan's channel order from west to east
-(the placer's order is 1, then 2 and 0 together, then 3, and seeding the
-order left the placement unconverged, runs/lane_order.rst); and the inner
-pins of its clock tree reach 106 ps of slew at SS at the input of the
-buffers beside the SRAM clock pins, where the specification sets no limit
-(the release layout reaches 137 ps at an inner pin). Its sign-off
-configuration still takes the bench's render window for power and drop,
-while at four channels the first half of transform stage 5 is 0.15%
-higher; the drop there passes (1.08% at 1.25 times its power), and the
-configuration should move to that window before the derivative's release.
+- Release 1.1's two release builds: a fresh clone of one release commit
+  running `make signoff` for each level, one after the other, then
+  `--record` and `--release` on each, the hand-off checksums in the
+  integration notes and the release notes with those runs' figures.
+- The worst tree pin of `nerite_rts4` in run `tree_slew_4ch` has 1.2 ps to
+  the 60 ps limit (the render's clock gate, 58.8 ps at SS), and its hold
+  at FF 2.5 ps; both pass, with little margin.
+- The clock tree's power: the new tree adds about 3 mW at TT to each level
+  (runs/clock_tree_slew.rst).
 
-For release 1.0.1 nothing is open at sign-off. The limits of the evidence and of the views
+For release 1.0.1 nothing is open at sign-off, but its layout fails the
+project's clock check as it now stands: 42 inner pins of its tree over
+60 ps at SS, 136.8 ps at the worst (runs/clock_tree_slew.rst), which
+release 1.1 mends. The limits of the evidence and of the views
 are listed in doc/release_notes.rst, Known limitations: typical-only SRAM
 views; timing models that are exact only at the hand-off's driving cell
 and load (up to 5.8 ps optimistic with a slower clock-port driver, on the
