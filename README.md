@@ -186,8 +186,10 @@ in flow/release_1_0_1.md5). .ci/run first installs make, gzip and
 util-linux from Debian and NumPy from PyPI (requirements.txt). On clean
 clones with an empty home folder it passed in 19.0 minutes on 4 threads a
 level (commit 85322a4) and in 20.7 minutes (commit f1bee77), each time
-beside a detailed routing run; later commits change only documents and
-run records.
+beside a detailed routing run. With the clock-gate check added, `make ci
+THREADS=4` on a clean clone of commit e0cc089 with an empty home folder
+and a bare environment passed in 19.5 minutes (without .ci/run's package
+installs, which were already in place).
 
 The full build, sign-off and hand-off run outside continuous integration:
 
