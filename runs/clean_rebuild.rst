@@ -474,6 +474,136 @@ not applicable: frozen, antenna, rebuilt, levels`` after 1,230 s, its
 report marked as a release with no check left unrun (verdict lines in
 doc/release_notes.rst).
 
+Run release_1_1_3ch: release 1.1, ``nerite_rts``
+-------------------------------------------------
+
+- Commit dcb9367, the release commit of 1.1, cloned into
+  /var/cache/nerite/rel11/r3/repo with the locked limits in the folder
+  beside the clone, an empty build folder and an empty home folder;
+  ``make signoff THREADS=8 LEVEL=nerite_rts`` as one command, started
+  01:32:46 UTC on 27 December 2026. Commits after f06ceb9, whose scripts
+  built run ``tree_slew_3ch`` in the project's checkout, change only
+  documents, run records and one comment in flow/cts.tcl.
+- Netlist: build/flow/1_synth.v md5 b0aff517282cdb29d1849d50cd54137b,
+  release 1.0.1's; 4_place.odb, 5_cts.odb and 6_groute.odb byte-identical
+  to run ``tree_slew_3ch``'s, and the final DEF byte-identical to that
+  run's: md5 a118c445c9a35d081c17a8ad426ab415. It differs from
+  clean_rebuild_3's final DEF (785fd357...) because of the clock-tree
+  change alone: both runs start from the same netlist and the same global
+  placement (``make release-check``), and run ``tree_compare_1_0_1``
+  showed that, before the clock-tree change, the current scripts build a
+  clock-tree database byte-identical to release 1.0.1's
+  (runs/release_tree_compare.rst). The GDS and SPEF files differ from
+  ``tree_slew_3ch``'s in bytes (their headers carry the time of writing);
+  the final netlist (final.v, md5 1a278335...) is the same.
+- Result: exit status 0 after 5,923 s (1 h 39 min).
+  ``SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels`` (lock 2 of 2; goals 5 of 5 with the die area
+  36,632 um2; record 22 of 22 against runs/signoff.csv as renewed from
+  ``tree_slew_3ch``).
+- Own checks: 16 chains (4,738 flops) shift, no unknown control output
+  after any reset order on the synthesized and the final netlist, every
+  clock gate and scene-table read inside its times, utilization 52.1%
+  placed and 53.7% final, SLVT 5.1% of 53,298 final cells (4.7% at
+  global placement), drop at 1.25 times peak power VDD 1.22% and VSS
+  1.20% (both at the SRAM clock feed buffers at (85.428, 86.130) um),
+  worst SRAM supply pin 0.60% (``VSS`` of scene table 0). Clock check in
+  both modes: register and macro pins 29.9 ps at SS and 20.4 ps at FF,
+  tree pins 47.3 ps at SS and 38.9 ps at FF
+  (``clkbuf_4_7__f_u_render_engine.render_clk/A``), none over 60 ps;
+  ``core_clk`` insertion 286.1 to 365.2 ps at SS over 4,547 clock pins.
+- Hand-off: collected in build/handoff with the late and early models of
+  each corner; ``make model-compare`` put every port edge of both models
+  0.42 to 0.50 ps pessimistic against flat timing at every corner, and
+  ``make handoff-check`` read both modes' SDC back in OpenSTA at every
+  corner within 0.07 ps of the sign-off slack. Outline, pins, bumps and
+  the checksum of every hand-off file: runs/handoff_manifest.rst and
+  runs/pins.csv, written from this build by scripts/handoff_manifest.py.
+
+Wall time per stage, from the time each stage's output appeared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis
+     - 1.0
+   * - floorplan, power grid, scan, global placement
+     - 10.9
+   * - clock tree
+     - 3.4
+   * - global route
+     - 11.5
+   * - detailed route
+     - 34.1
+   * - ECO, fill, extraction, GDS
+     - 5.3
+   * - views
+     - 5.0
+   * - sign-off run, own checks, hand-off
+     - 27.7
+
+Slack from the sign-off run, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - SS
+     - TT
+     - FF
+   * - func
+     - setup
+     - +16.2
+     - +73.9
+     - +101.1
+   * - func
+     - hold
+     - +33.3
+     - +22.4
+     - +11.7
+   * - shift
+     - setup
+     - +3,183.9
+     - +3,242.7
+     - +3,270.5
+   * - shift
+     - hold
+     - +29.5
+     - +19.6
+     - +11.7
+
+The worst setup path at SS is ``dac_tready`` to
+``u_dac_streamer.dac_out_data[1]``, at FF to ``dac_out_data[0]``; the
+worst hold path at FF is ``chirp_trigger`` to the trigger's first
+register, ``u_chirp_sequencer.trigger_sample``.
+
+Other figures of the sign-off run: clock slew 23.3 ps at TT, port
+registers of ``core_clk`` within 19.4 ps of the mean at SS (limit
+47.2 ps), mean ``core_clk`` latency 310.0 ps at SS, power 44.65 mW at TT
+on the render window (8.06 mW of it the clock, 21.62 mW the macros),
+static drop 0.98% at that power (limit 2.4%), cell area 6,912.3 um2, wire
+length 394,314 um, 0 router violations, DRC and LVS pass.
+
+Record and release on release_1_1_3ch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the clone, on the same build, on 4 threads each while
+``nerite_rts4``'s build ran beside them:
+``signoff run signoff/nerite_rts.toml -D flow=build/flow -j 4 --record
+--out build/signoff_rec`` ended with ``SIGNOFF PASS nerite_rts: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, record`` after
+1,576 s and rewrote runs/signoff.csv with the same bytes (the figures
+equal those of ``tree_slew_3ch``, from which the committed rows came);
+then ``signoff run signoff/nerite_rts.toml -D flow=build/flow -j 4
+--release --out build/signoff_rel`` ended with ``SIGNOFF PASS
+nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt, levels``
+after 1,626 s, record 22 of 22, its report marked as a release
+(``"release": true``) with no check left unrun (verdict lines in
+doc/release_notes.rst).
+
 Lock, goals and continuous integration
 --------------------------------------
 
