@@ -373,7 +373,10 @@ plan. The last column names what covers each now.
        placements (run record Clock tree of nerite_rts after the move to
        level settings). Routing and the later stages were not rebuilt from
        abce86f, so its final DEF was not compared with
-       ``clean_rebuild_3``'s.
+       ``clean_rebuild_3``'s. Release 1.1's build of ``nerite_rts`` (run
+       ``release_1_1_3ch``) starts from the same netlist and global
+       placement and differs from ``clean_rebuild_3`` from the clock tree
+       on, by the clock-tree change.
    * - D3
      - **CI and machine time for two levels not budgeted.** One level's CI
        took 17 to 22 minutes, and two sign-off builds side by side need about

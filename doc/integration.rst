@@ -8,31 +8,36 @@ Its ports and their behaviour are given in Nerite-RTS interface, and the
 derivation of its floorplan, grid and budgets in Nerite-RTS implementation
 plan. These notes give what you need at the top level.
 
-The block is signed off as release 1.0.1, commit 4c00871: ``make
-signoff`` on a fresh clone of that commit built the layout of the frozen
-RTL, and every check of the sign-off tool passed on it (run
-``clean_rebuild_3``, runs/clean_rebuild.rst, figures in runs/signoff.csv as
-of that commit; its rows now hold run ``tree_slew_3ch``'s, a build with
-release 1.1's scripts).
-Release 1.0, commit 99c65b0, was signed off the same way by run
-``clean_rebuild_2``. Every figure below names the run that made it.
+Release 1.1 is signed off at commit dcb9367 for both levels. A fresh
+clone of that commit ran ``make signoff`` as one command for each level,
+one after the other (runs ``release_1_1_3ch`` and ``release_1_1_4ch``,
+runs/clean_rebuild.rst): every check of the sign-off tool passed, the
+project's own checks passed, and the hand-off set was built and read
+back. Every figure below names the run that made it. The outline, pins,
+bumps and the checksum of every hand-off file of each level are listed
+in its hand-off manifest, written from the release build by
+scripts/handoff_manifest.py: runs/handoff_manifest.rst with runs/pins.csv
+for ``nerite_rts``, runs/nerite_rts4/handoff_manifest.rst with
+runs/nerite_rts4/pins.csv for ``nerite_rts4``.
 
-Release 1.1, in preparation and not yet signed off, rebuilds the clock
-tree of both levels so that every pin of the tree meets 60 ps of slew.
-Its builds in the project's folders (runs ``tree_slew_3ch`` and
-``tree_slew_4ch``, runs/clock_tree_slew.rst) put the sign-off tool's
-mean ``core_clk`` insertion at SS at 310.0 ps for ``nerite_rts`` and
-319.3 ps for ``nerite_rts4``, and add about 3 mW at TT to each. The pins,
-outline, bumps and port budgets do not change. The figures below stay
-those of release 1.0.1 until release 1.1's own builds replace them.
+Release 1.1 rebuilds the clock tree of ``nerite_rts`` so that every pin of
+the tree meets 60 ps of slew, and so its layout, timing, power and
+hand-off files differ from release 1.0.1's (commit 4c00871, run
+``clean_rebuild_3``). Its netlist, pins, outline, bumps and port budgets
+do not change. The mean ``core_clk`` insertion at SS rose from 283.7 ps
+(release 1.0, run ``clean_rebuild_2``) and 273.4 ps (release 1.0.1) to
+310.0 ps, and the power at TT on the render window from 41.44 to
+44.65 mW, so a top built around release 1.0.1's views must take release
+1.1's.
 
 A second block, ``nerite_rts4``, is built from the same RTL with four
 receive channels (Nerite-RTS implementation plan, Four-channel
-derivative). It has the same ports in the same order on the same edges,
-but its own outline, pin positions and bump origin, so a top-level
-floorplan made for one block does not take the other. The section
-Four-channel level gives the two side by side, and everywhere else these
-notes describe ``nerite_rts``.
+derivative) and is released with 1.1. It has the same ports in the same
+order on the same edges, but its own outline, pin positions and bump
+origin, so a top-level floorplan made for one block does not take the
+other. The section Four-channel level gives the two side by side; the
+tables of drop, insertion delay and scan chains give both levels, and
+elsewhere these notes describe ``nerite_rts``.
 
 Outline
 -------
@@ -61,13 +66,17 @@ netlist's cells, with taps and scan flops at global placement, and the ten
 macros fill 52.3% of the core (run ``place_rtl_freeze``); in run
 ``clean_rebuild_2`` they fill 52.4% at global placement and 53.6% in the
 final layout, with the tree, repair and tie cells. flow/floorplan.tcl states
-these numbers and prints the utilization that a netlist would give.
+these numbers and prints the utilization that a netlist would give. In
+release 1.1 (run ``release_1_1_3ch``) they fill 52.1% at global
+placement and 53.7% in the final layout.
 
 Pins
 ----
 
 Pins are placed at the die edge and spread evenly along their stretch of
 it. The south edge has no pins, because the SRAM band stands along it.
+runs/pins.csv lists every signal pin with its layer and centre, read
+from the final DEF of run ``release_1_1_3ch``.
 
 .. list-table::
    :header-rows: 1
@@ -167,23 +176,32 @@ between the levels, and the block's share agreed before it is signed off.
    :header-rows: 1
 
    * - rail or pin
-     - static drop at 1.25 times peak power
+     - ``nerite_rts``
+     - ``nerite_rts4``
    * - ``VDD``
-     - 6.55 mV (0.94%)
+     - 8.56 mV (1.22%)
+     - 7.82 mV (1.12%)
    * - ``VSS``
-     - 6.87 mV (0.98%)
+     - 8.43 mV (1.20%)
+     - 8.47 mV (1.21%)
    * - worst SRAM supply pin (``VSS`` of scene table 0)
-     - 3.96 mV (0.57%)
+     - 4.17 mV (0.60%)
+     - 3.27 mV (0.47%)
 
-These figures come from the sign-off tool's static drop results of run
-``clean_rebuild_2``, scaled to 1.25 times the peak workload's power of
-41.40 mW at TT (runs/ir_report.rst, which also gives each rail's worst
-point, every SRAM pin and a drop map; ``make ir-report``). The peak
-window is the render of a sustained chirp, where the render, the
-transform's last stage and the streamer all run; of the chirp's windows
-it draws the most (runs/window_power.rst). The sign-off tool feeds each
-rail at the M9 straps under its bumps (the [power] sources of
-signoff/nerite_rts.toml). The SRAM figures rest on abstract macro views.
+These figures come from the sign-off tool's static drop results of runs
+``release_1_1_3ch`` and ``release_1_1_4ch``, scaled to 1.25 times the
+power of each level's sign-off window at TT: 44.65 mW for ``nerite_rts``
+on the render window, 48.60 mW for ``nerite_rts4`` on the first half of
+transform stage 5 (runs/ir_report.rst and runs/nerite_rts4/ir_report.rst,
+copies of the hand-off sets' drop reports, which also give each rail's
+worst point, every SRAM pin and a drop map; ``make ir-report``). Each
+window is its level's highest of a sustained chirp (runs/window_power.rst
+for ``nerite_rts``, runs/first_pass_4ch.rst for ``nerite_rts4``). The
+worst point of each rail is at the SRAM clock feed buffers in the bank
+band (about (85.4, 86.1) um in ``nerite_rts`` and (89.6, 86.1) um in
+``nerite_rts4``). The sign-off tool feeds each rail at the M9 straps
+under its bumps (the [power] sources of each level's configuration). The
+SRAM figures rest on abstract macro views.
 
 SRAM power
 ~~~~~~~~~~
@@ -254,25 +272,40 @@ constraints/nerite_rts_shift.sdc. ``scan_en`` and ``test_mode`` are held
 constant in each mode and change only between shift cycles.
 
 The mean insertion delays below are the sign-off tool's, from each port
-to the registers, on the extracted final layout of run
-``clean_rebuild_2``; they are the same in both modes. The port registers
-lie within 10.4 ps of these means in functional mode at every corner.
+to the registers, on the extracted final layouts of runs
+``release_1_1_3ch`` and ``release_1_1_4ch``; they are the same in both
+modes. At SS the port registers of ``core_clk`` lie within 19.4 ps
+(``nerite_rts``) and 29.4 ps (``nerite_rts4``) of the mean, against the
+specification's 47.2 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - level
+     - clock
      - slow
      - typical
      - fast
-   * - ``core_clk``
-     - 283.7 ps
-     - 210.7 ps
-     - 169.2 ps
-   * - ``host_clk``
-     - 154.3 ps
-     - 114.3 ps
-     - 91.8 ps
+   * - ``nerite_rts``
+     - ``core_clk``
+     - 310.0 ps
+     - 231.8 ps
+     - 187.0 ps
+   * - ``nerite_rts``
+     - ``host_clk``
+     - 186.5 ps
+     - 140.1 ps
+     - 114.2 ps
+   * - ``nerite_rts4``
+     - ``core_clk``
+     - 319.3 ps
+     - 238.9 ps
+     - 193.1 ps
+   * - ``nerite_rts4``
+     - ``host_clk``
+     - 209.2 ps
+     - 156.3 ps
+     - 126.5 ps
 
 Resets
 ------
@@ -319,16 +352,20 @@ location. No chain mixes clocks, so no chain has a lockup latch.
 
    * - chains
      - clock
-     - length in flops
+     - ``nerite_rts``, flops
+     - ``nerite_rts4``, flops
    * - 0 to 14
      - ``core_clk``
      - 302 (14 chains) or 303 (1 chain)
+     - 363 or 364
    * - 15
      - ``host_clk``
      - 207
+     - 207
 
-The lengths are from the scan shift check on the final netlist of run
-``clean_rebuild_2``, which shifted a pattern through all 4,738 flops. Each chain's last flop reaches its ``scan_out``
+The lengths are from the scan shift check on the final netlists of runs
+``release_1_1_3ch`` and ``release_1_1_4ch``, which shifted a pattern
+through all 4,738 and 5,660 flops. Each chain's last flop reaches its ``scan_out``
 through an AND gate with ``scan_en`` and a buffer, so ``scan_out`` is 0 in
 functional mode. The
 scan run writes build/flow/scan_chains.txt, which lists each chain's flops
@@ -342,8 +379,12 @@ Hand-off views
 Every view is built from the checkout by make and written under build/flow.
 ``make signoff`` ends with ``make handoff``, which empties build/handoff,
 collects the set there under the block's name, and reads it back
-(``make handoff-check``). The release set is that of run
-``clean_rebuild_3`` (runs/clean_rebuild.rst), release 1.0.1.
+(``make handoff-check``); for ``nerite_rts4`` the folder is
+build/nerite_rts4/handoff and the files are named ``nerite_rts4``. The
+release sets are those of runs ``release_1_1_3ch`` and
+``release_1_1_4ch`` (runs/clean_rebuild.rst), release 1.1. The size and
+MD5 checksum of every file of each set are in the level's hand-off
+manifest (runs/handoff_manifest.rst, runs/nerite_rts4/handoff_manifest.rst).
 
 .. list-table::
    :header-rows: 1
@@ -487,11 +528,11 @@ bump therefore stand elsewhere, so plan the top for the level that it
 uses.
 
 The table gives positions in um from the die's south-west corner, pin
-centres for pins. The pins are read from the placed DEF of each level and
-the bumps from the bump files of the same build's power grid stage. For
-``nerite_rts4`` that build is run ``first_pass_4ch``. For ``nerite_rts``
-it is the build at commit da15ae5, whose global placement has the checksum
-recorded from release 1.0.1.
+centres for pins. They are read from the final DEF and the bump files of
+each level's release build (runs ``release_1_1_3ch`` and
+``release_1_1_4ch``), as listed in the two hand-off manifests; they equal
+those read earlier from ``nerite_rts``'s placed DEF of release 1.0.1's
+global placement and from run ``first_pass_4ch``.
 
 .. list-table::
    :header-rows: 1
@@ -548,17 +589,14 @@ recorded from release 1.0.1.
      - 5 x 3, 8 ``VDD`` and 7 ``VSS``
      - 5 x 3, 8 ``VDD`` and 7 ``VSS``
 
-Its scan chains have the same clocks and ports. Scan insertion in run
-``first_pass_4ch`` put 5,660 flops on them: chains 0 to 14 on ``core_clk``
-hold 363 or 364 flops each, and chain 15 on ``host_clk`` holds 207.
-
-The insertion delays, timing models and drop figures in these notes are
-those of ``nerite_rts``. ``nerite_rts4`` gets its own figures from its
-build in build/nerite_rts4/flow (``make signoff LEVEL=nerite_rts4``). At
-its first floorplan in run ``first_pass_4ch``, the drop estimate with the
-plan's 76.2 mW load gave 6.10 mV on ``VDD`` and 5.52 mV on ``VSS`` at its
-own bump origin, against 6.54 and 6.55 mV for ``nerite_rts`` in the same
-run. These are estimates of the grid, not results at the peak workload.
+Its scan chains have the same clocks and ports, with 5,660 flops (Modes
+and scan). Its drop and insertion delays are in the tables above, from
+its release build; its hand-off set is in build/nerite_rts4/handoff,
+with the checksums in runs/nerite_rts4/handoff_manifest.rst. Its
+sign-off window for power and drop is the first half of transform stage
+5 (``stage5_start_ns`` to ``stage5_end_ns`` of the bench), where
+``nerite_rts`` uses the render window; the activity in its hand-off set
+is that window's.
 
 Open items
 ----------
@@ -573,5 +611,13 @@ and of the evidence stay (doc/release_notes.rst, Known limitations):
   only; elsewhere their slope carries no derate (Timing models above).
 - The drop figures hold only for the bump array described above; with the
   chip's own bumps the block must be analysed again.
-- Setup margin at SS is +9.8 ps, set by the DAC ready input's path to
-  the southernmost DAC output register (run ``clean_rebuild_3``).
+- Setup margin at SS is +16.2 ps in ``nerite_rts`` and +14.0 ps in
+  ``nerite_rts4``, set by the DAC ready input's path to the DAC output
+  registers (runs ``release_1_1_3ch`` and ``release_1_1_4ch``).
+- Hold margin at FF is +11.7 ps in ``nerite_rts`` and +2.5 ps in
+  ``nerite_rts4``, both on ``chirp_trigger``'s path to the trigger's first
+  register with an outside delay of 0. The early models carry that margin
+  to the top, where ``chirp_trigger`` into ``nerite_rts4`` has little to
+  spare.
+- The worst pin of ``nerite_rts4``'s clock tree, the render's clock gate,
+  reads 58.8 ps at SS against the 60 ps limit.

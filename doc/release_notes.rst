@@ -1,13 +1,15 @@
 Nerite-RTS release notes
 ========================
 
-Release 1.1 (in preparation, not signed off)
---------------------------------------------
+Release 1.1
+-----------
 
-Release 1.1 is to hold both levels, ``nerite_rts`` and the four-channel
-derivative ``nerite_rts4``, each signed off by a clean ``make signoff`` of
-its own from one release commit. Its release builds have not run yet.
-What changed since release 1.0.1, and why:
+Release 1.1 holds both levels: ``nerite_rts`` (three receive channels)
+and the four-channel derivative ``nerite_rts4``, each signed off by a
+clean ``make signoff`` of its own from one release commit. The RTL is
+that of release 1.0.1, frozen at commit 1f481c7; ``nerite_rts4`` wraps
+it at four channels (rtl/nerite_rts4.sv). What changed since release
+1.0.1, and why:
 
 - **The clock tree meets 60 ps of slew at every pin.** The tree is built
   under ``set_max_transition 60 -clock_path``, so the limit holds at the
@@ -15,25 +17,24 @@ What changed since release 1.0.1, and why:
   pins. Release 1.0.1 met it only at the clock pins: 136.8 ps at SS at a
   leaf buffer of the render's tree, whose last H-tree level spread 13
   buffers over 131.6 um of wire, and up to 106.3 ps at an SRAM feed
-  buffer in ``nerite_rts4``, fed over 170.9 um. flow/cts.tcl now builds
-  with a fanout limit of 8, buffers and repeats each clock port's wire,
-  gives far loads a buffer halfway (a copy of their driver where they are
-  tree buffers, so their arrival stays) and repeats each SRAM feed every
-  40 um, taking it near the macro with delay buffers beside it. The
-  project's clock check now fails on any clock-net pin over 60 ps
-  (runs/clock_tree_slew.rst). This changes ``nerite_rts``'s clock tree and
-  routing, so it is signed off again; its netlist and global placement
-  stay those of release 1.0.1, which ``make release-check`` proves in
-  continuous integration.
-- **The derivative is part of the release.** ``nerite_rts4`` (RTL wrapper
-  rtl/nerite_rts4.sv, configuration signoff/nerite_rts4.toml) has its own
-  outline, now a locked die-area goal of 39,225 to 39,295 um2 for its
-  241.542 x 162.540 um die, its own pin positions and bump origin
-  (integration notes, Four-channel level), and its own sign-off power
-  window: the first 269 cycles of transform stage 5, its chirp's highest
-  (45.83 mW against 45.76 mW for the render window before the tree
-  changed). The bench marks that window with ``stage5_start_ns`` and
-  ``stage5_end_ns``.
+  buffer in ``nerite_rts4``'s build of that time, fed over 170.9 um.
+  flow/cts.tcl now builds with a fanout limit of 8, buffers and repeats
+  each clock port's wire, gives far loads a buffer halfway (a copy of
+  their driver where they are tree buffers, so their arrival stays) and
+  repeats each SRAM feed every 40 um, taking it near the macro with delay
+  buffers beside it. The project's clock check now fails on any
+  clock-net pin over 60 ps (runs/clock_tree_slew.rst). This changes
+  ``nerite_rts``'s clock tree and routing, so it is signed off again; its
+  netlist and global placement stay those of release 1.0.1, which
+  ``make release-check`` proves in continuous integration.
+- **The derivative is part of the release.** ``nerite_rts4`` (configuration
+  signoff/nerite_rts4.toml) has its own outline, a locked die-area goal of
+  39,225 to 39,295 um2 for its 241.542 x 162.540 um die, its own pin
+  positions and bump origin (integration notes, Four-channel level), and
+  its own sign-off power window: the first 269 cycles of transform stage
+  5, its chirp's highest (45.83 mW against 45.76 mW for the render window
+  before the tree changed). The bench marks that window with
+  ``stage5_start_ns`` and ``stage5_end_ns``.
 - **Clock gates are checked.** ``make check-gates`` simulates each
   level's RTL and fails on any edge that a clock gate passes outside the
   times in the specification's section Clock gates, or on a scene-table
@@ -44,19 +45,180 @@ What changed since release 1.0.1, and why:
   the level settings, ``nerite_rts``'s clock-tree database is
   byte-identical to one built from release 1.0.1's commit (run
   ``tree_compare_1_0_1``).
+- **Each level's hand-off set has a manifest.** scripts/handoff_manifest.py
+  writes the outline, the pin table, the bump array and the MD5 checksum
+  of every hand-off file from a build (runs/handoff_manifest.rst,
+  runs/nerite_rts4/handoff_manifest.rst).
 
-Builds with the release scripts in the project's folders, not yet the
-clean release builds (runs ``tree_slew_3ch`` and ``tree_slew_4ch``): worst
-tree pin at SS 47.3 and 58.8 ps, setup at SS +16.2 and +14.0 ps, hold at FF
-+11.7 and +2.5 ps, port registers within 19.4 and 29.4 ps of the mean,
-power 44.65 and 48.60 mW, for ``nerite_rts`` and ``nerite_rts4``. Their
-sign-off runs failed only the record check, on the new power and the two
-new bench figures; ``signoff run --record`` on each build then passed and
-renewed runs/signoff.csv.
+- Release commit: dcb9367. Later commits change only documents, run
+  records and the manifest script, which reads a finished build.
+- Signed off by runs ``release_1_1_3ch`` and ``release_1_1_4ch``
+  (runs/clean_rebuild.rst): for each level a fresh clone of commit
+  dcb9367 in a folder of its own, with the locked limits beside it and
+  empty build and home folders, ran ``make signoff THREADS=8`` (with
+  ``LEVEL=nerite_rts`` and ``LEVEL=nerite_rts4``) as one command, one
+  after the other. Each ended with ``SIGNOFF PASS`` and 30 checks passed,
+  its own checks passed (the clock slew at every tree pin included), and
+  it built and read back its hand-off set. On each build,
+  ``signoff run ... --record`` and then ``signoff run ... --release``
+  passed; the release runs printed the verdict lines below. Each tool
+  report marks its run as a release with no check left unrun.
 
-Known limitations added by 1.1: the new tree costs about 3 mW at TT in
-each level; ``nerite_rts4``'s worst tree pin has 1.2 ps to the limit and
-its hold at FF 2.5 ps.
+  ``nerite_rts``, ``signoff run signoff/nerite_rts.toml -D flow=build/flow
+  --release`` (1,626 s on 4 threads):
+
+  ::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      N/A   frozen       the configuration freezes nothing
+      PASS  size         2 of 2 items passed, 33 s
+      PASS  structure    6 of 6 items passed, 36 s
+      N/A   antenna      the kit has no antenna rules
+      PASS  design       14 of 14 items passed, 58 s
+      PASS  lvs          7 of 7 items passed, 214 s
+      PASS  placement    4 of 4 items passed, 248 s
+      PASS  crossings    6 of 6 items passed, 265 s
+      PASS  grid         7 of 7 items passed, 284 s
+      PASS  equiv        6 of 6 items passed, 371 s
+      PASS  electrical   13 of 13 items passed, 409 s
+      PASS  parasitics   3 of 3 items passed, 410 s
+      PASS  slack        42 of 42 items passed, 411 s
+      PASS  corners      11 of 11 items passed, 411 s
+      PASS  constrained  19 of 19 items passed, 563 s
+      PASS  clocks       16 of 16 items passed, 563 s
+      PASS  exceptions   3 of 3 items passed, 563 s
+      PASS  sdc          21 of 21 items passed, 563 s
+      PASS  macros       11 of 11 items passed, 598 s
+      PASS  routing      6 of 6 items passed, 759 s
+      PASS  coverage     3 of 3 items passed, 760 s
+      PASS  power        4 of 4 items passed, 820 s
+      PASS  bench        16 of 16 items passed, 875 s
+      PASS  gatesim      24 of 24 items passed, 1106 s
+      PASS  ir           2 of 2 items passed, 1164 s
+      PASS  rtl          7 of 7 items passed, 1211 s
+      PASS  drc          3 of 3 items passed, 1466 s
+      PASS  mutants      2 of 2 items passed, 1551 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  faults       3 of 3 items passed, 66 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+  ``nerite_rts4``, ``signoff run signoff/nerite_rts4.toml -D
+  flow=build/nerite_rts4/flow --release`` (2,064 s on 4 threads):
+
+  ::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      N/A   frozen       the configuration freezes nothing
+      PASS  size         2 of 2 items passed, 27 s
+      N/A   antenna      the kit has no antenna rules
+      PASS  structure    6 of 6 items passed, 35 s
+      PASS  design       14 of 14 items passed, 53 s
+      PASS  crossings    6 of 6 items passed, 61 s
+      PASS  equiv        6 of 6 items passed, 65 s
+      PASS  placement    4 of 4 items passed, 75 s
+      PASS  lvs          7 of 7 items passed, 216 s
+      PASS  grid         7 of 7 items passed, 231 s
+      PASS  bench        16 of 16 items passed, 304 s
+      PASS  electrical   13 of 13 items passed, 504 s
+      PASS  parasitics   3 of 3 items passed, 507 s
+      PASS  slack        42 of 42 items passed, 508 s
+      PASS  corners      11 of 11 items passed, 508 s
+      PASS  coverage     3 of 3 items passed, 509 s
+      PASS  macros       11 of 11 items passed, 520 s
+      PASS  power        4 of 4 items passed, 708 s
+      PASS  exceptions   3 of 3 items passed, 915 s
+      PASS  clocks       16 of 16 items passed, 915 s
+      PASS  constrained  19 of 19 items passed, 915 s
+      PASS  sdc          21 of 21 items passed, 915 s
+      PASS  ir           2 of 2 items passed, 994 s
+      PASS  routing      6 of 6 items passed, 1056 s
+      PASS  rtl          7 of 7 items passed, 1366 s
+      PASS  gatesim      24 of 24 items passed, 1487 s
+      PASS  drc          3 of 3 items passed, 1925 s
+      PASS  mutants      2 of 2 items passed, 1971 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  faults       3 of 3 items passed, 82 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS nerite_rts4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Figures of the two release runs (the README's table of targets gives
+each against its target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``nerite_rts``, run ``release_1_1_3ch``
+     - ``nerite_rts4``, run ``release_1_1_4ch``
+   * - setup slack at SS, TT, FF
+     - +16.2, +73.9, +101.1 ps
+     - +14.0, +96.3, +129.6 ps
+   * - hold slack at SS, TT, FF
+     - +33.3, +22.4, +11.7 ps
+     - +19.0, +10.8, +2.5 ps
+   * - worst clock-tree pin at SS (limit 60 ps)
+     - 47.3 ps
+     - 58.8 ps
+   * - port registers of ``core_clk`` from the mean at SS (limit 47.2 ps)
+     - 19.4 ps
+     - 29.4 ps
+   * - power at TT on the sign-off window
+     - 44.65 mW (render)
+     - 48.60 mW (first half of transform stage 5)
+   * - drop at 1.25 times that power, VDD and VSS
+     - 1.22%, 1.20%
+     - 1.12%, 1.21%
+   * - cells, synthesized and final
+     - 47,358 and 53,298
+     - 57,778 and 64,631
+   * - utilization, global placement and final
+     - 52.1%, 53.7%
+     - 52.3%, 54.0%
+   * - final DEF, md5
+     - a118c445c9a35d081c17a8ad426ab415
+     - f4e0513567a648c122367ba6701c39cf
+
+- signoff/pending is empty.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make signoff`` (or ``make handoff`` after it) writes each level's set
+into build/handoff (``nerite_rts``) or build/nerite_rts4/handoff
+(``nerite_rts4``, every file named ``nerite_rts4``). The files and their
+producers are those of release 1.0.1 below; the activity and drop results
+of ``nerite_rts4`` are those of its own sign-off window. The MD5 checksum
+and size of every file of both release sets are in the hand-off
+manifests.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAM macros are the kit's abstract views with a typical-only Liberty
+  view. SRAM timing at SS and FF, SRAM power and the drop at the SRAM pins
+  are estimates; the macros' GDS cells are empty.
+- The timing models are exact, less their 0.5 ps guard, at the hand-off's
+  driving cell (BUFx4 on every input and clock port) and load (5 fF); at
+  other conditions see release 1.0.1's limitation below.
+- The drop figures hold only for the bump array over each block that the
+  integration notes describe.
+- The new tree costs power: 3.2 mW at TT in ``nerite_rts`` against
+  release 1.0.1, and about 2.8 mW in ``nerite_rts4`` against its build
+  before the change (runs/clock_tree_slew.rst).
+- ``nerite_rts4``'s worst tree pin, the render's clock gate, has 1.2 ps
+  to the 60 ps limit, and its hold at FF 2.5 ps (``chirp_trigger`` to the
+  trigger's first register). Both pass.
+- Setup margin at SS is +16.2 ps (``nerite_rts``) and +14.0 ps
+  (``nerite_rts4``), set by the DAC ready input's paths to the DAC output
+  registers.
+- Sign-off's DRC ran on a subset of each die's windows, as the tool draws
+  them; LVS traces metal and vias to the cells' pins (the kit has no LVS
+  deck).
 
 Release 1.0.1
 -------------
@@ -93,8 +255,9 @@ What changed, and why:
   -4.3 ps at SS after the ECO on one ``dac_tready`` path; detailed routing
   had moved that path by -5 ps from its global-route estimate.
 
-- Release commit: 4c00871. Later commits change only documents and run
-  records (runs/). Its build repeats bit for bit in another folder: the
+- Release commit: 4c00871. The commits after it that followed release
+  1.0.1 changed only documents and run records (runs/); those of the
+  derivative and of release 1.1 change the scripts. Its build repeats bit for bit in another folder: the
   release run's clone synthesized the netlist of the project's checkout
   (md5 b0aff517...), placed it identically, and wrote a final DEF
   byte-identical to the project's own build of the same scripts.

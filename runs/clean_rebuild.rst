@@ -493,9 +493,10 @@ Run release_1_1_3ch: release 1.1, ``nerite_rts``
   placement (``make release-check``), and run ``tree_compare_1_0_1``
   showed that, before the clock-tree change, the current scripts build a
   clock-tree database byte-identical to release 1.0.1's
-  (runs/release_tree_compare.rst). The GDS and SPEF files differ from
-  ``tree_slew_3ch``'s in bytes (their headers carry the time of writing);
-  the final netlist (final.v, md5 1a278335...) is the same.
+  (runs/release_tree_compare.rst). The SPEF differs from
+  ``tree_slew_3ch``'s only in its ``*DATE`` line, and the final netlist
+  (final.v, md5 1a278335...) is the same; the GDS differs in bytes and
+  was not compared further (GDSII records carry the time of writing).
 - Result: exit status 0 after 5,923 s (1 h 39 min).
   ``SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna,
   rebuilt, levels`` (lock 2 of 2; goals 5 of 5 with the die area
@@ -603,6 +604,143 @@ nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt, levels``
 after 1,626 s, record 22 of 22, its report marked as a release
 (``"release": true``) with no check left unrun (verdict lines in
 doc/release_notes.rst).
+
+Run release_1_1_4ch: release 1.1, ``nerite_rts4``
+--------------------------------------------------
+
+- Commit dcb9367, the same release commit, cloned into
+  /var/cache/nerite/rel11/r4/repo with the locked limits in the folder
+  beside the clone, an empty build folder and an empty home folder;
+  ``make signoff THREADS=8 LEVEL=nerite_rts4`` as one command, started
+  03:11:29 UTC on 27 December 2026, once run ``release_1_1_3ch`` had
+  ended (its ``--record`` and ``--release`` runs, on 4 threads, ran beside
+  this build).
+- Netlist: build/nerite_rts4/flow/1_synth.v md5
+  1d00171340ebbe47458ae4be2b661161, the same as runs ``first_pass_4ch``,
+  ``clean_rebuild_4ch`` and ``tree_slew_4ch``; 4_place.odb, 5_cts.odb and
+  6_groute.odb byte-identical to ``tree_slew_4ch``'s, and the final DEF
+  byte-identical to that run's: md5 f4e0513567a648c122367ba6701c39cf
+  (final.v md5 7bf4db5f...). Every figure of the sign-off report equals
+  ``tree_slew_4ch``'s but the bench's run time.
+- Result: exit status 0 after 7,118 s (1 h 59 min).
+  ``SIGNOFF PASS nerite_rts4: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels`` (lock 2 of 2; goals 5 of 5 items, the four locked
+  goals with the die area 39,260.2 um2; record 22 of 22 against
+  runs/signoff.csv as renewed from ``tree_slew_4ch``).
+- Own checks: 16 chains (5,660 flops: 363 or 364 on ``core_clk``, 207 on
+  ``host_clk``) shift, no unknown control output after any reset order
+  on the synthesized and the final netlist, every clock gate and
+  scene-table read inside its times, utilization 52.3% placed and 54.0%
+  final, SLVT 5.6% of 64,631 final cells (5.1% at global placement),
+  drop at 1.25 times the power of the stage-5 window VDD 1.12% and VSS
+  1.21% (at the SRAM clock feed buffers at (89.640, 86.130) um), worst
+  SRAM supply pin 0.47% (``VSS`` of scene table 0). Clock check in both
+  modes: register and macro pins 37.5 ps at SS and 24.3 ps at FF, tree
+  pins 58.8 ps at SS and 49.5 ps at FF
+  (``u_core.u_render_engine.u_render_gate.u_cell/CLK``), none over
+  60 ps; ``core_clk`` insertion 302.7 to 387.1 ps at SS over 5,469 clock
+  pins.
+- Hand-off: collected in build/nerite_rts4/handoff with the late and early
+  models of each corner, the drop results, drop report and activity of
+  the stage-5 window; ``make model-compare`` put every port edge of both
+  models 0.42 to 0.50 ps pessimistic against flat timing at every
+  corner, and ``make handoff-check`` read both modes' SDC back in OpenSTA
+  at every corner within 0.27 ps of the sign-off slack. Outline, pins,
+  bumps and the checksum of every hand-off file:
+  runs/nerite_rts4/handoff_manifest.rst and runs/nerite_rts4/pins.csv,
+  written from this build by scripts/handoff_manifest.py.
+
+Wall time per stage, from the time each stage's output appeared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis
+     - 1.3
+   * - floorplan, power grid, scan, global placement
+     - 11.8
+   * - clock tree
+     - 3.8
+   * - global route
+     - 17.3
+   * - detailed route
+     - 41.3
+   * - ECO, fill, extraction, GDS
+     - 6.3
+   * - views
+     - 6.0
+   * - sign-off run, own checks, hand-off
+     - 30.8
+
+Slack from the sign-off run, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - SS
+     - TT
+     - FF
+   * - func
+     - setup
+     - +14.0
+     - +96.3
+     - +129.6
+   * - func
+     - hold
+     - +19.0
+     - +10.8
+     - +2.5
+   * - shift
+     - setup
+     - +3,184.0
+     - +3,266.3
+     - +3,299.6
+   * - shift
+     - hold
+     - +19.0
+     - +10.8
+     - +2.5
+
+The worst setup path at SS is ``dac_tready`` to
+``u_core.u_dac_streamer.dac_out_data[122]``; the worst hold path at FF is
+``chirp_trigger`` to ``u_core.u_chirp_sequencer.trigger_sample``, the
+trigger's first register, whose clock arrives later with the new tree
+(runs/clock_tree_slew.rst).
+
+Other figures of the sign-off run: clock slew 28.9 ps at TT, port
+registers of ``core_clk`` within 29.4 ps of the mean at SS (limit
+47.2 ps), mean ``core_clk`` latency 319.3 ps at SS, power 48.60 mW at TT
+on the first half of transform stage 5 (7.33 mW of it the clock,
+21.52 mW the macros), static drop 0.97% at that power (limit 2.4%), cell
+area 8,406.7 um2, wire length 506,630 um, 0 router violations, DRC and
+LVS pass.
+
+Record and release on release_1_1_4ch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the clone, on the same build, on 4 threads each, one after the other
+(the continuous-integration run below ran beside them):
+``signoff run signoff/nerite_rts4.toml -D flow=build/nerite_rts4/flow
+-j 4 --record --out build/signoff_rec`` ended with ``SIGNOFF PASS
+nerite_rts4: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, record`` after 1,653 s and rewrote runs/signoff.csv with the same
+bytes; then ``signoff run signoff/nerite_rts4.toml -D
+flow=build/nerite_rts4/flow -j 4 --release --out build/signoff_rel``
+ended with ``SIGNOFF PASS nerite_rts4: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`` after 2,064 s, goals 5 of 5 items, record 22
+of 22, its report marked as a release (``"release": true``) with no check
+left unrun (verdict lines in doc/release_notes.rst).
+
+Continuous integration beside the release runs: ``make ci THREADS=4`` on
+a clean clone of commit ba85a41 (the release commit with this record's
+first part, the hand-off manifest script and documents), with an empty
+home folder and nothing in the environment but the path, the home folder,
+the temporary folder and the platform's location, passed in 1,031 s
+(17.2 minutes), both levels side by side.
 
 Lock, goals and continuous integration
 --------------------------------------

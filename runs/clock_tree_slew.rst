@@ -353,5 +353,7 @@ Weaknesses
   by odb from before the move; the step works round it by judging each
   load once, and does not recheck the moved loads before the repair.
 - Hold at FF in ``nerite_rts4`` has 2.5 ps of margin.
-- The figures after the change come from builds in the project's folders,
-  not from clean clones; the release builds of 1.1 are the clean ones.
+- The figures after the change come from builds in the project's folders.
+  The release builds of 1.1 from clean clones of commit dcb9367 (runs
+  ``release_1_1_3ch`` and ``release_1_1_4ch``, runs/clean_rebuild.rst)
+  wrote byte-identical final DEFs and the same sign-off figures.

@@ -58,3 +58,5 @@ clean_rebuild_4ch,9262680,whole make signoff LEVEL=nerite_rts4,0.009176,0,0.0096
 tree_compare_1_0_1,abce86f,clock tree,,,,,,,nerite_rts built to 5_cts.odb from abce86f and from 4c00871 side by side: 1_synth.v, 4_place.odb and 5_cts.odb byte-identical; see release_tree_compare.rst
 tree_slew_4ch,f06ceb9,sign-off,0.014,0,0.0025,,0,8406.7,nerite_rts4 with the clock tree under 60 ps at every pin (worst tree pin 58.8 ps at SS); make signoff failed only record (power 48.60 mW); --record then SIGNOFF PASS; see clock_tree_slew.rst
 tree_slew_3ch,f06ceb9,sign-off,0.0162,0,0.0117,,0,6912.3,nerite_rts with the clock tree under 60 ps at every pin (worst tree pin 47.3 ps at SS); make signoff failed only record (power 44.65 mW); --record then SIGNOFF PASS; see clock_tree_slew.rst
+release_1_1_3ch,dcb9367,whole make signoff,0.016174,0,0.011687,0,0,6912.3,release 1.1 of nerite_rts: fresh clone with the locked limits beside it; SIGNOFF PASS nerite_rts: 30 passed; own checks and hand-off pass; 5923 s on 8 threads; final DEF a118c445 byte-identical to tree_slew_3ch; --record and --release pass; runs/clean_rebuild.rst
+release_1_1_4ch,dcb9367,whole make signoff LEVEL=nerite_rts4,0.014021,0,0.002468,0,0,8406.7,release 1.1 of nerite_rts4: fresh clone with the locked limits beside it; SIGNOFF PASS nerite_rts4: 30 passed; own checks and hand-off pass; 7118 s on 8 threads; final DEF f4e05135 byte-identical to tree_slew_4ch; --record and --release pass; runs/clean_rebuild.rst

@@ -11,10 +11,11 @@ about 48,000 synthesized cells and ten SRAM macros. Its four-channel
 derivative `nerite_rts4` wraps the same RTL at four channels (about 58,000
 cells) on a die of its own, with the same ports, clocks and targets.
 
-![Final layout of run clean_rebuild_3: SRAM macros and standard cells by unit](runs/layout.png)
+![Final layout of run release_1_1_3ch: SRAM macros and standard cells by unit](runs/layout.png)
 
-The picture shows the final layout of run `clean_rebuild_3` (release
-1.0.1), drawn from its DEF by scripts/layout_picture.py without the
+The picture shows the final layout of `nerite_rts` in run
+`release_1_1_3ch` (release 1.1), drawn from its DEF by
+scripts/layout_picture.py without the
 wiring: the eight 256x128 banks along the south edge with their pin edges,
 the two scene tables in the north-west, the cells coloured by unit (the
 butterfly lanes above the bank band, the render engine in the west, the
@@ -23,119 +24,98 @@ edge, whose registers stand level with their pins.
 
 ## Status
 
-Release 1.0.1 is commit 4c00871, and it is **signed off**
-(doc/release_notes.rst). A fresh clone of that commit in a folder of its
-own ran `make signoff THREADS=8` as one command (run `clean_rebuild_3`,
-runs/clean_rebuild.rst, 1 h 55 min); it ended with
-`SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna,
-rebuilt, levels`, the project's own checks passed, and it built and read
-back the hand-off set. On the same build, `signoff run
-signoff/nerite_rts.toml --record` renewed runs/signoff.csv, and
-`signoff run signoff/nerite_rts.toml --release` printed
-`SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna,
-rebuilt, levels`, its report marked as a release with no check unrun.
-signoff/pending is empty. The RTL is frozen at commit 1f481c7 and the
-outline is fixed (doc/specification.rst, RTL freeze); the die area is a
-locked goal. Later commits add the derivative. They move every value that
-differs by level into flow/levels/LEVEL.mk, and `make release-check` shows
-in continuous integration that `nerite_rts`'s netlist and global placement
-are still those of the release build.
+Release 1.1 is commit dcb9367, and both levels are **signed off**
+(doc/release_notes.rst). For each level a fresh clone of that commit, in
+a folder of its own with the locked limits beside it and empty build and
+home folders, ran `make signoff THREADS=8` as one command, one level
+after the other (runs/clean_rebuild.rst):
 
-Release 1.0.1's build repeated bit for bit in every folder tried: the
-release clone synthesized the same netlist as the project's own checkout,
-a clean clone for continuous integration and folders under /tmp
-(runs/synthesis_repeat.rst), placed it identically, and wrote a final DEF
-byte-identical to a build of the same scripts in the project's checkout.
-Its hand-off holds, for each corner, a late and an early timing model
-that are never optimistic against the block's own derated timing at the
-hand-off conditions (runs/timing_model_compare.rst). Release 1.0 (commit
-99c65b0) stays described in the release notes.
+- `nerite_rts`, run `release_1_1_3ch` (1 h 39 min): `SIGNOFF PASS
+  nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels` (lock 2 of 2, goals 5 of 5 items, record 22 of 22), own checks
+  passed, hand-off set built and read back. Final DEF md5 a118c445...,
+  byte-identical to the build of the same scripts in the project's
+  checkout (run `tree_slew_3ch`).
+- `nerite_rts4`, run `release_1_1_4ch` (1 h 59 min): `SIGNOFF PASS
+  nerite_rts4: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels` (lock 2 of 2, its four goals in 5 of 5 items with the die area
+  39,260.2 um2, record 22 of 22), own checks passed, hand-off set built
+  and read back. Final DEF md5 f4e05135..., byte-identical to run
+  `tree_slew_4ch`'s.
 
-Continuous integration runs both levels' function checks, their flow
-through global placement and their early sign-off checks side by side,
-with synthesis again in a second folder and the release checksums for
-`nerite_rts`; it does not rebuild the layout.
+On each build, `signoff run signoff/LEVEL.toml -D flow=BUILD --record`
+passed and left runs/signoff.csv unchanged, and `signoff run ...
+--release` printed `SIGNOFF PASS` with 30 checks passed, its report
+marked as a release with no check unrun. signoff/pending is empty. The
+RTL is frozen at commit 1f481c7; both outlines are fixed and locked
+goals. Each level's outline, pins, bumps and the checksum of every
+hand-off file are in its hand-off manifest (runs/handoff_manifest.rst,
+runs/nerite_rts4/handoff_manifest.rst).
 
-### Release 1.1, in preparation
+Release 1.1 rebuilds the clock tree so that every pin of it meets 60 ps
+of slew, not only the clock pins (runs/clock_tree_slew.rst): a fanout
+limit of 8 for the tree builder, a buffered and repeated wire at each
+clock port, a buffer halfway to far loads, and repeated SRAM feeds taken
+near the macros. The own clock check fails on any clock-net pin over
+60 ps; it fails on release 1.0.1's layout (136.8 ps at an inner pin). This
+changes `nerite_rts`'s clock tree and routing, so release 1.1 signs it
+off again; its netlist and global placement stay those of release 1.0.1,
+which `make release-check` proves in continuous integration. Before the
+clock-tree change, the level settings built a clock-tree database
+byte-identical to release 1.0.1's (run `tree_compare_1_0_1`,
+runs/release_tree_compare.rst). `nerite_rts4`'s sign-off power window is
+the first 269 cycles of transform stage 5, its chirp's highest; `make
+check-gates` holds every clock gate and scene-table read of both levels
+to the specification's idle times; the lanes' order is left to the
+placer, with the reason in the specification (runs/lane_order.rst).
 
-Release 1.1 is to hold both levels, each signed off by a clean `make
-signoff` of its own from one release commit. Every change that it needs
-has landed; its two release builds have not run yet, so it is not signed
-off, and the figures below the heading Targets and results are still
-those of release 1.0.1 and of `nerite_rts4`'s first pass.
+Release 1.0.1 (commit 4c00871, run `clean_rebuild_3`) and release 1.0
+(commit 99c65b0) stay described in the release notes. Release 1.0.1's
+layout fails the project's clock check as it now stands (42 inner pins
+of its tree over 60 ps at SS), which release 1.1 mends.
 
-- The clock tree is built under 60 ps of slew at every pin, not only at
-  the registers: a fanout limit of 8 for the tree builder, a buffered and
-  repeated wire at each clock port, a buffer halfway to far loads, and
-  repeated SRAM feeds taken near the macros. The own clock check now
-  fails on any clock-net pin over 60 ps; it fails on release 1.0.1's
-  layout (136.8 ps at an inner pin). Builds of both levels with these
-  scripts (runs `tree_slew_3ch` and `tree_slew_4ch`, commit f06ceb9, in
-  the project's build folders) read 47.3 and 58.8 ps at the worst tree pin
-  at SS, setup +16.2 and +14.0 ps at SS, port registers within 19.4 and
-  29.4 ps of the mean, and 44.65 and 48.60 mW; their sign-off runs failed
-  only the record check (new power and two new bench figures), and
-  `--record` on each build then passed (runs/clock_tree_slew.rst). This
-  changes `nerite_rts`'s clock tree and routing, so release 1.1 signs it
-  off again; its netlist and global placement stay those of 1.0.1 (`make
-  release-check`).
-- `nerite_rts4`'s die area is a locked goal (241.542 x 162.540 um,
-  39,225 to 39,295 um2), and its sign-off power window is the first 269
-  cycles of transform stage 5, its chirp's highest.
-- The clock gates are checked against their idle times on the RTL of both
-  levels (`make check-gates`, in continuous integration), which fails on
-  the gate and scene-table mutants that the bench cannot see at the
-  ports; the specification's verification plan gives the reason for each
-  mutant that changes no output.
-- `nerite_rts`'s clock-tree database built from the level settings is
-  byte-identical to one built from release 1.0.1's commit (run
-  `tree_compare_1_0_1`, runs/release_tree_compare.rst).
-- The lanes' order is left to the placer, with the reason in the
-  specification (runs/lane_order.rst).
+Both levels' builds repeat bit for bit: the release clones synthesized
+the same netlists as the project's checkout and wrote the same final
+DEFs. Continuous integration runs both levels' function checks, the
+clock-gate check, their flow through global placement and their early
+sign-off checks side by side, with synthesis again in a second folder
+and the release checksums for `nerite_rts`; it does not rebuild the
+layout.
 
 ### Four-channel derivative
 
-`nerite_rts4` is not released. Its function checks pass at four channels
-(bench, coverage and mutants, in continuous integration), its outline is
-fixed at its first global placement (core 237.222 x 158.220 um, 52.3%),
-and its first full pass, run `first_pass_4ch` (runs/first_pass_4ch.rst),
-went from synthesis to GDS, the sign-off run, the own checks and the
-hand-off set. A fresh clone of commit 9262680 then ran `make signoff
-THREADS=8 LEVEL=nerite_rts4` as one command (run `clean_rebuild_4ch`,
-runs/clean_rebuild.rst, 2 h 10 min); it ended with `SIGNOFF PASS
-nerite_rts4: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
-its own checks and hand-off passed, and its final DEF was byte-identical
-to that of `first_pass_4ch`. That layout fails the clock check at every
-tree pin that the project now runs (106.3 ps at an SRAM feed buffer), so
-the derivative is released only with release 1.1. The layout of that
-build, with each butterfly lane shaded apart, is
-runs/nerite_rts4/layout.png.
+`nerite_rts4` wraps the same RTL at four receive channels (57,778
+synthesized cells) on a die of its own (241.542 x 162.540 um, core
+237.222 x 158.220 um), with the same ports in the same order on the same
+edges but its own pin positions and bump origin (doc/integration.rst,
+Four-channel level). Its layout in run `release_1_1_4ch`, with each
+butterfly lane shaded apart, is runs/nerite_rts4/layout.png.
 
 ## Targets and results
 
-The `nerite_rts` figures are from run `clean_rebuild_3` (commit 4c00871),
-the `nerite_rts4` figures from run `first_pass_4ch` (runs/first_pass_4ch.rst),
-each from its sign-off run unless the row names another source. The
-specification's outline rule (about 3:2, 52%) was fixed for `nerite_rts`
-at RTL freeze and for `nerite_rts4` at its first global placement.
+The figures are from runs `release_1_1_3ch` and `release_1_1_4ch`
+(commit dcb9367), each from its sign-off run unless the row names another
+source. The specification's outline rule (about 3:2, 52%) was fixed for
+`nerite_rts` at RTL freeze and for `nerite_rts4` at its first global
+placement.
 
-| target | specification | `nerite_rts`, release 1.0.1 | `nerite_rts4`, first pass |
+| target | specification | `nerite_rts`, release 1.1 | `nerite_rts4`, release 1.1 |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +9.8 ps at SS, +68.2 ps at TT, +97.0 ps at FF | +9.2 ps at SS, +91.1 ps at TT, +124.6 ps at FF |
-| hold at SS, TT and FF | 8 ps uncertainty | +24.9 ps at SS, +19.9 ps at TT, +10.4 ps at FF | +28.6 ps at SS, +17.6 ps at TT, +9.6 ps at FF |
+| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +16.2 ps at SS, +73.9 ps at TT, +101.1 ps at FF | +14.0 ps at SS, +96.3 ps at TT, +129.6 ps at FF |
+| hold at SS, TT and FF | 8 ps uncertainty | +33.3 ps at SS, +22.4 ps at TT, +11.7 ps at FF | +19.0 ps at SS, +10.8 ps at TT, +2.5 ps at FF |
 | host clock | 2,560 ps, asynchronous | met in the same run (slack check, 42 items) | met (slack check, 42 items) |
-| scan shift | 10 ns | setup +3,178 ps, hold +10.4 ps (worst corner) | setup +3,179 ps, hold +9.6 ps (worst corner) |
-| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 42.3 ps of the mean at SS (limit 47.2 ps) | sdc and slack checks pass; port registers within 40.8 ps of the mean |
-| clock slew at register pins | 60 ps at TT | 26.2 ps | 27.3 ps; 33.3 ps at SS and 24.9 ps at FF in both modes (own check) |
-| SLVT share | at most 25% of cells | 5.2% of final cells (2,735 of 52,684), 4.7% at global placement (own check) | 7.5% of final cells (4,781 of 63,735), 5.1% at global placement (own check) |
-| outline and utilization | about 3:2, 52% | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.4% final | core 237.222 x 158.220 um (1.499:1), die 241.542 x 162.540 um = 39,260.2 um2 (not yet a locked goal); 52.3% at global placement, 53.6% final |
+| scan shift | 10 ns | setup +3,184 ps, hold +11.7 ps (worst corner) | setup +3,184 ps, hold +2.5 ps (worst corner) |
+| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 19.4 ps of the mean at SS (limit 47.2 ps) | the same; port registers within 29.4 ps of the mean |
+| clock slew at every clock-tree pin | 60 ps at every pin, corner and mode | 23.3 ps at TT at the clock pins (sign-off); at every pin, own check: 47.3 ps at SS, 38.9 ps at FF, both modes | 28.9 ps at TT (sign-off); own check: 58.8 ps at SS, 49.5 ps at FF |
+| SLVT share | at most 25% of cells | 5.1% of final cells (2,741 of 53,298), 4.7% at global placement (own check) | 5.6% of final cells (3,651 of 64,631), 5.1% at global placement (own check) |
+| outline and utilization | about 3:2, 52% | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.7% final | core 237.222 x 158.220 um (1.499:1), die 241.542 x 162.540 um = 39,260.2 um2 (locked goal); 52.3% at global placement, 54.0% final |
 | routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass | the same |
-| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 1.06%, VSS 1.20%, worst SRAM supply pin 0.57% (own check, build/handoff/ir_report.rst); 0.96% at the peak power itself (limit 2.4%) | VDD 1.03%, VSS 1.02%, worst SRAM supply pin 0.51% (own check, runs/nerite_rts4/ir_report.rst); 0.82% at the peak power itself; on the highest window 0.87%, so 1.08% at 1.25 times (sign-off ir check) |
-| peak power | on the sustained 64-target run | 41.44 mW at TT on the render window (21.61 mW of it the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) | 45.76 mW at TT on the render window (21.80 mW of it SRAM); the first half of transform stage 5 is 0.15% higher, 45.83 mW, the highest window (runs/first_pass_4ch.rst) |
+| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 1.22%, VSS 1.20%, worst SRAM supply pin 0.60% (own check, runs/ir_report.rst); 0.98% at the peak power itself (limit 2.4%) | VDD 1.12%, VSS 1.21%, worst SRAM supply pin 0.47% (own check, runs/nerite_rts4/ir_report.rst); 0.97% at the peak power itself |
+| peak power | on the sustained 64-target run | 44.65 mW at TT on the render window (8.06 mW of it the clock, 21.62 mW the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) | 48.60 mW at TT on the first half of transform stage 5 (7.33 mW clock, 21.52 mW SRAM), its highest window when the windows were compared in run `first_pass_4ch` (runs/first_pass_4ch.rst) |
 | DAC rate, sustained workload | 100 MS/s | 100.05 MS/s (bench) | 100.05 MS/s (bench) |
 | trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run (bench) | 4 cycles in every paced chirp |
 | lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every bench run | the same |
-| cells | about 50,000 (estimate) | 47,358 synthesized; 52,684 final with taps, tree and repair | 57,778 synthesized; 63,735 final |
+| cells | about 50,000 (estimate) | 47,358 synthesized; 53,298 final with taps, tree and repair | 57,778 synthesized; 64,631 final |
 | coverage | 90% of lines and branches | 99.85% of lines, 99.67% of branches | 99.85% of lines, 99.67% of branches |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | 86.7% (26 of 30), 100% (20 of 20) |
 
@@ -145,26 +125,22 @@ drop at their pins) are estimates.
 
 ## What is open
 
-- Release 1.1's two release builds: a fresh clone of one release commit
-  running `make signoff` for each level, one after the other, then
-  `--record` and `--release` on each, the hand-off checksums in the
-  integration notes and the release notes with those runs' figures.
-- The worst tree pin of `nerite_rts4` in run `tree_slew_4ch` has 1.2 ps to
-  the 60 ps limit (the render's clock gate, 58.8 ps at SS), and its hold
-  at FF 2.5 ps; both pass, with little margin.
-- The clock tree's power: the new tree adds about 3 mW at TT to each level
-  (runs/clock_tree_slew.rst).
+Nothing is open at sign-off for either level: signoff/pending is empty.
+These weak spots and limits stay (doc/release_notes.rst, Known
+limitations):
 
-For release 1.0.1 nothing is open at sign-off, but its layout fails the
-project's clock check as it now stands: 42 inner pins of its tree over
-60 ps at SS, 136.8 ps at the worst (runs/clock_tree_slew.rst), which
-release 1.1 mends. The limits of the evidence and of the views
-are listed in doc/release_notes.rst, Known limitations: typical-only SRAM
-views; timing models that are exact only at the hand-off's driving cell
-and load (up to 5.8 ps optimistic with a slower clock-port driver, on the
-release 1.0 layout); drop figures valid for the described bump array
-only; and a setup margin at SS of 9.8 ps, set by the DAC ready input's
-path to the southernmost DAC output register.
+- `nerite_rts4`'s worst clock-tree pin, the render's clock gate, has
+  1.2 ps to the 60 ps limit, and its hold at FF 2.5 ps (`chirp_trigger`
+  to the trigger's first register); both pass, with little margin.
+- The new tree costs power: about 3 mW at TT in each level
+  (runs/clock_tree_slew.rst).
+- Typical-only SRAM views; timing models that are exact only at the
+  hand-off's driving cell and load (up to 5.8 ps optimistic with a slower
+  clock-port driver, on the release 1.0 layout); drop figures valid for
+  the described bump array only.
+- Setup margin at SS is 16.2 ps (`nerite_rts`) and 14.0 ps
+  (`nerite_rts4`), set by the DAC ready input's paths to the DAC output
+  registers.
 
 ## Using the repository
 
@@ -189,15 +165,18 @@ level (commit 85322a4) and in 20.7 minutes (commit f1bee77), each time
 beside a detailed routing run. With the clock-gate check added, `make ci
 THREADS=4` on a clean clone of commit e0cc089 with an empty home folder
 and a bare environment passed in 19.5 minutes (without .ci/run's package
-installs, which were already in place).
+installs, which were already in place), and on a clean clone of commit
+ba85a41 the same way in 17.2 minutes, beside the release runs' `--record`
+and `--release` on 4 threads (runs/clean_rebuild.rst).
 
 The full build, sign-off and hand-off run outside continuous integration:
 
     make signoff THREADS=8
     make signoff THREADS=8 LEVEL=nerite_rts4
 
-The first builds release 1.0.1 (`nerite_rts`) in build/flow, the second the
-four-channel derivative in build/nerite_rts4/flow. Run them one after the
+The first builds `nerite_rts` in build/flow, the second the four-channel
+derivative `nerite_rts4` in build/nerite_rts4/flow, both as released in
+1.1. Run them one after the
 other, because detailed routing of one level takes most of the machine's
 memory. Each builds every stage, runs every check of `signoff run` with the
 level's configuration (signoff/nerite_rts.toml or signoff/nerite_rts4.toml)
@@ -205,8 +184,9 @@ on its build folder, then the project's own checks (`make own-checks`),
 then collects and reads back the hand-off set (`make handoff`). It fails if
 any of the three fails. Every target below takes `LEVEL=nerite_rts4`, and
 flow/levels/LEVEL.mk holds every value that differs between the levels. Run
-`clean_rebuild_3` took 1 h 55 min on 8 threads, 50 minutes of it in
-routing; detailed routing needs about 24 GB of memory.
+`release_1_1_3ch` took 1 h 39 min on 8 threads, 46 minutes of it in
+routing, and `release_1_1_4ch` 1 h 59 min, 59 minutes of it in routing; detailed routing needs
+about 24 GB of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 
 | target | result |
 |---|---|
@@ -260,10 +240,13 @@ slew at every pin of the clock tree (runs/own_checks.rst).
   for bit
 - doc/design_review.rst: the plan review's findings and what covers them
 - doc/integration.rst: notes for chip integration
-- doc/release_notes.rst: releases 1.0.1 and 1.0, their hand-off sets and
-  known limitations, and the state of the derivative
+- doc/release_notes.rst: releases 1.1, 1.0.1 and 1.0, their hand-off sets
+  and known limitations
 - runs/: the run table (runs.csv) and a record of each run that decided
   something; runs/clean_rebuild.rst for the release runs,
+  runs/handoff_manifest.rst and runs/pins.csv (with those of
+  runs/nerite_rts4/) for the released outlines, pins, bumps and hand-off
+  checksums, runs/clock_tree_slew.rst,
   runs/synthesis_repeat.rst, runs/dac_output_stage.rst,
   runs/timing_model_compare.rst, runs/clock_tree.rst, runs/ir_report.rst
   and runs/window_power.rst; for the derivative runs/first_pass_4ch.rst,
