@@ -386,6 +386,58 @@ release sets are those of runs ``release_1_1_3ch`` and
 MD5 checksum of every file of each set are in the level's hand-off
 manifest (runs/handoff_manifest.rst, runs/nerite_rts4/handoff_manifest.rst).
 
+The MD5 checksums of the release sets' views, from the two manifests. The
+GDS and SPEF carry the time they were written, so a rebuild of the same
+commit gives them other bytes. The other views in the table were
+byte-identical between the release builds and the builds of the same
+scripts in the project's checkout (runs ``tree_slew_3ch`` and
+``tree_slew_4ch``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, after the level's name
+     - ``nerite_rts``
+     - ``nerite_rts4``
+   * - .gds
+     - ``97d349f4dd6dcbb5d60a7ad9a3ffbe43``
+     - ``ec9efb9700b9cd65c37ef565a2a553cd``
+   * - .lef
+     - ``954a8b939ef62ecab01780a79e32d846``
+     - ``73daf188b2f22388393c6dd5544bf433``
+   * - .v
+     - ``1a278335f162dca9240dd8a5c63ecb20``
+     - ``7bf4db5f77f3463d53bcce61352b4dd6``
+   * - .spef
+     - ``a72add604e4612a4fcce08bc9c395412``
+     - ``e1ab0dae1d68f7bae2833673932c0d1b``
+   * - _func.sdc
+     - ``ee796b33b1aed7bc001545307d926f79``
+     - ``efa4a702eeb6ee937373b965e2e7a86f``
+   * - _shift.sdc
+     - ``30bf6de7a81c474ab4956cd88f696e85``
+     - ``cf6be11c55db94fc594ff69d67eb3351``
+   * - _slow_late.lib
+     - ``e38bfb29868499e4c65ca2e73f92e6d4``
+     - ``78a020936643895992b6e6d87597fe98``
+   * - _slow_early.lib
+     - ``44192af103aeeef04a6840a924554e4e``
+     - ``6e91b729a7802f19a8f2509ca6641f00``
+   * - _typical_late.lib
+     - ``c7d031067d3c0dfd06abd2facb68009d``
+     - ``f50de297f3e1ce012564465c397ff661``
+   * - _typical_early.lib
+     - ``61592f8e5ec50817c61c168d4f080488``
+     - ``972e9dba4a8d24e4db60b8a6f11e75ef``
+   * - _fast_late.lib
+     - ``c121efe6913273e6caacafa527e68358``
+     - ``b910f091746d98f81037b4087a62f650``
+   * - _fast_early.lib
+     - ``2c1f3c227a47a4a4d4366f57b6f8954c``
+     - ``f6a8bd4876fb6e18cde244ea088e1e0c``
+
+The files of the set, named here for ``nerite_rts``:
+
 .. list-table::
    :header-rows: 1
 

@@ -14,8 +14,9 @@ Levels
 ------
 
 The parameter ``CHANNELS`` sets the number of receive channels (2 to 4),
-and two blocks are built from the same RTL. ``nerite_rts`` is release 1.0.1
-and has ``CHANNELS = 3``, so bits 127 to 96 of ``dac_tdata`` are always 0.
+and two blocks are built from the same RTL, both in release 1.1.
+``nerite_rts`` (also release 1.0.1) has ``CHANNELS = 3``, so bits 127 to
+96 of ``dac_tdata`` are always 0.
 ``nerite_rts4`` is the four-channel derivative, in which all four 32-bit
 lanes of ``dac_tdata`` carry samples. At the ports the two levels differ
 only in the DAC word.

@@ -934,12 +934,14 @@ give, so that a later netlist shows how far it has moved from 52%.
 Four-channel derivative
 -----------------------
 
-The product is specified for four receive channels. Release 1.0.1 builds
-``CHANNELS`` = 3, because three channels came nearest to the estimate of
+The product is specified for four receive channels. ``nerite_rts``
+(releases 1.0.1 and 1.1) builds ``CHANNELS`` = 3, because three channels came nearest to the estimate of
 50,000 cells at the trial synthesis (Size budget). The level
 ``nerite_rts4`` builds the same RTL at ``CHANNELS`` = 4 as a second block
-beside ``nerite_rts``, with an outline of its own. ``nerite_rts`` stays
-exactly as released, and the sections above describe it.
+beside ``nerite_rts``, with an outline of its own; release 1.1 holds
+both. ``nerite_rts`` keeps release 1.0.1's RTL, netlist and global
+placement (release 1.1 rebuilds its clock tree and routing), and the
+sections above describe it.
 
 Names
 ~~~~~
@@ -948,7 +950,7 @@ Names
    :header-rows: 1
 
    * - item
-     - ``nerite_rts`` (release 1.0.1)
+     - ``nerite_rts`` (releases 1.0.1 and 1.1)
      - ``nerite_rts4``
    * - level and top module
      - ``nerite_rts``
@@ -1149,7 +1151,13 @@ The run record First full pass of nerite_rts4 gives every figure beside
 those of release 1.0.1. A fresh clone of commit 9262680 then rebuilt the
 derivative with ``make signoff LEVEL=nerite_rts4`` as one command (run
 ``clean_rebuild_4ch``), which ended with ``SIGNOFF PASS nerite_rts4: 30
-passed`` and the same final DEF, byte for byte.
+passed`` and the same final DEF, byte for byte. Release 1.1 signs the
+derivative off with the clock tree under 60 ps at every pin and its
+sign-off window on transform stage 5: a fresh clone of commit dcb9367
+ran ``make signoff THREADS=8 LEVEL=nerite_rts4`` as one command (run
+``release_1_1_4ch``), which ended with ``SIGNOFF PASS nerite_rts4: 30
+passed``, setup +14.0 ps at SS and hold +2.5 ps at FF, power 48.60 mW on
+that window, and the run record Clean rebuilds gives its figures.
 
 Building it
 ~~~~~~~~~~~
