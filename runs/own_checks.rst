@@ -177,6 +177,54 @@ The sign-off tool's own clock figures on the same layout are a mean
 insertion of 290.0 ps for ``core_clk`` at SS, a skew of 125.4 ps and a
 clock slew of 32.4 ps at TT (runs/signoff.csv holds the recorded subset).
 
+Figures of the release 1.1 runs
+-------------------------------
+
+``make signoff`` of runs ``release_1_1_3ch`` and ``release_1_1_4ch``
+(commit dcb9367, runs/clean_rebuild.rst) ran ``make own-checks`` on each
+build after its sign-off run, with that run's drop results. Every check
+passed on both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``nerite_rts``
+     - ``nerite_rts4``
+   * - scan
+     - pass: 16 chains, 4,738 flops
+     - pass: 16 chains, 5,660 flops
+   * - reset
+     - pass in all three orders on 1_synth.v and final.v
+     - the same
+   * - clock gates (RTL)
+     - pass: no edge outside the gates' times, 30 scene-table reads in
+       the render's slots
+     - pass, the same check at four channels
+   * - utilization
+     - 52.1% at global placement, 53.7% on the final layout
+     - 52.3%, 54.0%
+   * - SLVT share
+     - 4.7% placed (2,269 of 47,792 cells), 5.1% final (2,741 of 53,298)
+     - 5.1% placed (2,987 of 58,670), 5.6% final (3,651 of 64,631)
+   * - static drop at 1.25 times the sign-off window's power
+     - at 44.65 mW (render): VDD 8.56 mV (1.22%), VSS 8.43 mV (1.20%),
+       worst SRAM supply pin 4.17 mV (0.60%); limit 3%
+     - at 48.60 mW (stage 5): VDD 7.82 mV (1.12%), VSS 8.47 mV (1.21%),
+       worst SRAM supply pin 3.27 mV (0.47%)
+   * - clock slew, register and macro pins, SS and FF, both modes
+     - 29.9 and 20.4 ps over 4,768 pins
+     - 37.5 and 24.3 ps over 5,690 pins
+   * - clock slew, tree buffers and gates, SS and FF, both modes
+     - 47.3 and 38.9 ps over 1,819 pins, none over 60 ps
+     - 58.8 and 49.5 ps over 2,098 pins, none over 60 ps
+   * - ``core_clk`` insertion at SS, mean, skew
+     - 286.1 to 365.2 ps, 332.2 ps, 79.1 ps over 4,547 clock pins
+     - 302.7 to 387.1 ps, 342.2 ps, 84.4 ps over 5,469 clock pins
+   * - ``host_clk`` insertion at SS, mean, skew
+     - 193.0 to 218.7 ps, 200.5 ps, 25.7 ps over 219 clock pins
+     - 218.0 to 237.9 ps, 223.9 ps, 19.9 ps over 219 clock pins
+
 Figures of the release 1.0.1 run
 --------------------------------
 
