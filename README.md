@@ -167,7 +167,9 @@ THREADS=4` on a clean clone of commit e0cc089 with an empty home folder
 and a bare environment passed in 19.5 minutes (without .ci/run's package
 installs, which were already in place), and on a clean clone of commit
 ba85a41 the same way in 17.2 minutes, beside the release runs' `--record`
-and `--release` on 4 threads (runs/clean_rebuild.rst).
+and `--release` on 4 threads (runs/clean_rebuild.rst). `.ci/run` itself,
+with its package installs, passed on a clean clone of commit 30d83b9 with
+an empty home folder and a bare environment in 23.9 minutes.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
