@@ -130,11 +130,13 @@ ci-level:
 	done; \
 	echo "== $(LEVEL): passed"
 
-# Continuous integration: both levels side by side, each in its own folders
+# Continuous integration: the locked files, then both levels side by side,
+# each in its own folders
 # The derivative's make starts without the folders that this one exports.
 CI_LOGS ?= build/ci
 ci: macro-views
 	@mkdir -p $(CI_LOGS)
+	signoff lock
 	@echo "Starting nerite_rts4 in the background, log $(CI_LOGS)/nerite_rts4.log"
 	@env -u BUILD_DIR -u RTL_FILES -u SCRATCH_DIR -u CHECKS_DIR \
 	  $(MAKE) --no-print-directory ci-level LEVEL=nerite_rts4 > $(CI_LOGS)/nerite_rts4.log 2>&1 & derivative=$$!; \

@@ -5,7 +5,7 @@ CHECKS_OPENROAD ?= timeout 3600 openroad -no_init -no_splash -exit
 export CHECKS_DIR
 CLOCK_RUNS ?= func/slow func/fast shift/slow shift/fast
 
-.PHONY: check-scan check-reset check-gates figures own-checks
+.PHONY: check-scan check-reset check-gates check-power figures own-checks
 
 # Shift through every scan chain
 check-scan:
@@ -18,6 +18,10 @@ check-reset:
 # Hold every clock gate to its idle times on the RTL
 check-gates:
 	scripts/clock_gate_check.sh
+
+# Power of the sign-off run against the level's release 1.2 target
+check-power:
+	SIGNOFF_OUT=$(SIGNOFF_OUT) python3 scripts/power_target.py
 
 # Report utilization, SLVT share, static drop, clock insertion, skew and slew
 # Each clock run keeps its full log, and only its figures are printed.
@@ -36,7 +40,7 @@ figures:
 # Run them all, each one even after a failure
 own-checks:
 	@status=0; \
-	for target in check-scan check-reset check-gates figures; do \
+	for target in check-scan check-reset check-gates check-power figures; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -20,3 +20,8 @@ LEVEL_BENCH = build/tb
 # and flow/pdn.tcl.
 LEVEL_CORE_WIDTH = 228.798
 LEVEL_CORE_HEIGHT = 152.820
+
+# Power target of release 1.2 in mW: power_mw of the sign-off power check
+# at TT on the sign-off window, 10% of the standard cells' share of
+# release 1.1 below its figure (scripts/power_target.py)
+LEVEL_POWER_TARGET_MW = 42.35

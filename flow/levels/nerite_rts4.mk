@@ -19,3 +19,8 @@ LEVEL_BENCH = build/nerite_rts4/tb
 # four-channel netlist (run first_pass_4ch): 52.3% utilization, 1.499:1
 LEVEL_CORE_WIDTH = 237.222
 LEVEL_CORE_HEIGHT = 158.220
+
+# Power target of release 1.2 in mW: power_mw of the sign-off power check
+# at TT on the sign-off window, 10% of the standard cells' share of
+# release 1.1 below its figure (scripts/power_target.py)
+LEVEL_POWER_TARGET_MW = 45.89

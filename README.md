@@ -46,7 +46,7 @@ after the other (runs/clean_rebuild.rst):
 On each build, `signoff run signoff/LEVEL.toml -D flow=BUILD --record`
 passed and left runs/signoff.csv unchanged, and `signoff run ...
 --release` printed `SIGNOFF PASS` with 30 checks passed, its report
-marked as a release with no check unrun. signoff/pending is empty. The
+marked as a release with no check unrun. Its pending list was empty. The
 RTL is frozen at commit 1f481c7; both outlines are fixed and locked
 goals. Each level's outline, pins, bumps and the checksum of every
 hand-off file are in its hand-off manifest (runs/handoff_manifest.rst,
@@ -125,7 +125,8 @@ drop at their pins) are estimates.
 
 ## What is open
 
-Nothing is open at sign-off for either level: signoff/pending is empty.
+Nothing is open at sign-off for either level: the pending list,
+tb/pending, is empty.
 These weak spots and limits stay (doc/release_notes.rst, Known
 limitations):
 
@@ -148,7 +149,10 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
     make ci THREADS=4
 
-It runs both levels side by side, each in its own folders (`make ci-level
+It first compares the locked files (`signoff lock`: the limits of both
+levels, the testbench tb/nerite_rts_tb.sv and tb/run_bench.sh, and the
+pending list tb/pending, against the locked copies where they are present
+beside the checkout). It then runs both levels side by side, each in its own folders (`make ci-level
 LEVEL=nerite_rts4` in the background, its log in build/ci). For each level
 it runs the sign-off tool's function checks (lock, design, bench, coverage
 and mutants), the project's clock-gate check on the RTL (`make
@@ -202,7 +206,8 @@ about 24 GB of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 | `make handoff` | GDS, LEF, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make model-compare` and `make handoff-check` |
 | `make handoff-check` | each hand-off SDC read in OpenSTA with the netlist and SPEF at every corner, against the sign-off slack |
 | `make model-compare` | the late and early Liberty models of each corner written into build/handoff, and timed against flat timing per port, edge and corner (fails on any optimistic edge or on more than 10 ps of pessimism) |
-| `make own-checks` | scan shift through every chain, reset unknown-state simulation, clock gates against their idle times, project figures (clock slew judged at every pin of every clock net) |
+| `make own-checks` | scan shift through every chain, reset unknown-state simulation, clock gates against their idle times, the power target, project figures (clock slew judged at every pin of every clock net) |
+| `make check-power` | `power_mw` of the level's sign-off report against its release 1.2 target (LEVEL_POWER_TARGET_MW in flow/levels/LEVEL.mk); open, not failed, only where tb/pending lists `power_target_LEVEL` with its reason (part of `make own-checks`) |
 | `make check-gates` | every clock gate and scene-table read against the times in the specification, Clock gates, on the RTL (part of `make ci`) |
 | `make ir-report` | drop at 1.25 times peak power per rail and at the SRAM pins, with drop maps |
 | `make window-power` | power of each window of a sustained chirp, by the sign-off power check |
