@@ -8,14 +8,14 @@ export SCRATCH_DIR
 
 # Clock tree, SRAM clocks and post-tree repair
 cts: $(BUILD_DIR)/5_cts.odb
-$(BUILD_DIR)/5_cts.odb: flow/cts.tcl flow/corners.tcl constraints/nerite_rts_flow.sdc $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/5_cts.odb: flow/cts.tcl flow/tree_judge.tcl flow/corners.tcl constraints/nerite_rts_flow.sdc $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(LOG)
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/cts.log | grep -E "^(Clock|Slack|SRAM|Detached|Tree|Repeated)|ERROR"; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/cts.log | grep -E "^(Clock|Slack|SRAM|Detached|Tree|Repeated|Moved|Hold)|ERROR"; test $${PIPESTATUS[0]} -eq 0
 
 # Global route with repair, then detailed route
 route: $(BUILD_DIR)/7_route.odb
 $(BUILD_DIR)/7_route.odb: flow/route.tcl flow/corners.tcl $(BUILD_DIR)/5_cts.odb
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/route.log | grep -E "^(Clock|Slack)|GRT-0096|DRT-0199|ERROR"; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/route.log | grep -E "^(Clock|Slack|Hold)|GRT-0096|DRT-0199|ERROR"; test $${PIPESTATUS[0]} -eq 0
 
 # Setup by Vt swaps and hold by buffers on the extracted routed layout
 eco: $(BUILD_DIR)/7_eco.odb

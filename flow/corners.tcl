@@ -25,6 +25,36 @@ proc read_stage {file} {
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 }
 
+# Repair hold with the kit's delay cells
+# The dont_use pattern *xp* above bars the LVT delay cells HB1xp67 to
+# HB4xp67 with the weak cells. They are freed for hold repair alone, whose
+# buffer is the one with the most delay per area, so that a fix is one
+# delay cell where it was a chain of small buffers; no other repair sees
+# them.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
+
+# Count the hold buffers, which repair names hold*, by cell, with their area
+proc report_hold_buffers {} {
+  set counts [dict create]
+  set total 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set master [$inst getMaster]
+    dict incr counts [string map {_ASAP7_75t_L {} _ASAP7_75t_SL {}} [$master getName]]
+    incr total
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  set line [format "Hold buffers: %d cells, %.1f um2" $total $area]
+  foreach master [lsort [dict keys $counts]] { append line ", [dict get $counts $master] $master" }
+  puts $line
+}
+
 # Read the flow constraints with the test controls at the shift period
 # The flow leaves scan_en and test_mode free so that shift paths get hold
 # repair. Sign-off holds them constant in func and times them at 10 ns in

@@ -44,7 +44,13 @@ puts "Detached [llength $macro_clocks] SRAM clock pins"
 # repaired without one, as before.
 set_max_fanout 8 [current_design]
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+set tree_buffers [expr {[info exists ::env(CTS_BUF_LIST)] ? $::env(CTS_BUF_LIST) : \
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}}]
+set leaf_buffer [expr {[info exists ::env(CTS_SINK_BUF)] ? $::env(CTS_SINK_BUF) : "BUFx4_ASAP7_75t_L"}]
+set tree_level_args {}
+if {[info exists ::env(CTS_TREE_BUF)]} { set tree_level_args [list -tree_buf $::env(CTS_TREE_BUF)] }
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers {*}$tree_level_args \
+  -sink_clustering_buffer $leaf_buffer \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -apply_ndr half
 set_max_fanout 100000 [current_design]
@@ -74,9 +80,10 @@ proc outside_macros {x y} {
   return [list [expr {int($x)}] [expr {int($y)}]]
 }
 # Place a new clock buffer between a net and a new net
-proc clock_buffer {name input_net x y} {
+proc clock_buffer {name input_net x y {master ""}} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::buffer_master $name]
+  if {$master eq ""} { set master $::buffer_master }
+  set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
@@ -147,21 +154,32 @@ foreach name {core_clk host_clk} {
 # more than that under the limit of 60 ps; in run tree_slew_4ch the
 # render's clock gate, estimated at 49.7 ps after repair, read 58.8 ps
 # routed at SS (run record Clock-tree slew at every pin).
-set clock_slew_target 50.0
+set clock_slew_target 45.0
 set loads_together 15.0
 set repeat_span 25.0
+# Find every delay again after the tree's odb edits
+# After odb edits the timer, asked for one pin's slew, can give a value
+# that depends on which pins were read before it: in a trial of
+# nerite_rts4, the render's clock gate read under 45 ps in the far-load
+# loop below, and 45.71 ps when read first in the same round, as a fresh
+# session reads it. Re-estimating the wires and invalidating the delays
+# did not settle it alone; every judgment in this stage therefore follows
+# a full delay update.
+proc refresh_timing {} {
+  estimate_parasitics -placement
+  sta::delays_invalid
+  sta::find_delays
+}
+set far_index 0
 proc repeat_far_loads {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set total 0
   set moved {}
   for {set round 1} {$round <= 3} {incr round} {
-    # A load moved in an earlier round is not judged again: after odb
-    # edits the timer read back its slew from before the move (58.9 ps at
-    # the streamer's gate, 16.7 ps in a fresh session), so only the new
-    # buffers' input pins are judged in the later rounds
-    estimate_parasitics -placement
-    sta::delays_invalid
+    # A load moved in an earlier round is not judged again in this call,
+    # so that a load is moved at most once a call
+    refresh_timing
     set changes {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
@@ -217,7 +235,8 @@ proc repeat_far_loads {} {
           continue
         }
         lassign [outside_macros [expr {($driver_x + $mid_x) / 2.0}] [expr {($driver_y + $mid_y) / 2.0}]] x y
-        set name clkbuf_far_$total
+        set name clkbuf_far_$::far_index
+        incr ::far_index
         # A tree buffer is copied, on its own input net, so that the far
         # loads keep the number of buffers above them; any other driver
         # (a clock gate, a port) gets a repeater after it
@@ -227,7 +246,7 @@ proc repeat_far_loads {} {
           if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffers_only 0 }
         }
         if {$buffers_only && [string match BUF* [[$driver_inst getMaster] getName]]} {
-          set repeated [clock_buffer $name [[$driver_inst findITerm A] getNet] $x $y]
+          set repeated [clock_buffer $name [[$driver_inst findITerm A] getNet] $x $y [$driver_inst getMaster]]
         } else {
           set repeated [clock_buffer $name $net $x $y]
         }
@@ -262,9 +281,30 @@ proc repeat_far_loads {} {
     }
   }
   puts "Repeated $total groups of far clock loads"
+  set ::moved_loads [dict keys $moved]
+}
+
+# Read the moved loads' slews again, as the session gives them after a
+# parasitic estimate and a full delay update, so that they can be set
+# against the fresh judgment below
+proc probe_moved_loads {} {
+  estimate_parasitics -placement
+  set read {}
+  foreach name $::moved_loads {
+    lappend read [list $name [sta::get_property [get_pins $name] slew_max]]
+  }
+  sta::delays_invalid
+  sta::find_delays
+  foreach entry $read {
+    lassign $entry name before
+    set after [sta::get_property [get_pins $name] slew_max]
+    puts [format "Moved load %s: %.1f ps read in the session, %.1f ps after a full delay update" $name $before $after]
+  }
 }
 set_propagated_clock [all_clocks]
 repeat_far_loads
+
+probe_moved_loads
 
 # Find the port net above a clock net, through the tree's buffers
 proc tree_root {net} {
@@ -310,7 +350,7 @@ proc tree_buffers {root} {
 # buffer can serve. Each um of feed also costs a little in the choice, so
 # that of two feeds that reach the target the nearer one is taken.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+refresh_timing
 set macro_buffer_delay 35.0
 set repeater_delay 25.0
 set pad_delay 24.0
@@ -352,7 +392,7 @@ foreach entry $macro_clocks {
   # Copy the chosen tree buffer beside it, so that the feed wire loads a
   # net of its own: on the tree net it would slow the branches below.
   lassign [$best_inst getLocation] tap_x tap_y
-  set feed [clock_buffer clkbuf_sram_tap_$index [[$best_inst findITerm A] getNet] $tap_x $tap_y]
+  set feed [clock_buffer clkbuf_sram_tap_$index [[$best_inst findITerm A] getNet] $tap_x $tap_y [$best_inst getMaster]]
   lappend taken [$feed getName]
   # Repeat the wire at even steps from the copy to the pin
   for {set step 1} {$step <= $best_repeaters} {incr step} {
@@ -375,14 +415,21 @@ foreach entry $macro_clocks {
   incr index
 }
 
+# Judge the far loads again once the SRAM feeds hang on the tree
+# A feed's first buffer is a copy of a tree buffer on that buffer's own
+# input net, so it loads a net that the step above judged without it: in
+# a trial of nerite_rts4 the render's clock gate, 74 um from its driver,
+# read 45.7 ps once a feed's copy stood beside that driver.
+repeat_far_loads
+
 # Buffer registers left on an upper tree net
 # The tree builder can leave a lone register on a net that drives leaf
 # buffers, where its clock pin read 74 ps of slew at SS against the 60 ps
 # limit at TT. Each such pin gets a buffer of its own beside it.
-estimate_parasitics -placement
+refresh_timing
 set slow_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
-  if {[sta::get_property $pin slew_max] > 50.0} { lappend slow_clock_pins $pin }
+  if {[sta::get_property $pin slew_max] > $clock_slew_target} { lappend slow_clock_pins $pin }
 }
 set index 0
 foreach pin $slow_clock_pins {
@@ -396,6 +443,62 @@ foreach pin $slow_clock_pins {
   puts [format "Clock pin %s: %.1f ps of slew, buffered" [get_full_name $pin] $slew]
   incr index
 }
+# Size up the driver of every tree net whose loads are slow
+# The tree builder takes its buffers from tree_buffers, BUFx12 only at the
+# root, and gives each leaf cluster a leaf_buffer. The steps above load
+# its nets further: copies for far loads and SRAM feeds, repeaters and
+# buffers at slow clock pins. Each round estimates the wires afresh, and
+# each tree buffer whose loads pass clock_slew_target at SS takes the next
+# size up, until none does or the buffer is a BUFx12.
+set upsizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+proc upsize_slow_drivers {} {
+  global upsizes clock_slew_target
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 1} {$round <= 8} {incr round} {
+    refresh_timing
+    set changed 0
+    set stuck 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {![$iterm isInputSignal]} continue
+        set slew [sta::get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew > $worst} { set worst $slew }
+      }
+      if {$worst <= $clock_slew_target || $driver eq ""} continue
+      set index [lsearch -exact $upsizes [[$driver getMaster] getName]]
+      if {$index < 0 || $index == [llength $upsizes] - 1} {
+        incr stuck
+        continue
+      }
+      replace_cell [$driver getName] [lindex $upsizes [expr {$index + 1}]]
+      incr changed
+    }
+    incr total $changed
+    if {$changed == 0} break
+  }
+  puts "Tree buffers sized up for slew: $total in $round rounds, $stuck nets over the target with no larger size"
+}
+upsize_slow_drivers
+proc report_tree_sizes {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    dict incr counts [string map {_ASAP7_75t_L {}} $master]
+  }
+  set line "Tree buffers by size:"
+  foreach master [lsort -dictionary [dict keys $counts]] { append line " [dict get $counts $master] $master" }
+  puts $line
+}
+report_tree_sizes
 global_connect
 
 # Save the tree before repair
@@ -432,6 +535,35 @@ proc report_tree_slew {} {
   foreach net $nets { puts "Tree slew over 45 ps: $net" }
 }
 report_tree_slew
+
+# Judge every tree pin afresh
+# A session of its own reads the tree's database, estimates its wires from
+# placement and reads the slew at every input pin of every clock net at SS
+# and FF, so that no value from before an edit of this session stands in.
+# It prints the worst pin and every pin over its target, and sets each pin
+# against the slew that this session reads for it.
+set session_file $scratch/tree_slews_session.txt
+set stream [open $session_file w]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    puts $stream [format "%s %.2f" [$iterm getName] [sta::get_property [get_pins [$iterm getName]] slew_max]]
+  }
+}
+close $stream
+set judge_log $scratch/tree_judge.log
+if {[catch {exec env JUDGE_DB=$scratch/5_cts_tree.odb JUDGE_SESSION=$session_file JUDGE_TARGET=$clock_slew_target \
+    openroad -no_init -no_splash -exit [file join [file dirname [info script]] tree_judge.tcl] > $judge_log 2>@1} error]} {
+  puts "Tree judge failed: $error"
+  exit 1
+}
+set stream [open $judge_log]
+foreach line [split [read $stream] "\n"] {
+  if {[string match "Tree *" $line]} { puts $line }
+}
+close $stream
+
 if {[info exists ::env(CTS_TREE_ONLY)]} {
   set ::clock_tree_built 1
   read_constraints
@@ -450,7 +582,8 @@ report_corner_slack
 # Repair slew, setup at SS, then hold at SS and FF
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 18
+repair_hold 18
+report_hold_buffers
 detailed_placement
 check_placement -verbose
 

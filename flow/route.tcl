@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
   }
 }
 set_clock_uncertainty -hold 23 $sram_clocks
-repair_timing -hold -hold_margin 20
+repair_hold 20
+report_hold_buffers
 unset_clock_uncertainty -hold $sram_clocks
 global_route -start_incremental
 detailed_placement

@@ -61,6 +61,33 @@ proc slvt_share {block} {
   return [list [expr {100.0 * $slvt / $cells}] $slvt $cells]
 }
 
+# Count the clock buffers by size and the hold buffers by cell, with area
+proc buffer_counts {block} {
+  set clock [dict create]
+  set hold [dict create]
+  set hold_count 0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [string map {_ASAP7_75t_L {} _ASAP7_75t_SL {}} [$master getName]]
+    if {[string match hold* [$inst getName]]} {
+      dict incr hold $name
+      incr hold_count
+      set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / 1e6}]
+      continue
+    }
+    if {![string match BUF* $name]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    dict incr clock $name
+  }
+  set clock_line "  clock buffers:"
+  foreach size [lsort -dictionary [dict keys $clock]] { append clock_line " [dict get $clock $size] $size" }
+  set hold_line [format "  hold buffers: %d cells, %.1f um2" $hold_count $hold_area]
+  foreach cell [lsort [dict keys $hold]] { append hold_line ", [dict get $hold $cell] $cell" }
+  return [list $clock_line $hold_line]
+}
+
 # Report the layout figures of one database
 proc layout_figures {label file} {
   puts "$label: $file"
@@ -84,6 +111,7 @@ proc layout_figures {label file} {
   lassign $share percent slvt cells
   puts [format "  SLVT %.1f%% (%d of %d cells, limit %s%%)" $percent $slvt $cells $::slvt_limit]
   if {$percent > $::slvt_limit} { miss [format "$label: SLVT share %.1f%% is over %s%%" $percent $::slvt_limit] }
+  foreach line [buffer_counts $block] { puts $line }
   return $block
 }
 
