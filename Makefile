@@ -108,20 +108,20 @@ build/views/%_nopower.lib: scripts/strip_macro_power.py
 function: macro-views
 	signoff run $(LEVEL_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(LEVEL_FUNCTION)
 
-# Release 1.0.1 unchanged: nerite_rts's netlist and global placement
+# Release 1.2 unchanged: each level's netlist and global placement
 # against the checksums recorded from its release build
-RELEASE_SUMS = flow/release_1_0_1.md5
+# (scripts/release_check.sh --write wrote flow/release_1_2_LEVEL.md5)
+RELEASE_SUMS = flow/release_1_2_$(LEVEL).md5
 .PHONY: release-check
 release-check: $(BUILD_DIR)/4_place.odb
-	@test "$(LEVEL)" = nerite_rts || { echo "release-check is for nerite_rts, not $(LEVEL)"; exit 1; }
 	scripts/release_check.sh $(RELEASE_SUMS) $(BUILD_DIR)
 
 # Continuous integration of one level: function checks, the clock-gate
-# check, the flow through global placement with the floorplan check, and the
-# early sign-off on the placed design; for nerite_rts also synthesis in a
-# second folder and the release checksums
+# check, the flow through global placement with the floorplan check, the
+# early sign-off on the placed database and the release checksums; for
+# nerite_rts also synthesis in a second folder
 CI_STEPS_nerite_rts = function check-gates flow-ci synth-repeat early release-check
-CI_STEPS_nerite_rts4 = function check-gates flow-ci early
+CI_STEPS_nerite_rts4 = function check-gates flow-ci early release-check
 .PHONY: ci-level
 ci-level:
 	@for step in $(CI_STEPS_$(LEVEL)); do \

@@ -42,6 +42,15 @@ puts "Detached [llength $macro_clocks] SRAM clock pins"
 # (sink clustering takes the same limit): about twice as many clock
 # buffers. The limit holds only for the tree builder; signal nets are
 # repaired without one, as before.
+# Release 1.1 built every level of every tree with BUFx12, leaves too:
+# 3.2 mW of clock power at TT. Each leaf cluster of at most 8 registers
+# now gets a BUFx4 (sink_clustering_buffer), which keeps every register's
+# clock slew under clock_slew_target; the tree builder characterizes its
+# wire segments with the BUFx4 to BUFx12 of tree_buffers and roots each
+# tree at a BUFx12. CTS_BUF_LIST, CTS_SINK_BUF and CTS_TREE_BUF change
+# them for trials of this stage alone (run record Power recovery, release
+# 1.2: a tree built with BUFx6f levels through -tree_buf read up to
+# 80.5 ps at SS and spread the registers from -45 to +73 ps).
 set_max_fanout 8 [current_design]
 repair_clock_inverters
 set tree_buffers [expr {[info exists ::env(CTS_BUF_LIST)] ? $::env(CTS_BUF_LIST) : \
@@ -149,11 +158,11 @@ foreach name {core_clk host_clk} {
 # trigger register 39 ps after the mean, against 23 ps with the copy). A
 # group of gates or registers gets a repeater after the driver and arrives
 # one buffer later, less the wire that it saves. This runs for up to three
-# rounds, since a copy loads the net above. The estimate read up to about
-# 10% below the extracted routed slew on the first pass, so the target lies
-# more than that under the limit of 60 ps; in run tree_slew_4ch the
+# rounds, since a copy loads the net above. In run tree_slew_4ch the
 # render's clock gate, estimated at 49.7 ps after repair, read 58.8 ps
-# routed at SS (run record Clock-tree slew at every pin).
+# routed at SS (run record Clock-tree slew at every pin), 18% more; the
+# target of 45 ps puts that much below the specification's 57 ps at SS
+# (3 ps under the 60 ps limit).
 set clock_slew_target 45.0
 set loads_together 15.0
 set repeat_span 25.0
@@ -305,6 +314,92 @@ set_propagated_clock [all_clocks]
 repeat_far_loads
 
 probe_moved_loads
+
+# Size each level of each tree's upper part to its loads
+# The tree builder buffers every level above the leaves with BUFx12. Each
+# level of each tree, deepest first, takes the smallest of upper_sizes
+# with which every load of that level's buffers stays at or under
+# upper_slew_target at SS, one size for the whole level, so that every
+# path through the tree still passes one buffer of each size per level
+# and the tree stays balanced. It runs once every other edit of the tree
+# is made, so that each level is judged with all of its loads: the SRAM
+# feeds' copies and the far loads' repeaters.
+set upper_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set upper_slew_target 40.0
+proc tree_root_net {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return [$net getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc size_upper_levels {} {
+  global tree_depth upper_sizes upper_slew_target
+  set block [ord::get_db_block]
+  set tree_depth [dict create]
+  set levels [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L" || ![regexp {^clkbuf_[0-9]} $name]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    dict lappend levels [list [tree_root_net $inst] [tree_buffer_depth $inst]] $inst
+  }
+  refresh_timing
+  set sized [dict create]
+  foreach key [lsort -integer -decreasing -index 1 [dict keys $levels]] {
+    set insts [dict get $levels $key]
+    set chosen BUFx12_ASAP7_75t_L
+    foreach size $upper_sizes {
+      foreach inst $insts { replace_cell [$inst getName] $size }
+      sta::find_delays
+      set worst 0.0
+      foreach inst $insts {
+        set worst [expr {max($worst, [worst_load_slew [[$inst findITerm Y] getNet]])}]
+      }
+      if {$worst <= $upper_slew_target} {
+        set chosen $size
+        break
+      }
+    }
+    if {$chosen eq "BUFx12_ASAP7_75t_L"} {
+      foreach inst $insts { replace_cell [$inst getName] BUFx12_ASAP7_75t_L }
+      sta::find_delays
+    }
+    dict incr sized [string map {_ASAP7_75t_L {}} $chosen] [llength $insts]
+  }
+  set line "Upper tree levels sized at $upper_slew_target ps: [dict size $levels] levels,"
+  dict for {size count} $sized { append line " $count $size" }
+  puts $line
+}
+proc tree_buffer_depth {inst} {
+  global tree_depth
+  if {[dict exists $tree_depth [$inst getName]]} { return [dict get $tree_depth [$inst getName]] }
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set depth [expr {[tree_buffer_depth [$iterm getInst]] + 1}]
+      }
+    }
+  }
+  dict set tree_depth [$inst getName] $depth
+  return $depth
+}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [sta::get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
 
 # Find the port net above a clock net, through the tree's buffers
 proc tree_root {net} {
@@ -484,6 +579,7 @@ proc upsize_slow_drivers {} {
   }
   puts "Tree buffers sized up for slew: $total in $round rounds, $stuck nets over the target with no larger size"
 }
+size_upper_levels
 upsize_slow_drivers
 proc report_tree_sizes {} {
   set counts [dict create]
@@ -582,7 +678,11 @@ report_corner_slack
 # Repair slew, setup at SS, then hold at SS and FF
 repair_design
 repair_timing -setup -repair_tns 100
-repair_hold 18
+# The margin covers the largest loss of hold slack at FF from this stage's
+# estimate to the routed, extracted layout of release 1.1 (run
+# baseline_1_1_3ch, scripts/hold_margin.py): 19.5 ps at one scan input,
+# 12.7 ps at the 0.1% quantile
+repair_hold 20
 report_hold_buffers
 detailed_placement
 check_placement -verbose

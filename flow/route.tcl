@@ -53,25 +53,15 @@ estimate_parasitics -global_routing
 # to -5.9 ps, on the one DAC ready path to the southernmost output
 # register, which the Vt swaps of the ECO could not recover).
 repair_timing -setup -setup_margin 10 -repair_tns 100
-# Keep 20 ps of hold margin, and 15 ps more at the SRAM inputs
-# A margin of 30 ps everywhere put 4,552 endpoints, most of them scan
-# inputs, under repair at once, and the repair had not ended after 25
-# minutes. The SRAM inputs read hold up to 21 ps worse once extracted
-# (-1.5 ps at FF against +19.8 ps at global route), so a hold uncertainty
-# on the macros' clock pins adds their margin for this repair alone.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend sram_clocks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-}
-set_clock_uncertainty -hold 23 $sram_clocks
-repair_hold 20
+# Repair hold with 24 ps of margin
+# The margin covers the largest loss of hold slack at FF that any endpoint
+# showed from the global-route estimate to the routed, extracted layout of
+# release 1.1 (run baseline_1_1_3ch, scripts/hold_margin.py): 23.5 ps at
+# one scan input, 17.6 ps at most at the SRAM inputs, 14.8 ps at the 0.1%
+# quantile. The SRAM inputs, which release 1.1 gave 23 ps more through a
+# hold uncertainty on the macros' clock pins, need no more than the rest.
+repair_hold 24
 report_hold_buffers
-unset_clock_uncertainty -hold $sram_clocks
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $scratch/congestion_repair_timing.rpt
@@ -87,6 +77,8 @@ report_checks -path_delay min -group_path_count 10 -format end
 report_design_area
 write_guides $scratch/route.guide
 write_db $build/6_groute.odb
+# ROUTE_GLOBAL_ONLY=1 stops here, for trials judged at global route
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} { exit }
 
 # Route in detail
 detailed_route -output_drc $scratch/route_drc.rpt -output_maze $scratch/maze.log \

@@ -8,8 +8,10 @@ slack in ps). For every endpoint in both files whose estimated slack at a
 corner lies within NEAR_PS (default 40) of zero, the change is the routed
 slack less the estimate. Repair between the two stages only raises slack,
 so the losses are those of the estimate; the margin that covers them is
-the largest loss, printed with the percentiles of the change. Fails on a
-missing or unparsed file and on fewer than 100 endpoints compared.
+the largest loss, printed with the percentiles of the change. Hold binds
+at FF; at SS fewer than 100 endpoints lie near zero, and SS is then only
+counted. Fails on a missing or unparsed file and on fewer than 100
+endpoints compared at FF.
 """
 import sys
 
@@ -60,6 +62,10 @@ for index, corner in enumerate(("SS", "FF")):
             # out of the routed file's window: it gained more than the window
             continue
         changes.append((after - before, pin, before, after))
+    if corner == "SS" and len(changes) < 100:
+        # hold binds at FF: SS has few endpoints near zero, printed only
+        print(f"Hold change at SS: {len(changes)} endpoints within {near:.0f} ps of zero in the estimate, too few to judge")
+        continue
     if len(changes) < 100:
         fail(f"only {len(changes)} endpoints compared at {corner}")
     changes.sort()

@@ -52,6 +52,7 @@ switch [setting PARASITICS] {
   }
   default { error "power_breakdown: unknown PARASITICS $::env(PARASITICS)" }
 }
+namespace eval ::so {}
 source $activity
 
 # Sort every instance into its group

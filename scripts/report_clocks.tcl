@@ -120,8 +120,9 @@ foreach clock [get_clocks *] {
 # pin of every clock net is judged here at the limit, in each mode and at
 # each corner; the registers' and macros' pins and the tree's inner pins
 # (buffers, gates, and the feed buffers beside the SRAMs) are reported
-# apart.
-set slew_limit [setting CLOCK_SLEW_LIMIT_PS 60]
+# apart. Release 1.2 asks for 3 ps to spare at SS on the routed layout:
+# the slow corner is judged at 57 ps, the fast one at the 60 ps limit.
+set slew_limit [setting CLOCK_SLEW_LIMIT_PS [expr {$corner eq "slow" ? 57 : 60}]]
 set worst [dict create sink {0.0 ""} inner {0.0 ""}]
 set counts [dict create sink 0 inner 0]
 set over [dict create sink 0 inner 0]
