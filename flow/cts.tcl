@@ -446,6 +446,12 @@ proc tree_buffers {root} {
 # that of two feeds that reach the target the nearer one is taken.
 set_propagated_clock [all_clocks]
 refresh_timing
+# The delay buffers beside the macro drive only the next buffer: they are
+# BUFx4, where release 1.1 used BUFx12. The repeaters keep BUFx12 for
+# their wires, and so does the buffer that drives the macro's clock pin:
+# as a BUFx4 it clocked the SRAMs of nerite_rts4 up to 35 ps later, after
+# the registers' mean (trial of the tree stage).
+set sram_local_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set macro_buffer_delay 35.0
 set repeater_delay 25.0
 set pad_delay 24.0
@@ -498,7 +504,7 @@ foreach entry $macro_clocks {
   }
   # Make up the delay beside the macro; the legalizer moves these off the pin
   for {set step 1} {$step <= $best_pads} {incr step} {
-    set feed [clock_buffer clkbuf_sram_pad_${index}_$step $feed $x $y]
+    set feed [clock_buffer clkbuf_sram_pad_${index}_$step $feed $x $y $sram_local_buffer]
     lappend taken [$feed getName]
   }
   set net [clock_buffer clkbuf_sram_$index $feed $x $y]
