@@ -549,16 +549,39 @@ slew at every pin):
 - each clock port drives a buffer at its pin, repeated every 40 um towards
   the middle of its loads,
 - a group of loads far from its driver, whose slew estimated at SS passes
-  50 ps, gets a buffer halfway: a copy of the driver on the driver's own
+  45 ps, gets a buffer halfway: a copy of the driver on the driver's own
   input where the group is tree buffers, so that their arrival stays, and
-  a repeater otherwise,
+  a repeater otherwise; the step runs again once the SRAM feeds hang on
+  the tree,
 - each SRAM feed wire is repeated every 40 um, and buffers beside the
   macro make up the delay of a near feed, so that the feed is taken as
   near the macro as its arrival allows.
 
+From release 1.2 the tree's buffers are sized to their loads, for power
+(run record Power recovery, release 1.2). Each leaf cluster of at most 8
+registers gets a BUFx4; each level of each tree above the leaves takes
+one size, BUFx6f to BUFx12, the smallest with which every load of the
+level reads at most 40 ps estimated at SS, so that every path through the
+tree keeps one buffer of each size a level and the tree stays balanced;
+the root, the clock ports' buffers and repeaters, the SRAM feeds'
+repeaters and the buffer at each macro's clock pin are BUFx12, the feeds'
+delay buffers BUFx4. Any tree net whose loads then read over 45 ps has its
+driver sized up. Every judgment of the stage follows a full delay update,
+and once the tree's edits are made a session of its own reads every tree
+pin again from the written database, so that a slow pin is seen before
+routing. The 45 ps estimate leaves the 18% by which routing raised the
+slowest pin of release 1.1 under 57 ps at SS.
+
 The project's clock check measures the slew at every pin of every clock
 net at SS and FF in both modes on the extracted layout, and fails on any
-pin over 60 ps.
+pin over 57 ps at SS or over 60 ps at FF (release 1.2 asks for 3 ps to
+spare at SS).
+
+Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67), which
+the flow otherwise bars with the other weak cells, at margins that cover
+the largest loss of hold slack at FF measured on release 1.1 from each
+stage's estimate to the routed, extracted layout: 20 ps at the clock-tree
+stage and 24 ps at global route, the SRAM inputs included.
 
 Power grid
 ----------
@@ -1172,7 +1195,8 @@ placement, and ``make signoff LEVEL=nerite_rts4`` builds every stage in
 build/nerite_rts4/flow and runs the same checks as ``make signoff`` does
 for ``nerite_rts``. The bench alone runs with
 ``LEVEL=nerite_rts4 tb/run_bench.sh``. ``make ci`` runs both levels side by
-side, and ``make release-check`` applies to ``nerite_rts`` only. Detailed
+side, and ``make release-check`` compares each level's netlist and global
+placement with the checksums of its release 1.2 build. Detailed
 routing of ``nerite_rts`` alone takes about 24 GB of memory. On a machine
 with less than about 50 GB, run the two levels' full builds one after the
 other.

@@ -24,6 +24,14 @@ edge, whose registers stand level with their pins.
 
 ## Status
 
+Release 1.2, power recovery at both levels, is being built: the clock
+tree of sized buffers, the tree judged afresh in the clock-tree stage,
+hold repair with the kit's delay cells at margins derived from the
+measured loss, and the locked testbench (runs/power_recovery.rst). Until
+its release runs have ended, release 1.1 below is the signed-off state.
+`make ci` on a clean clone of commit 5e15837, through `.ci/run` with its
+package installs and an empty home folder, passed in 20.1 minutes.
+
 Release 1.1 is commit dcb9367, and both levels are **signed off**
 (doc/release_notes.rst). For each level a fresh clone of that commit, in
 a folder of its own with the locked limits beside it and empty build and
@@ -158,11 +166,13 @@ it runs the sign-off tool's function checks (lock, design, bench, coverage
 and mutants), the project's clock-gate check on the RTL (`make
 check-gates`), the flow from synthesis through global placement with the
 floorplan and scan check, and the sign-off tool's early check on the placed
-database. For `nerite_rts` it also synthesizes again in a second folder
+database, and checks that the level's netlist and global placement are
+still those of release 1.2 (`make release-check`, against the checksums
+in flow/release_1_2_LEVEL.md5, which `scripts/release_check.sh --write`
+recorded; both levels' netlists and placements are those of release
+1.1). For `nerite_rts` it also synthesizes again in a second folder
 under /tmp and compares the two netlists byte for byte (`make
-synth-repeat`), and checks that the netlist and the global placement are
-still those of release 1.0.1 (`make release-check`, against the checksums
-in flow/release_1_0_1.md5). .ci/run first installs make, gzip and
+synth-repeat`). .ci/run first installs make, gzip and
 util-linux from Debian and NumPy from PyPI (requirements.txt). On clean
 clones with an empty home folder it passed in 19.0 minutes on 4 threads a
 level (commit 85322a4) and in 20.7 minutes (commit f1bee77), each time
@@ -198,7 +208,7 @@ about 24 GB of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 |---|---|
 | `make synth` | netlist build/flow/1_synth.v, on one thread with address randomization off, sorted after `splitnets` |
 | `make synth-repeat` | synthesis again in /tmp/nerite-synth-repeat/second-folder, compared byte for byte (part of `make ci`) |
-| `make release-check` | md5 of nerite_rts's 1_synth.v and of its placed cells against release 1.0.1 (part of `make ci`) |
+| `make release-check` | md5 of the level's 1_synth.v and of its placed cells against release 1.2 (part of `make ci` for both levels) |
 | `make floorplan pdn scan place` | checkpoints build/flow/1_floorplan.odb to 4_place.odb |
 | `make cts route eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb and 6_final.odb |
 | `make gds` | build/flow/6_final.gds |
