@@ -1,6 +1,58 @@
 Nerite-RTS release notes
 ========================
 
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 is to recover power at both levels and keep every target of
+release 1.1; it is not signed off. The RTL, the outlines, the floorplan, the pins, the power
+grid and the clock structure (a gate at the top of each unit's tree, the
+SRAM clock pins on the register tree) are those of release 1.1; both
+levels' netlists and global placements are byte-identical to release
+1.1's, which ``make release-check`` now guards for both levels. What
+changed, and why (run record Power recovery, release 1.2):
+
+- **The clock tree is sized to its loads.** Release 1.1 built every
+  level of every tree with BUFx12, leaves too; with the fanout limit of 8
+  that made 863 and 1,005 BUFx12 and a third of the standard cells'
+  power. Each leaf cluster now has a BUFx4, each level above the leaves
+  one size for the whole level (BUFx6f to BUFx12, the smallest whose
+  loads read at most 40 ps estimated at SS), and the SRAM feeds' delay
+  buffers are BUFx4. Every tree pin stays under 45 ps estimated at SS.
+- **The clock-tree stage judges its tree afresh.** Every judgment of the
+  stage follows a full delay update, since single reads after odb edits
+  could return a slew from before the edits, and a session of its own
+  reads every tree pin from the written database and prints the worst and
+  any pin over the target before routing. The far-load step runs again
+  after the SRAM feeds, whose copies load the nets that it judged.
+- **Hold is repaired with the kit's delay cells.** HB1xp67 to HB4xp67 are
+  freed for hold repair alone, at margins that cover the largest loss of
+  hold slack measured on release 1.1 from each stage's estimate to the
+  routed layout: 20 ps at the clock tree, 24 ps at global route, the SRAM
+  inputs' extra 23 ps dropped.
+- **The clock check asks for 3 ps to spare at SS.** The project's clock
+  check fails on any clock-net pin over 57 ps at SS or 60 ps at FF.
+- **The testbench is locked.** tb/nerite_rts_tb.sv and tb/run_bench.sh are
+  those of release 1.1, and the project keeps one pending list, tb/pending.
+- **A power target is checked.** ``make check-power``, part of the own
+  checks of ``make signoff``, fails where a level's ``power_mw`` passes its
+  target: 42.35 mW for ``nerite_rts``, 45.89 mW for ``nerite_rts4``.
+
+- Candidate commit: 5e15837. Candidate builds from fresh clones of it
+  (runs ``rc2_3ch`` and ``rc2_4ch``, run record Power recovery, release
+  1.2) are not release runs: runs/signoff.csv still holds release 1.1's
+  figures, so the record check fails on the new power by design.
+- ``nerite_rts`` met the power target (41.37 mW against 42.35) and every
+  check of the sign-off tool but the record, but failed the project's
+  clock check: six leaf buffers of the render's tree read 63.7 to
+  65.7 ps at SS on one net that detailed routing made 102.7 um long,
+  which neither the placement nor the global-route estimate saw (35.4 ps).
+- ``nerite_rts4``'s candidate build had not ended when this was written.
+- Open before release: a clock step on the routed layout that mends such
+  nets, the figures recorded, and the release runs of both levels from one
+  commit with ``--record`` and ``--release``.
+
+
 Release 1.1
 -----------
 

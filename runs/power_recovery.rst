@@ -422,3 +422,195 @@ The standard cells' power after global route fell from 20.209 to
 route stage's repair fell from +8.6 to +2.0 ps. It was not taken: it
 costs setup margin that the ECO stage would buy back with SLVT swaps, for
 0.3% of the power.
+
+Candidate builds
+----------------
+
+The changes above stand at commit 5e15837. Each level was built from a
+fresh clone of that commit, with the locked files beside it and empty
+build and home folders, on 8 threads (runs ``rc2_3ch``, ``make signoff``,
+and ``rc2_4ch``, the same steps with the sign-off run recording its
+figures). They are candidate builds, not release runs: runs/signoff.csv
+at that commit holds release 1.1's figures, so the sign-off tool's record
+check fails on the new power by design, and the figures must be recorded
+and committed before a release build can pass.
+
+``nerite_rts`` (run ``rc2_3ch``, 1 h 56 min, beside the other level's
+build)::
+
+    FAIL  record       21 of 22 items passed, 0 s
+            fail power_mw: 41.37, recorded as 44.649 (within 0.893)
+    SIGNOFF FAIL nerite_rts (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed, DRC and LVS with the delay cells included, and
+the detailed router ended with no violation, so the delay cells' pins were
+reached on this layout. The own checks:
+
+    Power target nerite_rts: power_mw 41.37 mW against at most 42.35 mW: PASS (0.98 mW below)
+    clock slew func slow: registers and macros worst 42.2 ps at u_transform.g_lane[1].g_used.u_lane.twiddle_cosine[13]$_SDFF_PP0_/CLK over 4768 pins, 0 over 57 ps
+    clock slew func slow: tree buffers and gates worst 65.7 ps at clkbuf_leaf_100_u_render_engine.render_clk/A over 1835 pins, 6 over 57 ps
+    CLOCKS FAIL: 6 misses
+    clock slew func fast: tree buffers and gates worst 58.7 ps at clkbuf_leaf_100_u_render_engine.render_clk/A over 1835 pins, 0 over 60 ps
+
+(the same in mode shift), so ``make figures`` and the own checks failed.
+Scan shift, reset, clock gates, the layout figures (drop at 1.25 times
+peak: VDD 0.94%, VSS 1.01%, worst SRAM pin 0.57%) and the hand-off
+(timing models within 0.42 to 0.50 ps pessimistic, hand-off constraints
+read back within 2 ps of sign-off) passed. The power target is met with 0.98 mW to spare:
+the standard cells draw 19.75 mW against release 1.1's 23.03 mW, 14.2%
+less. The clock slew is not: six leaf buffers of the render's tree, all
+loads of one net, read 63.7 to 65.7 ps at SS, over the 57 ps asked and
+over the 60 ps limit.
+
+The cause, read off the layout: ``clknet_4_1__leaf_u_render_engine.render_clk``
+is driven by a BUFx12 at (39.5, 54.5) um and feeds seven leaf buffers
+(and a dummy load) at the west edge, 25 to 31 um west and 16 to 26 um
+south of it. Its wire was estimated at 10.2 fF, with 35.4 ps at the far
+leaf; routed it runs 102.7 um (M5 69.8 um, M6 28.7 um) with 2,393 ohm in
+its extracted resistors and 16.2 fF in all, and reads 65.7 ps. Over all
+948 tree pins the routed slew was 0.94 times the estimate at the median
+and 1.06 times at the 95th percentile; this net alone read 1.88 times.
+Global routing, run again on the candidate's global-route database with
+the stage's settings, read the same pin at 35.4 ps, and no tree pin over
+47.0 ps: the long route is made in detailed routing, so neither estimate
+that the flow judges before it can see it. Release 1.1's layouts had no
+such net (worst tree pin 47.3 and 58.8 ps routed). A stronger driver on
+the same wires does not mend it: with the candidate's extracted
+parasitics the far leaf read 63.2 ps with the driver as BUFx12 SLVT,
+61.6 ps as BUFx16f, 59.4 ps as BUFx24 and 58.5 ps as BUFx24 SLVT, since
+the wire's own resistance sets the edge. A fix has to act on
+the routed layout, for example a clock step in the ECO that puts a
+repeater near the far loads of any tree net over 57 ps, with an
+incremental detailed route of the touched nets, or keep the router from lengthening
+clock nets; neither was built or run in this session. Why the router
+took 102.7 um for this net was not read further.
+
+Before and after
+----------------
+
+Release 1.1 (``release_1_1_3ch`` and ``release_1_1_4ch``, and their
+rebuilds ``baseline_1_1_3ch`` and ``baseline_1_1_4ch`` for the breakdown)
+against the candidate builds. Power at TT on each level's sign-off
+window, from the sign-off power check and, by group, from
+scripts/power_breakdown.tcl on that check's parasitics and activity;
+slews from the own clock check on the extracted routed layout; setup,
+hold and drop from the sign-off run and the own checks; port registers
+from the finishing stage's report at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - nerite_rts, release 1.1
+     - nerite_rts, ``rc2_3ch``
+     - nerite_rts4, release 1.1
+     - nerite_rts4, ``rc2_4ch``
+   * - ``power_mw`` (target)
+     - 44.65
+     - 41.37 (at most 42.35)
+     - 48.60
+     - not ended (at most 45.89)
+   * - standard cells, sign-off check
+     - 23.03 mW
+     - 19.75 mW (-14.2%)
+     - 27.08 mW
+     - not ended
+   * - clock-tree buffers
+     - 7.721 mW
+     - 4.747 mW
+     - 7.153 mW
+     - not ended
+   * - of which register and clock-gate clock pins
+     - 1.294 mW
+     - 1.294 mW
+     - 1.231 mW
+     - not ended
+   * - clock gates
+     - 0.009 mW
+     - 0.009 mW
+     - 0.006 mW
+     - not ended
+   * - registers
+     - 7.257 mW
+     - 7.262 mW
+     - 7.729 mW
+     - not ended
+   * - hold buffers
+     - 0.365 mW
+     - 0.275 mW
+     - 0.406 mW
+     - not ended
+   * - combinational logic
+     - 7.621 mW
+     - 7.417 mW
+     - 11.750 mW
+     - not ended
+   * - leakage, LVT and SLVT
+     - 0.068, 0.033 mW
+     - 0.064, 0.032 mW
+     - 0.079, 0.039 mW
+     - not ended
+   * - clock buffers by size
+     - 863 BUFx12
+     - 584 BUFx4, 186 BUFx6f, 8 BUFx8, 13 BUFx10, 80 BUFx12
+     - 1,005 BUFx12
+     - not ended
+   * - hold buffers and their area
+     - 3,945 BUFx2, 287.6 um2
+     - 4,009 HB4xp67, 409.2 um2
+     - 4,285 BUFx2, 312.4 um2
+     - not ended
+   * - worst tree pin, routed, SS and FF
+     - 47.3, 38.9 ps
+     - 65.7, 58.7 ps (6 pins over 57 ps at SS)
+     - 58.8, 49.5 ps
+     - not ended
+   * - setup at SS (sign-off)
+     - +16.2 ps
+     - +13.4 ps
+     - +14.0 ps
+     - not ended
+   * - hold at FF (sign-off)
+     - +11.7 ps
+     - +4.65 ps
+     - +2.5 ps
+     - not ended
+   * - port registers from the mean, SS
+     - -5.0 to +19.4 ps
+     - -4.5 to +25.2 ps
+     - -4.3 to +29.4 ps
+     - not ended
+   * - mean core_clk insertion, SS
+     - 310.0 ps
+     - 305.1 ps
+     - 319.3 ps
+     - not ended
+   * - drop at 1.25 times peak: VDD, VSS, worst SRAM pin
+     - 1.22%, 1.20%, 0.60%
+     - 0.94%, 1.01%, 0.57%
+     - 1.12%, 1.21%, 0.47%
+     - not ended
+
+The hold buffers' area grew by 42% in ``nerite_rts`` for 25% less of
+their power: the margin of 24 ps at global route (release 1.1: 20, and
+43 at the SRAM inputs) put 950 delay cells there, and the final hold at
+FF (+4.65 ps, at the SRAM inputs) is lower than release 1.1's +11.7 ps.
+
+Not run or not met
+------------------
+
+- The own clock check fails on ``nerite_rts``'s candidate (65.7 ps at
+  SS); no fix was built.
+- The release runs (a fresh clone of one commit with recorded figures,
+  ``make signoff`` for each level, ``--record`` and ``--release``) were
+  not run; runs/signoff.csv still holds release 1.1's figures.
+- ``make window-power`` was not run on the candidates, so whether each
+  level's sign-off window is still its highest after the changes is not
+  known.
+- The hand-off sets of the candidates were built and read back
+  (``nerite_rts``: timing models 0.42 to 0.50 ps pessimistic, hand-off
+  constraints within 2 ps of sign-off); their manifests, drop maps and
+  layout pictures were not written into runs/, which still show release
+  1.1.
+- Hold repair with both corners loaded repairs each endpoint where it is
+  worst (FF); a repair at FF alone was not tried.

@@ -60,3 +60,8 @@ tree_slew_4ch,f06ceb9,sign-off,0.014,0,0.0025,,0,8406.7,nerite_rts4 with the clo
 tree_slew_3ch,f06ceb9,sign-off,0.0162,0,0.0117,,0,6912.3,nerite_rts with the clock tree under 60 ps at every pin (worst tree pin 47.3 ps at SS); make signoff failed only record (power 44.65 mW); --record then SIGNOFF PASS; see clock_tree_slew.rst
 release_1_1_3ch,dcb9367,whole make signoff,0.016174,0,0.011687,0,0,6912.3,release 1.1 of nerite_rts: fresh clone with the locked limits beside it; SIGNOFF PASS nerite_rts: 30 passed; own checks and hand-off pass; 5923 s on 8 threads; final DEF a118c445 byte-identical to tree_slew_3ch; --record and --release pass; runs/clean_rebuild.rst
 release_1_1_4ch,dcb9367,whole make signoff LEVEL=nerite_rts4,0.014021,0,0.002468,0,0,8406.7,release 1.1 of nerite_rts4: fresh clone with the locked limits beside it; SIGNOFF PASS nerite_rts4: 30 passed; own checks and hand-off pass; 7118 s on 8 threads; final DEF f4e05135 byte-identical to tree_slew_4ch; --record and --release pass; runs/clean_rebuild.rst
+baseline_1_1_3ch,9883807,final (flow extraction) and power check,0.0139,0,0.0117,,,18777,release 1.1 of nerite_rts rebuilt (make finish THREADS=8): final DEF a118c445 byte-identical to release_1_1_3ch; power check alone power_mw=44.649; breakdown by group in runs/power_recovery.rst
+baseline_1_1_4ch,9883807,final (flow extraction) and power check,0.0139,0,0.0023,,,20278,release 1.1 of nerite_rts4 rebuilt (make finish THREADS=8 LEVEL=nerite_rts4): final DEF f4e05135 byte-identical to release_1_1_4ch; power check alone power_mw=48.596; breakdown in runs/power_recovery.rst
+t5_3ch,6215fea,clock-tree stage and global route (trial),-0.0005,,0.0139,,,,leaf BUFx4 tree: worst tree pin 43.9 ps estimated at SS; 2352 HB4xp67 hold cells; standard cells 20.056 mW at the clock-tree stage against 22.871 for release 1.1; global route setup +8.6 ps hold +6.5 ps; runs/power_recovery.rst
+t6_3ch,6215fea,global route (trial),0.0020,,0.0065,,,,t5_3ch with repair_timing -recover_power 100 -slack_margin 15 added after the setup repair by a trial hook not committed: 2072 cells resized; 0.053 mW saved; setup at SS +2.0 ps against +8.6; not taken
+t10_4ch,b184d9c,clock-tree stage (trial),-0.0124,,0.0169,,,,leaf BUFx4 and upper levels sized per level: worst tree pin 44.9 ps estimated at SS; 3262 HB4xp67 at 20 ps margin; standard cells 23.833 mW at the clock-tree stage against 26.645 for release 1.1

@@ -24,13 +24,29 @@ edge, whose registers stand level with their pins.
 
 ## Status
 
-Release 1.2, power recovery at both levels, is being built: the clock
-tree of sized buffers, the tree judged afresh in the clock-tree stage,
-hold repair with the kit's delay cells at margins derived from the
-measured loss, and the locked testbench (runs/power_recovery.rst). Until
-its release runs have ended, release 1.1 below is the signed-off state.
-`make ci` on a clean clone of commit 5e15837, through `.ci/run` with its
-package installs and an empty home folder, passed in 20.1 minutes.
+Release 1.2, power recovery at both levels, is **not signed off**. Its
+changes stand at commit 5e15837 (runs/power_recovery.rst): a clock tree
+of sized buffers (BUFx4 leaves, one size a level above them), the tree
+judged afresh in the clock-tree stage, hold repair with the kit's delay
+cells at margins derived from the measured loss, the locked testbench and
+an own power-target check. A candidate build of each level from a fresh
+clone of that commit gave:
+
+- `nerite_rts` (run `rc2_3ch`): `power_mw` 41.37 mW against the target of
+  42.35 (release 1.1: 44.65), setup +13.4 ps at SS, hold +4.65 ps at FF;
+  the sign-off tool passed 29 checks and failed only the record check on
+  the new power, as it must until the figures are recorded. The own clock
+  check **fails**: one net of the render's tree, routed 102.7 um where
+  its estimate saw far less, reads 65.7 ps at SS at six leaf buffers,
+  over the 57 ps asked and the 60 ps limit.
+- `nerite_rts4` (run `rc2_4ch`): its build had not ended when this was
+  written.
+
+The clock-tree fix (judging the tree on global-route parasitics before
+detailed routing), the recorded figures and the release runs are open.
+Until then release 1.1 below is the signed-off state. `make ci` on a
+clean clone of commit 5e15837, through `.ci/run` with its package
+installs and an empty home folder, passed in 20.1 minutes.
 
 Release 1.1 is commit dcb9367, and both levels are **signed off**
 (doc/release_notes.rst). For each level a fresh clone of that commit, in
