@@ -47,7 +47,10 @@ changed, and why (run record Power recovery, release 1.2):
   clock check: six leaf buffers of the render's tree read 63.7 to
   65.7 ps at SS on one net that detailed routing made 102.7 um long,
   which neither the placement nor the global-route estimate saw (35.4 ps).
-- ``nerite_rts4``'s candidate build had not ended when this was written.
+- ``nerite_rts4`` met the power target (45.65 mW against 45.89), every
+  check of the sign-off tool (29 passed, in a run that recorded its
+  figures) and every own check; its worst clock-tree pin read 49.8 ps at
+  SS.
 - Open before release: a clock step on the routed layout that mends such
   nets, the figures recorded, and the release runs of both levels from one
   commit with ``--record`` and ``--release``.

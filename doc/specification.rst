@@ -557,8 +557,8 @@ slew at every pin):
   macro make up the delay of a near feed, so that the feed is taken as
   near the macro as its arrival allows.
 
-From release 1.2 the tree's buffers are sized to their loads, for power
-(run record Power recovery, release 1.2). Each leaf cluster of at most 8
+In the flow of release 1.2, not yet signed off, the tree's buffers are
+sized to their loads, for power (run record Power recovery, release 1.2). Each leaf cluster of at most 8
 registers gets a BUFx4; each level of each tree above the leaves takes
 one size, BUFx6f to BUFx12, the smallest with which every load of the
 level reads at most 40 ps estimated at SS, so that every path through the

@@ -485,6 +485,29 @@ incremental detailed route of the touched nets, or keep the router from lengthen
 clock nets; neither was built or run in this session. Why the router
 took 102.7 um for this net was not read further.
 
+``nerite_rts4`` (run ``rc2_4ch``: the flow in 1 h 50 min, then the
+sign-off run with ``--record`` in 1,467 s, on 8 threads)::
+
+    PASS  power        4 of 4 items passed, 687 s
+    SIGNOFF PASS nerite_rts4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and its own checks::
+
+    Power target nerite_rts4: power_mw 45.65 mW against at most 45.89 mW: PASS (0.24 mW below)
+    clock slew func slow: tree buffers and gates worst 49.8 ps at clkbuf_3_4_0_core_clk_regs/A over 2122 pins, 0 over 57 ps
+    clock slew func fast: tree buffers and gates worst 35.3 ps at clkbuf_6_21_0_u_core.u_transform.g_lane[0].g_used.u_lane.clk/A over 2122 pins, 0 over 60 ps
+
+with scan shift, reset, clock gates and the figures passing. The record
+check is not applicable in a recording run; the recorded figures
+(``power_mw`` 45.6522, setup +16.17 ps, hold +11.84 ps) stay in that
+clone and are not committed, since the clock fix that ``nerite_rts``
+needs will change the tree of both levels. The ECO stage swapped 76 cells
+to SLVT for setup (+0.6 to +16.2 ps at SS). Over all 1,089 tree pins the
+routed slew was 0.96 times the placement estimate at the median, 1.07
+times at the 95th percentile and at most 1.26 times. The standard cells
+draw 24.14 mW against release 1.1's 27.08 mW, 10.9% less, 0.24 mW under
+the target: the narrowest margin of this work.
+
 Before and after
 ----------------
 
@@ -509,87 +532,87 @@ from the finishing stage's report at SS.
      - 44.65
      - 41.37 (at most 42.35)
      - 48.60
-     - not ended (at most 45.89)
+     - 45.65 (at most 45.89)
    * - standard cells, sign-off check
      - 23.03 mW
      - 19.75 mW (-14.2%)
      - 27.08 mW
-     - not ended
+     - 24.14 mW (-10.9%)
    * - clock-tree buffers
      - 7.721 mW
      - 4.747 mW
      - 7.153 mW
-     - not ended
+     - 4.386 mW
    * - of which register and clock-gate clock pins
      - 1.294 mW
      - 1.294 mW
      - 1.231 mW
-     - not ended
+     - 1.231 mW
    * - clock gates
      - 0.009 mW
      - 0.009 mW
      - 0.006 mW
-     - not ended
+     - 0.006 mW
    * - registers
      - 7.257 mW
      - 7.262 mW
      - 7.729 mW
-     - not ended
+     - 7.741 mW
    * - hold buffers
      - 0.365 mW
      - 0.275 mW
      - 0.406 mW
-     - not ended
+     - 0.340 mW
    * - combinational logic
      - 7.621 mW
      - 7.417 mW
      - 11.750 mW
-     - not ended
+     - 11.627 mW
    * - leakage, LVT and SLVT
      - 0.068, 0.033 mW
      - 0.064, 0.032 mW
      - 0.079, 0.039 mW
-     - not ended
+     - 0.073, 0.039 mW
    * - clock buffers by size
      - 863 BUFx12
      - 584 BUFx4, 186 BUFx6f, 8 BUFx8, 13 BUFx10, 80 BUFx12
      - 1,005 BUFx12
-     - not ended
+     - 706 BUFx4, 230 BUFx6f, 7 BUFx8, 4 BUFx10, 70 BUFx12
    * - hold buffers and their area
      - 3,945 BUFx2, 287.6 um2
      - 4,009 HB4xp67, 409.2 um2
      - 4,285 BUFx2, 312.4 um2
-     - not ended
+     - 4,570 HB4xp67 and 1 BUFx4, 466.5 um2
    * - worst tree pin, routed, SS and FF
      - 47.3, 38.9 ps
      - 65.7, 58.7 ps (6 pins over 57 ps at SS)
      - 58.8, 49.5 ps
-     - not ended
+     - 49.8, 35.3 ps
    * - setup at SS (sign-off)
      - +16.2 ps
      - +13.4 ps
      - +14.0 ps
-     - not ended
+     - +16.2 ps
    * - hold at FF (sign-off)
      - +11.7 ps
      - +4.65 ps
      - +2.5 ps
-     - not ended
+     - +11.8 ps
    * - port registers from the mean, SS
      - -5.0 to +19.4 ps
      - -4.5 to +25.2 ps
      - -4.3 to +29.4 ps
-     - not ended
+     - -25.5 to +18.1 ps
    * - mean core_clk insertion, SS
      - 310.0 ps
      - 305.1 ps
      - 319.3 ps
-     - not ended
+     - 335.2 ps
    * - drop at 1.25 times peak: VDD, VSS, worst SRAM pin
      - 1.22%, 1.20%, 0.60%
      - 0.94%, 1.01%, 0.57%
      - 1.12%, 1.21%, 0.47%
-     - not ended
+     - 1.11%, 1.10%, 0.46%
 
 The hold buffers' area grew by 42% in ``nerite_rts`` for 25% less of
 their power: the margin of 24 ps at global route (release 1.1: 20, and
@@ -607,10 +630,10 @@ Not run or not met
 - ``make window-power`` was not run on the candidates, so whether each
   level's sign-off window is still its highest after the changes is not
   known.
-- The hand-off sets of the candidates were built and read back
-  (``nerite_rts``: timing models 0.42 to 0.50 ps pessimistic, hand-off
-  constraints within 2 ps of sign-off); their manifests, drop maps and
-  layout pictures were not written into runs/, which still show release
-  1.1.
+- The hand-off set of ``nerite_rts``'s candidate was built and read back
+  (timing models 0.42 to 0.50 ps pessimistic, hand-off constraints within
+  2 ps of sign-off); ``nerite_rts4``'s was being built when this was
+  written. No candidate's manifest, drop maps or layout picture was
+  written into runs/, which still show release 1.1.
 - Hold repair with both corners loaded repairs each endpoint where it is
   worst (FF); a repair at FF alone was not tried.

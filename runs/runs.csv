@@ -65,3 +65,5 @@ baseline_1_1_4ch,9883807,final (flow extraction) and power check,0.0139,0,0.0023
 t5_3ch,6215fea,clock-tree stage and global route (trial),-0.0005,,0.0139,,,,leaf BUFx4 tree: worst tree pin 43.9 ps estimated at SS; 2352 HB4xp67 hold cells; standard cells 20.056 mW at the clock-tree stage against 22.871 for release 1.1; global route setup +8.6 ps hold +6.5 ps; runs/power_recovery.rst
 t6_3ch,6215fea,global route (trial),0.0020,,0.0065,,,,t5_3ch with repair_timing -recover_power 100 -slack_margin 15 added after the setup repair by a trial hook not committed: 2072 cells resized; 0.053 mW saved; setup at SS +2.0 ps against +8.6; not taken
 t10_4ch,b184d9c,clock-tree stage (trial),-0.0124,,0.0169,,,,leaf BUFx4 and upper levels sized per level: worst tree pin 44.9 ps estimated at SS; 3262 HB4xp67 at 20 ps margin; standard cells 23.833 mW at the clock-tree stage against 26.645 for release 1.1
+rc2_3ch,5e15837,whole make signoff,0.013361,0,0.004651,0,0,6934.4,release 1.2 candidate of nerite_rts from a fresh clone: power_mw 41.37 (target 42.35); SIGNOFF FAIL on record only (power recorded 44.649); own clock check FAIL: 65.7 ps at SS at six leaf buffers of one render tree net routed 102.7 um; 6961 s on 8 threads beside the other build; runs/power_recovery.rst
+rc2_4ch,5e15837,flow then sign-off run with --record,0.01617,0,0.011844,0,0,8443.5,release 1.2 candidate of nerite_rts4 from a fresh clone: power_mw 45.652 (target 45.89); SIGNOFF PASS 29 passed (record not applicable when recording); own checks pass; worst tree pin 49.8 ps at SS; recorded figures not committed; runs/power_recovery.rst

@@ -39,8 +39,11 @@ clone of that commit gave:
   check **fails**: one net of the render's tree, routed 102.7 um where
   its estimate saw far less, reads 65.7 ps at SS at six leaf buffers,
   over the 57 ps asked and the 60 ps limit.
-- `nerite_rts4` (run `rc2_4ch`): its build had not ended when this was
-  written.
+- `nerite_rts4` (run `rc2_4ch`, sign-off run with `--record`):
+  `SIGNOFF PASS nerite_rts4: 29 passed`, `power_mw` 45.65 mW against the
+  target of 45.89 (release 1.1: 48.60), setup +16.2 ps at SS, hold
+  +11.8 ps at FF, every own check passed, worst clock-tree pin 49.8 ps at
+  SS (release 1.1: 58.8 ps).
 
 The clock-tree fix (judging the tree on global-route parasitics before
 detailed routing), the recorded figures and the release runs are open.
@@ -151,7 +154,13 @@ drop at their pins) are estimates.
 
 Nothing is open at sign-off for either level: the pending list,
 tb/pending, is empty.
-These weak spots and limits stay (doc/release_notes.rst, Known
+Release 1.2 is open: its candidate of `nerite_rts` fails the own clock
+check at one routed net (65.7 ps at SS), its figures are not recorded,
+its release runs and its window-power measurement have not run, and
+`nerite_rts4` meets the power target by 0.24 mW only
+(runs/power_recovery.rst, Not run or not met).
+
+These weak spots and limits of release 1.1 stay (doc/release_notes.rst, Known
 limitations):
 
 - `nerite_rts4`'s worst clock-tree pin, the render's clock gate, has
