@@ -630,10 +630,10 @@ Not run or not met
 - ``make window-power`` was not run on the candidates, so whether each
   level's sign-off window is still its highest after the changes is not
   known.
-- The hand-off set of ``nerite_rts``'s candidate was built and read back
-  (timing models 0.42 to 0.50 ps pessimistic, hand-off constraints within
-  2 ps of sign-off); ``nerite_rts4``'s was being built when this was
-  written. No candidate's manifest, drop maps or layout picture was
-  written into runs/, which still show release 1.1.
+- The hand-off sets of both candidates were built and read back (timing
+  models 0.42 to 0.50 ps pessimistic at each level, hand-off constraints
+  within 2 ps of sign-off, drop reports passed). No candidate's manifest,
+  drop maps or layout picture was written into runs/, which still show
+  release 1.1.
 - Hold repair with both corners loaded repairs each endpoint where it is
   worst (FF); a repair at FF alone was not tried.
