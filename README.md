@@ -45,8 +45,9 @@ clone of that commit gave:
   +11.8 ps at FF, every own check passed, worst clock-tree pin 49.8 ps at
   SS (release 1.1: 58.8 ps).
 
-The clock-tree fix (judging the tree on global-route parasitics before
-detailed routing), the recorded figures and the release runs are open.
+A fix for that net on the routed layout (neither the placement nor the
+global-route estimate saw its length, and a stronger driver alone reached
+58.5 ps), the recorded figures and the release runs are open.
 Until then release 1.1 below is the signed-off state. `make ci` on a
 clean clone of commit 5e15837, through `.ci/run` with its package
 installs and an empty home folder, passed in 20.1 minutes.
