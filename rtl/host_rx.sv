@@ -131,7 +131,10 @@ module host_rx (
       end
 
       STATE_SCENE_WAIT: begin
-        if (table_available) begin
+        if ((scene_count == '0) && !core_ready) begin
+          // A core reset discards a 0-target scene, which its header committed
+          state_next = STATE_HEADER;
+        end else if (table_available) begin
           if (scene_count == '0) begin
             state_next = STATE_COMMIT;
             scene_commit_next = 1'b1;

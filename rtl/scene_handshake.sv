@@ -33,6 +33,7 @@ module scene_handshake (
   // Host side state
   logic [1:0]  request;
   logic [1:0]  request_rise;
+  logic [1:0]  held_load;
   logic [1:0]  acknowledge_seen;
   logic [1:0]  owned_seen;
   logic [6:0]  held_count   [2];
@@ -134,12 +135,19 @@ module scene_handshake (
     end
   end
 
+  // Load a table's held fields whenever a commit starts for it
+  // The enable comes from registers alone: an asynchronously asserted host
+  // reset reaches the request register and no held field, so a commit at
+  // the reset edge lands whole or not at all. The core reads the fields
+  // only after a request rises, and a commit starts only for a free table.
+  assign held_load[0] = commit_start && !commit_table;
+  assign held_load[1] = commit_start && commit_table;
+
   // Hold the committed fields for the core
-  // These registers have no reset on purpose. They load only when a request
-  // rises, so a host reset during a commit cannot change what the core takes.
+  // These registers have no reset: the core never reads them before a load.
   always_ff @(posedge host_clk) begin
     for (int t = 0; t < 2; t++) begin
-      if (request_rise[t]) begin
+      if (held_load[t]) begin
         held_count[t] <= commit_count;
         held_chirps[t] <= commit_chirps;
         held_scaling[t] <= commit_scaling;
@@ -264,7 +272,7 @@ module scene_handshake (
         else $error("host wrote table 0 while the core owns it");
       assert (!(table_write[1] && owned[1]))
         else $error("host wrote table 1 while the core owns it");
-      assert ((request & request_rise) == '0)
+      assert ((request & held_load) == '0)
         else $error("held fields reloaded during a request");
     end
   end
