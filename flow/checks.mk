@@ -5,7 +5,7 @@ CHECKS_OPENROAD ?= timeout 3600 openroad -no_init -no_splash -exit
 export CHECKS_DIR
 CLOCK_RUNS ?= func/slow func/fast shift/slow shift/fast
 
-.PHONY: check-scan check-reset check-gates check-power figures own-checks
+.PHONY: check-scan check-reset check-reset-reach test-reset-reach check-gates check-power figures own-checks
 
 # Shift through every scan chain
 check-scan:
@@ -14,6 +14,34 @@ check-scan:
 # Look for unknown control outputs after each reset
 check-reset:
 	scripts/reset_xcheck.sh
+
+# No register without a reset may see an asynchronous reset
+# scripts/reset_reach.ys.tcl maps the level's RTL to gates and
+# scripts/reset_reach.py evaluates each reset in three-valued logic.
+RESET_REACH_DIR ?= $(CHECKS_DIR)/reset_reach
+RESET_REACH_YOSYS = TMPDIR=/tmp YOSYS_MAX_THREADS=1 yosys -q -c scripts/reset_reach.ys.tcl
+check-reset-reach:
+	@mkdir -p $(RESET_REACH_DIR)
+	TOP=$(LEVEL_TOP) OUT=$(RESET_REACH_DIR)/netlist.json $(RESET_REACH_YOSYS) -l $(RESET_REACH_DIR)/yosys.log > /dev/null
+	python3 scripts/reset_reach.py $(RESET_REACH_DIR)/netlist.json $(LEVEL_TOP)
+
+# The same check on its cases: each case named in the list must give the
+# verdict beside it
+RESET_REACH_CASES = held_enable:1 gate_read_across:1 cleared:0
+test-reset-reach:
+	@mkdir -p $(RESET_REACH_DIR)/cases
+	@status=0; \
+	for entry in $(RESET_REACH_CASES); do \
+	  name=$${entry%:*}; want=$${entry#*:}; \
+	  TOP=reset_reach_case OUT=$(RESET_REACH_DIR)/cases/$$name.json \
+	    RTL_FILES="rtl/reset_sync.sv rtl/clock_gate.sv tests/cases/reset_reach/$$name.sv" \
+	    $(RESET_REACH_YOSYS) -l $(RESET_REACH_DIR)/cases/$$name.log > /dev/null || { echo "test-reset-reach: $$name: yosys failed"; status=1; continue; }; \
+	  python3 scripts/reset_reach.py $(RESET_REACH_DIR)/cases/$$name.json reset_reach_case > $(RESET_REACH_DIR)/cases/$$name.txt; got=$$?; \
+	  tail -1 $(RESET_REACH_DIR)/cases/$$name.txt; \
+	  if [[ $$got == $$want ]]; then echo "test-reset-reach: $$name: exit $$got as expected"; \
+	  else echo "test-reset-reach: $$name: FAIL: exit $$got, expected $$want"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Hold every clock gate to its idle times on the RTL
 check-gates:
@@ -40,7 +68,7 @@ figures:
 # Run them all, each one even after a failure
 own-checks:
 	@status=0; \
-	for target in check-scan check-reset check-gates check-power figures; do \
+	for target in check-scan check-reset check-reset-reach check-gates check-power figures; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
