@@ -105,9 +105,9 @@ test or run. Every bench run also passes at four channels on the derivative
        free for two cycles.
      - serious
      - The commit fields sit in registers that no reset clears and that load
-       when the request rises. The ownership synchronizers reset to "core
-       owns", and ``host_tready`` stays low for 4 host cycles after the
-       release (Resets).
+       whenever a commit starts. The ownership synchronizers reset to "core
+       owns", and ``host_tready`` stays low through the 7th host edge after
+       the release (Resets).
      - **Covered in part.** ``test=host_reset`` and ``test=host_commit``
        assert ``host_rst_n`` for its minimum of 4 host cycles, from 0 to 9
        host cycles after a scene's last word at one core phase, and 1 to 3

@@ -317,10 +317,16 @@ least its minimum length (Nerite-RTS interface, Resets): ``core_rst_n``
 4 ``core_clk`` cycles and 4 ``host_clk`` cycles (10.3 ns at the nominal
 clocks), ``host_rst_n`` 4 ``host_clk`` cycles (10.24 ns). After
 ``core_rst_n`` rises the core clears its spectrum banks for 256 cycles and
-ignores triggers. Inside the block,
-the path from each reset pin is bounded by one period of its own clock and
-has no hold check. In ``test_mode`` the synchronizers are bypassed and the
-reset pins drive the resets directly.
+ignores triggers up to the edge given in Nerite-RTS interface, Resets.
+Inside the block, the path from each reset pin is bounded by one period of
+its own clock and has no hold check. In ``test_mode`` the synchronizers are
+bypassed and the reset pins drive the resets directly.
+
+The core adopts scenes and releases scene tables only at render starts,
+which follow accepted triggers. With ``chirp_trigger`` stopped, a scene sent
+while both tables are taken therefore holds the host stream, configuration
+packets included, until triggers resume or a reset (Nerite-RTS interface,
+Host flow control).
 
 Modes and scan
 --------------

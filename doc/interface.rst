@@ -299,30 +299,33 @@ register. A packet is malformed when any of these holds:
 - ``host_tlast`` comes on a word before the last one that the count gives,
 - the word that the count gives as the last has ``host_tlast`` low,
 - a body word has bit 63 set,
-- a configuration word breaks the register rules above.
+- a configuration word breaks the register rules above,
+- the word taken where a header is expected has bit 63 at 0.
 
-When the receiver expects a header and takes a word with bit 63 at 0, it
-discards that word and every word after it up to and including the next word
-with ``host_tlast``. After a packet whose last counted word lacked
-``host_tlast``, it likewise discards words up to and including the next
-``host_tlast``. This also covers the rest of a packet that was cut by
-``host_rst_n``: the next header is found by its bit 63, and the tail of the
-old packet is never taken as a new one.
+For every kind, the receiver discards words up to and including the first
+word with ``host_tlast`` at or after the word that makes the packet
+malformed, which may be that word itself. This also covers the rest of a
+packet that was cut by ``host_rst_n``: the next header is found by its bit
+63, and the tail of the old packet is never taken as a new one.
 
 Host flow control
 ~~~~~~~~~~~~~~~~~
 
 The block holds ``host_tready`` low:
 
-- while ``host_rst_n`` is asserted (at once, without waiting for an edge), and
-  for 4 ``host_clk`` cycles after it is released,
+- while ``host_rst_n`` is asserted (at once, without waiting for an edge),
+  and through the 7th ``host_clk`` edge after its release, counting the
+  first edge after the release as the first, so that the first word can be
+  taken at the 8th (one edge later where the release falls too close to an
+  edge for the synchronizer),
 - while the core is in reset or is clearing its banks after a reset, as seen
   through a synchronizer on the host side,
 - after it takes a scene header, until a scene table is free,
 - after it takes the last word of a scene packet, until that scene has been
   handed to the core.
 
-Configuration packets are never held for lack of a table.
+A configuration packet never waits for a table itself, but one sent behind a
+waiting scene waits with it.
 
 Scene tables and adoption
 -------------------------
@@ -330,17 +333,22 @@ Scene tables and adoption
 There are two scene tables. At any time the core owns at most two scenes:
 the active one, which it renders, and a pending one, which waits for the
 next frame boundary. The host side writes only a table that the core has
-released. When both tables are taken, the next scene packet waits after its
-header, with ``host_tready`` low, until the core adopts the pending scene and
-releases the table of the scene it leaves.
+released. With no active scene, a newer commit replaces the pending scene,
+and the replaced scene's table is released. When both tables are taken, the
+next scene packet waits after its header, with ``host_tready`` low, until the
+core adopts the pending scene and releases the table of the scene it leaves.
 
 The render adopts a scene only at its own frame boundary, that is, before
-rendering chirp 0 of a frame. At each frame boundary it adopts the most
-recently committed scene, if one is pending, with the configuration copied at
-that scene's commit. Without a new scene it renders the active scene again,
-frame after frame. A scene whose last word was taken at least 40 ns before a
-render start at a frame boundary is adopted at that start. One taken later is
-adopted there or at the next frame boundary.
+rendering chirp 0 of a frame. Without an active scene, every render start is
+a frame boundary. At each frame boundary it adopts the most recently
+committed scene, if one is pending, with the configuration copied at that
+scene's commit. Without a new scene it renders the active scene again, frame
+after frame. A scene whose last word was taken at least 40 ns before a render
+start at a frame boundary is adopted at that start, unless it is a 0-target
+scene that still waits for a table then. One taken later is adopted there or
+at the next frame boundary. A 0-target scene that arrives while both tables
+are taken waits for a table like any other scene, and is adopted at the frame
+boundary after the one that releases a table.
 
 After a core reset the core owns no scene. Until a scene is adopted, every
 chirp is empty.
@@ -351,8 +359,11 @@ Chirp timing
 Let the edge at which the block first samples ``chirp_trigger`` high, after
 sampling it low, be edge T. The trigger is accepted if the core is out of
 reset, has finished clearing, and no trigger was accepted in the 5,426 edges
-before T. Any other rising edge is ignored and not remembered. Each accepted
-trigger starts one chirp period at the port and in the core.
+before T. A core reset clears this spacing. Any other rising edge is ignored
+and not remembered. In reset the block samples ``chirp_trigger`` as low, so a
+trigger held high until after the clearing is ignored until it falls and
+rises again. Each accepted trigger starts one chirp period at the port and in
+the core.
 
 Within the period that trigger T starts, the block streams one chirp of 512
 samples. Word n (0 to 511) of the chirp is offered so that, with
@@ -422,9 +433,8 @@ Channels at or above ``CHANNELS`` are driven to 0.
      - word 511 of every chirp
 
 An empty chirp carries 512 zero words, with ``dac_tuser[0]`` and
-``dac_tlast`` as above and ``dac_tuser[1]`` low. Between transfers the values
-of ``dac_tdata``, ``dac_tlast`` and ``dac_tuser`` are not defined, but never
-unknown after reset.
+``dac_tlast`` as above and ``dac_tuser[1]`` low. Between transfers these
+outputs hold as given in Ports, and they are never unknown after reset.
 
 Signal processing
 -----------------
@@ -497,17 +507,25 @@ two-stage synchronizer in their own domain.
      - 4 ``core_clk`` cycles and 4 ``host_clk`` cycles (at least 10.3 ns
        at the nominal clocks)
      - ``dac_tvalid`` falls at once. The chirp on the port is dropped. All
-       committed scenes, active and pending, are discarded, and both tables
-       return to the host side. After release the core clears its spectrum
-       banks for 256 cycles, during which triggers are ignored and
-       ``host_tready`` stays low. The host must send its scene again.
+       committed scenes are discarded (the active one, the pending one and a
+       0-target scene that waits for a table), and both tables return to the
+       host side. After release the core clears its spectrum banks for 256
+       cycles, during which triggers are ignored and ``host_tready`` stays
+       low. Counting the first ``core_clk`` edge after the release as the
+       first, a trigger first sampled high at the 259th edge or later can be
+       accepted, and one sampled high earlier is ignored (one edge later
+       where the release falls too close to an edge for the synchronizer).
+       The host must send its scene again.
    * - ``host_rst_n``
      - 4 ``host_clk`` cycles
      - ``host_tready`` falls at once. A partial packet is dropped, and the
        configuration registers return to their reset values. The core keeps
        rendering its active scene. A commit that the core had already seen
        lands whole, and one that it had not seen is lost. ``host_tready``
-       stays low for 4 ``host_clk`` cycles after the release.
+       stays low through the 7th ``host_clk`` edge after the release,
+       counting the first edge after the release as the first, so the first
+       word can be taken at the 8th (one edge later where the release falls
+       too close to an edge for the synchronizer).
 
 Asserting both resets together has both effects. A transfer in the first
 cycle after a reset ends is handled normally, apart from the ready rules

@@ -309,12 +309,15 @@ port, because in ``test_mode`` the synchronizer is bypassed and adds no
 edges after the release.
 
 The host side's ownership synchronizers reset to "core owns", and
-``host_tready`` stays low for 4 host cycles after ``host_rst_n`` is
-released, so the host side reads the core's ownership levels again before it
-writes a table. A commit is a four-phase request and acknowledge per table.
-The commit fields sit in registers that no reset clears and that load only
-when the request rises, so a commit that the core has seen survives a host
-reset whole.
+``host_tready`` stays low through the 7th host edge after ``host_rst_n`` is
+released (Nerite-RTS interface, Resets), so the host side reads the core's
+ownership levels again before it writes a table. A commit is a four-phase
+request and acknowledge per table. The commit fields sit in registers that
+no reset clears and that load whenever a commit starts for their table,
+with an enable from registers alone. A host reset asserted at the edge where
+a commit starts can stop the request but not the load of the fields, so the
+scene lands whole or not at all, and a commit that the core has seen
+survives the reset whole.
 
 Modes
 ~~~~~

@@ -217,8 +217,10 @@ The full build, sign-off and hand-off run outside continuous integration:
     make signoff THREADS=8 LEVEL=nerite_rts4
 
 The first builds `nerite_rts` in build/flow, the second the four-channel
-derivative `nerite_rts4` in build/nerite_rts4/flow, both as released in
-1.1. Run them one after the
+derivative `nerite_rts4` in build/nerite_rts4/flow, both with the flow of
+the release 1.2 candidate, which is not signed off (Status). The same two
+commands on a clean clone of commit dcb9367 rebuild the signed-off views
+of release 1.1. Run them one after the
 other, because detailed routing of one level takes most of the machine's
 memory. Each builds every stage, runs every check of `signoff run` with the
 level's configuration (signoff/nerite_rts.toml or signoff/nerite_rts4.toml)
