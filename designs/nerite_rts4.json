@@ -72,7 +72,8 @@
       "+test=backpressure",
       "+test=triggers",
       "+test=precision",
-      "+test=bank_clear"
+      "+test=bank_clear",
+      "+test=zero_scene_reset"
     ],
     "timescale": "1ns/1ps",
     "defines": {

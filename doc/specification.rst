@@ -850,6 +850,14 @@ nothing differed.
        shift 0, so that one unit left in any bin of either bank would change
        the DAC words. The first chirps rendered into bank A and bank B after
        each reset must match the model.
+   * - ``zero_scene_reset``
+     - ``core_rst_n`` at its minimum length 200 cycles after a scene of 0
+       targets was taken while both tables were taken, so that it waits
+       after its header, and again as a scene of 0 targets is taken with a
+       table free, 4.5 ns after the reset begins and before the host side
+       sees it. Both scenes must be discarded with every other committed
+       scene. Each chirp after a reset is empty until a scene sent after it
+       is adopted, and no scene follows the second reset.
 
 The lane loop assertion in ``fft_control`` and the render loop assertion in
 ``render_engine`` are active in every run. Each must be seen to fail once on

@@ -629,8 +629,45 @@ def bank_clear_case():
     return stimulus
 
 
+def reset_after_word(edge):
+    """First core reset from `edge` on, and the last host edge that still takes a word, where that is the second host edge after core edge `edge` and at least 4.4 ns after the reset begins."""
+    while True:
+        word = host_at(edge) + 1
+        if word == model.reset_unseen_until(edge) and model.host_ns(word) - model.core_ns(edge - 1) >= 4.4:
+            return edge, word
+        edge += 1
+
+
+def zero_scene_reset_case():
+    stimulus = model.Stimulus("zero_scene_reset")
+    generator = random.Random(1313)
+    at = stimulus.send(config(4), 12)
+    stimulus.send(scene_packet(random_scene(generator, 3)), at)
+    edges = triggers_from(stimulus, FIRST_TRIGGER, 4)
+
+    # Commit a second scene, which waits for the next frame, so that the core owns both tables
+    at = stimulus.send(scene_packet(random_scene(generator, 3)), mid_period(edges, 3, 0.3))
+
+    # Send a scene of 0 targets, which waits after its header for a table, and reset the core 200 cycles later
+    taken = at + 100
+    stimulus.send(scene_packet([]), taken)
+    reset = core_at(taken) + 200
+    stimulus.core_reset(reset, 11)
+    edges = triggers_from(stimulus, edges[3] + PERIOD, 6)
+
+    # Send the next scene three chirp periods after the reset
+    stimulus.send(scene_packet(random_scene(generator, 3)), mid_period(edges, 2))
+
+    # Reset the core just before a scene of 0 targets is taken with a table free, then send no further scene
+    reset, taken = reset_after_word(edges[5] + 1000)
+    stimulus.send(scene_packet([]), taken)
+    stimulus.core_reset(reset, 11)
+    triggers_from(stimulus, edges[5] + PERIOD, 4)
+    return stimulus
+
+
 CASES = [workload, config_case, bins_case, packets_case, host_reset_case, host_commit_case, adoption_case,
-         core_reset_case, backpressure_case, triggers_case, precision_case, bank_clear_case]
+         core_reset_case, backpressure_case, triggers_case, precision_case, bank_clear_case, zero_scene_reset_case]
 
 
 def case_folder(channels):

@@ -317,6 +317,15 @@ def core_edge_after(ns):
     return max(0, math.ceil(ns / CORE_NS - 0.5))
 
 
+def reset_unseen_until(edge):
+    """Last host edge that takes a word as if a core reset from core edge `edge` had not begun.
+
+    The reset may begin just after core edge edge - 1, and the host side sees
+    it through a synchronizer, two host edges later at the earliest.
+    """
+    return math.floor(core_ns(edge - 1) / HOST_NS - 0.5) + 2
+
+
 class ModelError(Exception):
     pass
 
@@ -532,23 +541,32 @@ class Timeline:
         self.renders[data] = (scene, self.chirp, scaling, shift)
         self.chirp = (self.chirp + 1) % chirps
 
-    def next_release(self, after_ns):
-        """Time at which a stalled scene header gets a table, from a copy of the core state."""
+    def stall_end(self):
+        """The core event that ends a stall for a table, ("release", ns) or ("reset", ns), from a copy of the core state."""
         saved = (self.active, self.pending, self.pending_from, self.chirp, self.next_event, dict(self.renders), list(self.boundaries), list(self.releases))
         count = len(self.releases)
+        end = None
         while self.next_event < len(self.core_events):
             event = self.core_events[self.next_event]
             if event[1] == "reset":
-                raise ModelError(f"{self.name}: a core reset frees the tables of a stalled scene")
+                end = ("reset", event[0])
+                break
             self.apply(event)
             self.next_event += 1
             if len(self.releases) > count:
+                end = ("release", self.releases[-1])
                 break
-        if len(self.releases) == count:
-            raise ModelError(f"{self.name}: stalled scene never gets a table")
-        release = self.releases[-1]
         self.active, self.pending, self.pending_from, self.chirp, self.next_event, self.renders, self.boundaries, self.releases = saved
-        return release
+        if end is None:
+            raise ModelError(f"{self.name}: stalled scene never gets a table")
+        return end
+
+    def next_release(self, after_ns):
+        """Time at which a stalled scene header gets a table."""
+        kind, ns = self.stall_end()
+        if kind == "reset":
+            raise ModelError(f"{self.name}: a core reset frees the tables of a stalled scene")
+        return ns
 
     def check_commit_margin(self, low_ns, high_ns, stalled_on):
         """Return the render start that the commit races, if any."""
@@ -579,7 +597,7 @@ class Timeline:
             start = host_edge_after(core_ns(edge))
             end_low = host_edge_after(core_ns(edge + length + CLEAR_CYCLES)) + 1
             end_high = host_edge_after(core_ns(edge + length + CLEAR_CYCLES + LATENCY["clearing"])) + 6
-            blocks.append((start + 1, start + 4, end_low, end_high))
+            blocks.append((start + 1, start + 4, end_low, end_high, reset_unseen_until(edge), core_ns(edge)))
         first_reset = sorted(stimulus.host_resets)[0]
         hold = (first_reset[0] + first_reset[1] + 4, first_reset[0] + first_reset[1] + 8)
         previous = (-1, -1)
@@ -601,8 +619,13 @@ class Timeline:
                 high = max(high, reset_edge + length + 4 + LATENCY["host_reset"])
 
             # Wait out core resets and clearing as the host side sees them
-            for start_low, start_high, end_low, end_high in blocks:
+            # A last word that the host side takes before it sees a reset completes a scene that the reset discards.
+            discarded_by = None
+            for start_low, start_high, end_low, end_high, unseen_until, reset_ns in blocks:
                 if high < start_low or low > end_high:
+                    continue
+                if last and high <= unseen_until:
+                    discarded_by = (reset_ns, start_high)
                     continue
                 if low < start_high and last:
                     raise ModelError(f"{self.name}: last word {index} meets the start of a core reset")
@@ -619,6 +642,25 @@ class Timeline:
                 release_edge = host_edge_after(release)
                 stalled_on = release
                 hold = (max(low + 1, release_edge + 1), max(high + 1, release_edge + LATENCY["release"]))
+            elif result and result[0] == "scene" and discarded_by is not None:
+                reset_ns, start_high = discarded_by
+                self.check_discard(low, reset_ns)
+                hold = (start_high, start_high)
+                stalled_on = None
+            elif result and result[0] == "scene" and not result[1] and self.core_owned() == 2:
+                # Hold a scene of 0 targets, which its header commits, until a table is released or a core reset discards it
+                kind, ns = self.stall_end()
+                if kind == "reset":
+                    start_high = next(block[1] for block in blocks if block[5] == ns)
+                    hold = (start_high, start_high)
+                else:
+                    release_edge = host_edge_after(ns)
+                    low = max(low + 1, release_edge + 1)
+                    high = max(high + 1, release_edge + LATENCY["release"])
+                    self.advance(math.nextafter(ns, math.inf))
+                    self.commit(result, low, high, ns)
+                    hold = (low + 1, high + COMMIT_HOLD)
+                stalled_on = None
             elif result and result[0] == "scene":
                 self.commit(result, low, high, stalled_on)
                 hold = (low + 1, high + COMMIT_HOLD)
@@ -639,6 +681,12 @@ class Timeline:
     def host_reset(self, receiver):
         receiver.reset()
         self.parse_log.append(("reset",))
+
+    def check_discard(self, low, reset_ns):
+        """Check that a scene completed as a core reset begins meets no render start before the reset discards it."""
+        self.advance(host_ns(low) - ADOPTION_RACE_AFTER_NS)
+        if self.next_event >= len(self.core_events) or self.core_events[self.next_event][:2] != (reset_ns, "reset"):
+            raise ModelError(f"{self.name}: a scene completed as a core reset begins meets another core event first")
 
     def commit(self, result, low, high, stalled_on):
         _, scene, config = result
