@@ -3,7 +3,8 @@ Own checks
 
 The project's own checks cover what ``signoff`` does not measure. You run
 them with ``make own-checks``, or one at a time with ``make check-scan``,
-``make check-reset`` and ``make figures`` (flow/checks.mk). Each script prints
+``make check-reset``, ``make check-reset-reach`` and ``make figures``
+(flow/checks.mk). Each script prints
 its progress, keeps its logs in build/checks/, and exits non-zero on a miss
 or when it cannot run.
 
@@ -24,6 +25,16 @@ or when it cannot run.
      - Icarus run of the synthesized netlist (and the final one once it
        exists) from all-unknown state, with the resets in three orders. No
        control output may be unknown after a reset of every domain behind it.
+   * - ``check-reset-reach``
+     - scripts/reset_reach.ys.tcl, scripts/reset_reach.py
+     - The level's RTL flattened and mapped to single-bit gates by Yosys,
+       without optimization. Each reset port and its synchronizer asserted,
+       ``test_mode`` and ``scan_en`` low, every other input and register
+       unknown, the gates evaluated in three-valued logic. A register with
+       no constant next value in reset fails where the reset reaches its
+       own data or enable logic; one behind a clock gate that the reset
+       opens fails where it runs or is read on another clock; an SRAM write
+       input fails where the reset reaches it (section Reset reach).
    * - ``figures``
      - scripts/report_figures.tcl, scripts/report_clocks.tcl
      - Utilization, SLVT share (25% at most), static drop per rail and at the
@@ -102,6 +113,15 @@ Seen to fail
    * - clocks
      - ``MODE=capture``
      - no such SDC
+   * - reset reach
+     - the RTL of commit c175fcb, whose held commit fields load on an enable
+       that holds ``!host_rst``
+     - 58 registers fail (the 29 held fields of each scene table),
+       ``host_rst_n reaches ... (its own data or enable logic)``, exit 1
+   * - reset reach
+     - tests/cases/reset_reach/held_enable.sv and gate_read_across.sv
+       (``make test-reset-reach``, in continuous integration)
+     - 4 registers fail in each, exit 1; cleared.sv passes, exit 0
 
 Figures on the signed-off layout
 --------------------------------
@@ -482,3 +502,37 @@ by the next trigger, in ``shift`` mode, or with a render of other than six
 targets. The render's window is the bound for six targets, so a render
 gate that stays open a few edges too long with a longer scene would pass.
 The check runs on the RTL only, not on a netlist.
+
+Reset reach
+-----------
+
+Each reset port clears its synchronizer asynchronously, so the
+synchronizer's output can reach logic at any time against the clock. A
+register that the reset clears is in its reset value at the next edge
+whatever that timing. A register without a reset whose enable or data the
+reset reaches can load some bits and keep others at the edge where the
+reset arrives. ``make check-reset-reach`` looks for such registers on the
+level's RTL (table above). Three-valued logic can read a constant as
+unknown, never the reverse, so a pass holds for every register.
+
+Registers without a reset behind a clock gate whose enable holds the reset
+pass where they run and are read on the reset's own clock. The gate's one
+latch decides for all of them, so they load or hold together. The reset
+then clears their whole domain and leaves them as arbitrary as at power-up,
+which the bench covers with its random start. The check counts output
+ports as read on the reset's own clock, which is true of this block: the
+DAC stream is on ``core_clk``, and ``host_tready`` comes from ``host_clk``
+registers that have a reset.
+
+On the RTL of commit aa7bd3b both levels pass, each in about 15 s.
+``host_rst_n`` reaches 159 registers, all of which it clears.
+``core_rst_n`` reaches 4,676 registers in ``nerite_rts`` and 5,508 in
+``nerite_rts4``. Of these, 1,456 and 1,552 have no reset and lie behind the
+streamer, render and lane clock gates (643, 621 or 653, and 192 or 256),
+read on ``core_clk`` alone. No SRAM write input is reached.
+
+The check reads the RTL, not the synthesized or final netlist. Synthesis
+keeps each register's function, in which the reset has no part for a
+register without one, but it may restructure the gates; the check does not
+read the mapped cells, so such a structural path in the netlist would not
+be seen.
