@@ -71,8 +71,7 @@
       "+test=backpressure",
       "+test=triggers",
       "+test=precision",
-      "+test=bank_clear",
-      "+test=zero_scene_reset"
+      "+test=bank_clear"
     ],
     "timescale": "1ns/1ps"
   },

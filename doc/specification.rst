@@ -815,6 +815,14 @@ nothing differed.
        with ``host_rst_n``. The run checks that the scene is discarded,
        triggers are ignored while the core clears, the first two chirps are
        empty and a trigger in the first cycle after clearing is accepted.
+       Both resets are then applied as at power-up, and ``core_rst_n`` at
+       its minimum length comes 200 cycles after a scene of 0 targets was
+       taken while both tables were taken, so that it waits after its
+       header, and again as a scene of 0 targets is taken with a table
+       free, 4.5 ns after the reset begins and before the host side sees
+       it. Both scenes must be discarded with every other committed scene.
+       Each chirp after these resets is empty until a scene sent after the
+       reset is adopted, and no scene follows the second reset.
    * - ``backpressure``
      - ``dac_tready`` patterns, long stalls followed by catch-up at one word
        a cycle, and a new trigger while the old chirp is held back. The run
@@ -850,14 +858,6 @@ nothing differed.
        shift 0, so that one unit left in any bin of either bank would change
        the DAC words. The first chirps rendered into bank A and bank B after
        each reset must match the model.
-   * - ``zero_scene_reset``
-     - ``core_rst_n`` at its minimum length 200 cycles after a scene of 0
-       targets was taken while both tables were taken, so that it waits
-       after its header, and again as a scene of 0 targets is taken with a
-       table free, 4.5 ns after the reset begins and before the host side
-       sees it. Both scenes must be discarded with every other committed
-       scene. Each chirp after a reset is empty until a scene sent after it
-       is adopted, and no scene follows the second reset.
 
 The lane loop assertion in ``fft_control`` and the render loop assertion in
 ``render_engine`` are active in every run. Each must be seen to fail once on

@@ -1,6 +1,7 @@
 # Nerite-RTS bench case generator
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -20,7 +21,7 @@ SHIFT = 2
 
 
 def released_cases():
-    """The three-channel cases stay those of release 1.0.1; scenes added since go only into other channel counts."""
+    """The three-channel cases stay those of release 1.0.1, except for the end of core_reset; scenes added since go only into other channel counts."""
     return model.CHANNELS == 3
 
 
@@ -30,6 +31,15 @@ def host_at(core_edge):
 
 def core_at(host_edge):
     return model.core_edge_after(model.host_ns(host_edge))
+
+
+def phase_aligned(core_edge):
+    """First core edge from `core_edge` on that meets the host clock as core edge 0 does, and the host edge that matches host edge 0."""
+    core_ps = round(model.CORE_NS * 1000)
+    host_ps = round(model.HOST_NS * 1000)
+    cycle = host_ps // math.gcd(core_ps, host_ps)
+    start = -(-core_edge // cycle) * cycle
+    return start, start * core_ps // host_ps
 
 
 def random_scene(generator, count=64, bins=None):
@@ -414,6 +424,12 @@ def core_reset_case():
     at = stimulus.send(config(2, 0x155, 2), start + 40)
     stimulus.send(scene_packet(random_scene(generator, 64)), at)
     triggers_from(stimulus, edges[3] + PERIOD, 4)
+
+    # Reset both domains as at power-up, with the clocks in their phase of edge 0, then discard scenes of 0 targets
+    start, host_start = phase_aligned(stimulus.end)
+    stimulus.host_reset(host_start, stimulus.host_resets[0][1])
+    stimulus.core_reset(start, stimulus.core_resets[0][1])
+    zero_scene_resets(stimulus, start, host_start)
     return stimulus
 
 
@@ -638,12 +654,12 @@ def reset_after_word(edge):
         edge += 1
 
 
-def zero_scene_reset_case():
-    stimulus = model.Stimulus("zero_scene_reset")
+def zero_scene_resets(stimulus, start, host_start):
+    """Scenes of 0 targets that core resets discard, from both resets at core edge `start` and host edge `host_start`."""
     generator = random.Random(1313)
-    at = stimulus.send(config(4), 12)
+    at = stimulus.send(config(4), host_start + 12)
     stimulus.send(scene_packet(random_scene(generator, 3)), at)
-    edges = triggers_from(stimulus, FIRST_TRIGGER, 4)
+    edges = triggers_from(stimulus, start + FIRST_TRIGGER, 4)
 
     # Commit a second scene, which waits for the next frame, so that the core owns both tables
     at = stimulus.send(scene_packet(random_scene(generator, 3)), mid_period(edges, 3, 0.3))
@@ -663,11 +679,10 @@ def zero_scene_reset_case():
     stimulus.send(scene_packet([]), taken)
     stimulus.core_reset(reset, 11)
     triggers_from(stimulus, edges[5] + PERIOD, 4)
-    return stimulus
 
 
 CASES = [workload, config_case, bins_case, packets_case, host_reset_case, host_commit_case, adoption_case,
-         core_reset_case, backpressure_case, triggers_case, precision_case, bank_clear_case, zero_scene_reset_case]
+         core_reset_case, backpressure_case, triggers_case, precision_case, bank_clear_case]
 
 
 def case_folder(channels):
