@@ -404,3 +404,52 @@ plan. The last column names what covers each now.
        ``dac_tready`` at y 83.628 um, against 233.118 x 157.140 um and
        80.844 um in the release's. Each level's drop was solved at its own
        bump origin.
+
+Faults in the scene path after release 1.1
+------------------------------------------
+
+Two faults of the scene path, shared by both levels, were shown on the RTL
+of release 1.1 by working cases through the interface rules (Nerite-RTS
+interface, Resets and Where requests meet). Both are fixed in the RTL and
+the plan (Clocks, resets and modes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 35
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - F1
+     - **A 0-target scene that waits for a table survives a core reset.**
+       With X active and A pending, a 0-target scene Z is taken and waits
+       for a table; ``core_rst_n`` 200 cycles later. The receiver stayed in
+       its scene-wait state through the reset and the clearing, since the
+       core's ready level held ``table_available`` low, and committed Z
+       after the clearing: the third chirp after the reset carried
+       ``dac_tuser`` = 3 and Z's frames followed.
+     - serious
+     - The receiver drops a 0-target scene from its scene-wait state while
+       the core is not ready, so it is discarded with every other
+       committed scene.
+     - **Covered.** ``test=core_reset``, second part, at both levels: the
+       case above, then a 0-target header taken 4.5 ns after a second core
+       reset begins, with a table free. On the RTL before the fix the run
+       fails at chirp 35 at both levels.
+   * - F2
+     - **A host reset at the commit edge can land a scene in part.** The
+       held fields' load enable held ``!host_rst``, which rises
+       asynchronously with ``host_rst_n``. At the edge where a commit
+       starts the request could load while some held bits kept the previous
+       commit's values, and the core adopted the mixture.
+     - serious
+     - The held fields load whenever a commit starts for their table, on
+       registered terms alone, so the asynchronous reset reaches only the
+       request register.
+     - **Covered.** ``make check-reset-reach`` (own check, in continuous
+       integration for both levels) fails any register without a reset
+       whose data or enable an asynchronous reset reaches: on the RTL
+       before the fix, the 58 held fields; on the current RTL, none. A
+       zero-delay bench cannot show this fault.
