@@ -560,8 +560,8 @@ slew at every pin):
   macro make up the delay of a near feed, so that the feed is taken as
   near the macro as its arrival allows.
 
-In the flow of release 1.2, not yet signed off, the tree's buffers are
-sized to their loads, for power (run record Power recovery, release 1.2). Each leaf cluster of at most 8
+From release 1.2 the tree's buffers are sized to their loads, for power
+(run record Power recovery, release 1.2). Each leaf cluster of at most 8
 registers gets a BUFx4; each level of each tree above the leaves takes
 one size, BUFx6f to BUFx12, the smallest with which every load of the
 level reads at most 40 ps estimated at SS, so that every path through the
@@ -574,6 +574,18 @@ and once the tree's edits are made a session of its own reads every tree
 pin again from the written database, so that a slow pin is seen before
 routing. The 45 ps estimate leaves the 18% by which routing raised the
 slowest pin of release 1.1 under 57 ps at SS.
+
+Detailed routing can still take a tree net far round where neither
+estimate sees it: in ``nerite_rts`` a BUFx12 of the render's tree drives
+six leaf buffers about 30 um to its west, and its net routed 103 um, for
+63.9 ps at SS at those buffers. A clock step on the routed layout
+(flow/clock_eco.tcl, flow/clock_eco_apply.tcl) therefore extracts the
+layout after the ECO swaps, lists every clock net with a load pin over
+52 ps at SS, and gives those pins a buffer halfway between the driver and
+their middle, as the clock-tree stage gives far loads (a copy of the
+driver on its own input where driver and loads are tree buffers); only the
+new cells are legalized, and the touched nets are routed again
+incrementally. Without such a net the routed database goes on unchanged.
 
 The project's clock check measures the slew at every pin of every clock
 net at SS and FF in both modes on the extracted layout, and fails on any

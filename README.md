@@ -184,13 +184,13 @@ The test command, which continuous integration runs through `.ci/run`, is:
     make ci THREADS=4
 
 It first compares the locked files (`signoff lock`: the limits of both
-levels, the testbench tb/nerite_rts_tb.sv and tb/run_bench.sh, and the
-pending list tb/pending, against the locked copies where they are present
-beside the checkout). It then runs both levels side by side, each in its own folders (`make ci-level
+levels and the pending list tb/pending, against the locked copies where
+they are present beside the checkout). It then runs both levels side by side, each in its own folders (`make ci-level
 LEVEL=nerite_rts4` in the background, its log in build/ci). For each level
 it runs the sign-off tool's function checks (lock, design, bench, coverage
 and mutants), the project's clock-gate check on the RTL (`make
-check-gates`), the flow from synthesis through global placement with the
+check-gates`), the reset-reach check on the RTL (`make check-reset-reach`,
+and for `nerite_rts` its cases, `make test-reset-reach`), the flow from synthesis through global placement with the
 floorplan and scan check, and the sign-off tool's early check on the placed
 database, and checks that the level's netlist and global placement are
 still those of release 1.2 (`make release-check`, against the checksums
@@ -238,13 +238,14 @@ about 24 GB of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 | `make synth-repeat` | synthesis again in /tmp/nerite-synth-repeat/second-folder, compared byte for byte (part of `make ci`) |
 | `make release-check` | md5 of the level's 1_synth.v and of its placed cells against release 1.2 (part of `make ci` for both levels) |
 | `make floorplan pdn scan place` | checkpoints build/flow/1_floorplan.odb to 4_place.odb |
-| `make cts route eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb and 6_final.odb |
+| `make cts route eco clock-eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb, 7_clock.odb (the clock step on the routed layout) and 6_final.odb |
 | `make gds` | build/flow/6_final.gds |
 | `make views` | LEF abstract, a base Liberty model per corner (each in its own session, not handed off), a resolved SDC per mode |
 | `make handoff` | GDS, LEF, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make model-compare` and `make handoff-check` |
 | `make handoff-check` | each hand-off SDC read in OpenSTA with the netlist and SPEF at every corner, against the sign-off slack |
 | `make model-compare` | the late and early Liberty models of each corner written into build/handoff, and timed against flat timing per port, edge and corner (fails on any optimistic edge or on more than 10 ps of pessimism) |
-| `make own-checks` | scan shift through every chain, reset unknown-state simulation, clock gates against their idle times, the power target, project figures (clock slew judged at every pin of every clock net) |
+| `make own-checks` | scan shift through every chain, reset unknown-state simulation, reset reach, clock gates against their idle times, the power target, project figures (clock slew judged at every pin of every clock net) |
+| `make check-reset-reach` | no register without a reset sees an asynchronous reset, on the level's RTL mapped to gates (part of `make ci` and `make own-checks`); `make test-reset-reach` runs it on its cases in tests/cases/reset_reach |
 | `make check-power` | `power_mw` of the level's sign-off report against its release 1.2 target (LEVEL_POWER_TARGET_MW in flow/levels/LEVEL.mk); open, not failed, only where tb/pending lists `power_target_LEVEL` with its reason (part of `make own-checks`) |
 | `make check-gates` | every clock gate and scene-table read against the times in the specification, Clock gates, on the RTL (part of `make ci`) |
 | `make ir-report` | drop at 1.25 times peak power per rail and at the SRAM pins, with drop maps |
@@ -272,7 +273,8 @@ read_slang, OpenROAD with OpenSTA (`sta`), Verilator, Icarus Verilog,
 KLayout, Python 3 with NumPy, setarch (util-linux), and the ASAP7 platform
 of OpenROAD-flow-scripts under `$FLOW_HOME`. The project's own checks stand
 in only where the sign-off tool measures nothing: the scan shift, the reset
-unknown-state simulation, the clock gates against their idle times, the
+unknown-state simulation, the reach of the asynchronous resets into
+registers without a reset, the clock gates against their idle times, the
 drop at 1.25 times peak power per rail and at the SRAM pins, the SLVT
 share, and clock insertion, skew and slew per clock, mode and corner, the
 slew at every pin of the clock tree (runs/own_checks.rst).
