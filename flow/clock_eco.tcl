@@ -1,5 +1,15 @@
 # Nerite-RTS clock step on the routed layout: find the slow clock nets
 #
+# Not part of the build: make does not run this step, and flow/finish.tcl
+# reads 7_eco.odb. At commit d3e73d2 the build ran it (make clock-eco,
+# 7_clock.odb). On nerite_rts's release build it listed two nets and
+# placed two buffers, but the incremental detailed route stopped in its
+# third iteration, 45 minutes in, with DRT-1231 (no access point for the
+# scan input of u_host_side.u_scene_loader.shadow_chirps[6], on a net that
+# the step did not touch), and wrote no database. To run it by hand:
+# LEVEL=... BUILD_DIR=... openroad flow/clock_eco.tcl, then
+# flow/clock_eco_apply.tcl, then point flow/finish.tcl at 7_clock.odb.
+#
 # The clock-tree stage judges every tree pin on placement estimates, and
 # global routing keeps them, but detailed routing can still take a clock
 # net far round: in run rc2_3ch one leaf net of the render's tree routed

@@ -1,5 +1,15 @@
 # Nerite-RTS clock step on the routed layout: mend the slow clock nets
 #
+# Not part of the build: make does not run this step, and flow/finish.tcl
+# reads 7_eco.odb. At commit d3e73d2 the build ran it (make clock-eco,
+# 7_clock.odb). On nerite_rts's release build it listed two nets and
+# placed two buffers, but the incremental detailed route stopped in its
+# third iteration, 45 minutes in, with DRT-1231 (no access point for the
+# scan input of u_host_side.u_scene_loader.shadow_chirps[6], on a net that
+# the step did not touch), and wrote no database. To run it by hand:
+# LEVEL=... BUILD_DIR=... openroad flow/clock_eco.tcl, then
+# flow/clock_eco_apply.tcl, then point flow/finish.tcl at 7_clock.odb.
+#
 # For each net that flow/clock_eco.tcl listed, the slow load pins get a
 # buffer halfway between the net's driver and their middle, as the
 # clock-tree stage gives far loads: a copy of the driver on the driver's
