@@ -25,17 +25,17 @@ nerite_rts4,bench_peak_start_ns,45432.3
 nerite_rts4,bench_stage5_end_ns,44214.9
 nerite_rts4,bench_stage5_start_ns,43961.2
 nerite_rts4,bench_trigger_latency_cycles,4
-nerite_rts4,cell_area_um2,8406.67
+nerite_rts4,cell_area_um2,8461.77
 nerite_rts4,core_area_um2,37533.3
 nerite_rts4,die_area_um2,39260.2
-nerite_rts4,excepted_endpoints,8452
+nerite_rts4,excepted_endpoints,8336
 nerite_rts4,exceptions,22
-nerite_rts4,hold_slack_ns,0.002468
+nerite_rts4,hold_slack_ns,0.010713
 nerite_rts4,max_delays_ns,13.503
 nerite_rts4,period_ns,0.943
-nerite_rts4,power_mw,48.5958
-nerite_rts4,setup_slack_ns,0.014021
-nerite_rts4,synth_cells,57778
+nerite_rts4,power_mw,45.8672
+nerite_rts4,setup_slack_ns,0.016704
+nerite_rts4,synth_cells,57766
 nerite_rts4,timed_endpoints,25483
 nerite_rts4,trigger_latency_spread,0
-nerite_rts4,wire_length_um,506630
+nerite_rts4,wire_length_um,500114
