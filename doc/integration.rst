@@ -8,31 +8,34 @@ Its ports and their behaviour are given in Nerite-RTS interface, and the
 derivation of its floorplan, grid and budgets in Nerite-RTS implementation
 plan. These notes give what you need at the top level.
 
-Release 1.1 is signed off at commit dcb9367 for both levels. A fresh
-clone of that commit ran ``make signoff`` as one command for each level,
-one after the other (runs ``release_1_1_3ch`` and ``release_1_1_4ch``,
-runs/clean_rebuild.rst): every check of the sign-off tool passed, the
-project's own checks passed, and the hand-off set was built and read
-back. Every figure below names the run that made it. The outline, pins,
-bumps and the checksum of every hand-off file of each level are listed
-in its hand-off manifest, written from the release build by
+Release 1.2 holds both levels. ``nerite_rts4`` is signed off (run
+``release_1_2_4ch``, runs/clean_rebuild.rst): every check of the sign-off
+tool passed in a release run, the project's own checks passed, and the
+hand-off set was built and read back. ``nerite_rts`` is not signed off: its
+layout (run ``release_1_2_3ch``) fails the project's clock check on one
+routed clock net (Nerite-RTS release notes, Release 1.2). Use release 1.1's
+``nerite_rts`` (commit dcb9367) only if its scene-path faults are
+acceptable. Every figure below names the run that made it. The outline,
+pins, bumps and the checksum of every hand-off file of each level are
+listed in its hand-off manifest, written from the release build by
 scripts/handoff_manifest.py: runs/handoff_manifest.rst with runs/pins.csv
 for ``nerite_rts``, runs/nerite_rts4/handoff_manifest.rst with
 runs/nerite_rts4/pins.csv for ``nerite_rts4``.
 
-Release 1.1 rebuilds the clock tree of ``nerite_rts`` so that every pin of
-the tree meets 60 ps of slew, and so its layout, timing, power and
-hand-off files differ from release 1.0.1's (commit 4c00871, run
-``clean_rebuild_3``). Its netlist, pins, outline, bumps and port budgets
-do not change. The mean ``core_clk`` insertion at SS rose from 283.7 ps
-(release 1.0, run ``clean_rebuild_2``) and 273.4 ps (release 1.0.1) to
-310.0 ps, and the power at TT on the render window from 41.44 to
-44.65 mW, so a top built around release 1.0.1's views must take release
-1.1's.
+Release 1.2 changes the scene path at both levels (Nerite-RTS interface,
+Resets): a core reset now discards a 0-target scene that waits for a table,
+and a host reset at the edge where a commit starts lands the scene whole or
+not at all. Its clock tree is sized for power, so its layout, timing, power
+and hand-off files differ from release 1.1's (commit dcb9367); its pins,
+outline, bumps and port budgets do not change. The mean ``core_clk``
+insertion at SS and the power at TT on each level's sign-off window are
+307.0 ps and 41.41 mW for ``nerite_rts`` (release 1.1: 310.0 ps, 44.65 mW)
+and 333.8 ps and 45.87 mW for ``nerite_rts4`` (319.3 ps, 48.60 mW), so a
+top built around release 1.1's views must take release 1.2's.
 
 A second block, ``nerite_rts4``, is built from the same RTL with four
 receive channels (Nerite-RTS implementation plan, Four-channel
-derivative) and is released with 1.1. It has the same ports in the same
+derivative) and is released with 1.2. It has the same ports in the same
 order on the same edges, but its own outline, pin positions and bump
 origin, so a top-level floorplan made for one block does not take the
 other. The section Four-channel level gives the two side by side; the
@@ -67,8 +70,8 @@ macros fill 52.3% of the core (run ``place_rtl_freeze``); in run
 ``clean_rebuild_2`` they fill 52.4% at global placement and 53.6% in the
 final layout, with the tree, repair and tie cells. flow/floorplan.tcl states
 these numbers and prints the utilization that a netlist would give. In
-release 1.1 (run ``release_1_1_3ch``) they fill 52.1% at global
-placement and 53.7% in the final layout.
+release 1.2 (run ``release_1_2_3ch``) they fill 52.1% at global
+placement and 53.8% in the final layout.
 
 Pins
 ----
@@ -76,7 +79,7 @@ Pins
 Pins are placed at the die edge and spread evenly along their stretch of
 it. The south edge has no pins, because the SRAM band stands along it.
 runs/pins.csv lists every signal pin with its layer and centre, read
-from the final DEF of run ``release_1_1_3ch``.
+from the final DEF of run ``release_1_2_3ch``.
 
 .. list-table::
    :header-rows: 1
@@ -179,26 +182,27 @@ between the levels, and the block's share agreed before it is signed off.
      - ``nerite_rts``
      - ``nerite_rts4``
    * - ``VDD``
-     - 8.56 mV (1.22%)
-     - 7.82 mV (1.12%)
+     - 6.42 mV (0.92%)
+     - 7.48 mV (1.07%)
    * - ``VSS``
-     - 8.43 mV (1.20%)
-     - 8.47 mV (1.21%)
+     - 6.70 mV (0.96%)
+     - 7.50 mV (1.07%)
    * - worst SRAM supply pin (``VSS`` of scene table 0)
-     - 4.17 mV (0.60%)
-     - 3.27 mV (0.47%)
+     - 3.92 mV (0.56%)
+     - 3.13 mV (0.45%)
 
-These figures come from the sign-off tool's static drop results of runs
-``release_1_1_3ch`` and ``release_1_1_4ch``, scaled to 1.25 times the
-power of each level's sign-off window at TT: 44.65 mW for ``nerite_rts``
-on the render window, 48.60 mW for ``nerite_rts4`` on the first half of
-transform stage 5 (runs/ir_report.rst and runs/nerite_rts4/ir_report.rst,
-copies of the hand-off sets' drop reports, which also give each rail's
-worst point, every SRAM pin and a drop map; ``make ir-report``). Each
-window is its level's highest of a sustained chirp (runs/window_power.rst
-for ``nerite_rts``, runs/first_pass_4ch.rst for ``nerite_rts4``). The
+These figures come from the sign-off tool's static drop results of the
+release runs of runs ``release_1_2_3ch`` and ``release_1_2_4ch``, scaled
+to 1.25 times the power of each level's sign-off window at TT: 41.41 mW
+for ``nerite_rts`` on the render window, 45.87 mW for ``nerite_rts4`` on
+the first half of transform stage 5 (runs/ir_report.rst and
+runs/nerite_rts4/ir_report.rst, written by ``make ir-report``, which also
+give each rail's worst point, every SRAM pin and a drop map). Each window
+was its level's highest of a sustained chirp in release 1.1
+(runs/window_power.rst for ``nerite_rts``, runs/first_pass_4ch.rst for
+``nerite_rts4``); the windows were not compared again on release 1.2. The
 worst point of each rail is at the SRAM clock feed buffers in the bank
-band (about (85.4, 86.1) um in ``nerite_rts`` and (89.6, 86.1) um in
+band (about (176.1, 86.0) um in ``nerite_rts`` and (89.6, 86.1) um in
 ``nerite_rts4``). The sign-off tool feeds each rail at the M9 straps
 under its bumps (the [power] sources of each level's configuration). The
 SRAM figures rest on abstract macro views.
@@ -273,9 +277,9 @@ constant in each mode and change only between shift cycles.
 
 The mean insertion delays below are the sign-off tool's, from each port
 to the registers, on the extracted final layouts of runs
-``release_1_1_3ch`` and ``release_1_1_4ch``; they are the same in both
-modes. At SS the port registers of ``core_clk`` lie within 19.4 ps
-(``nerite_rts``) and 29.4 ps (``nerite_rts4``) of the mean, against the
+``release_1_2_3ch`` and ``release_1_2_4ch``; they are the same in both
+modes. At SS the port registers of ``core_clk`` lie within 27.4 ps
+(``nerite_rts``) and 36.8 ps (``nerite_rts4``) of the mean, against the
 specification's 47.2 ps.
 
 .. list-table::
@@ -288,24 +292,24 @@ specification's 47.2 ps.
      - fast
    * - ``nerite_rts``
      - ``core_clk``
-     - 310.0 ps
-     - 231.8 ps
-     - 187.0 ps
+     - 307.0 ps
+     - 225.1 ps
+     - 178.4 ps
    * - ``nerite_rts``
      - ``host_clk``
-     - 186.5 ps
-     - 140.1 ps
-     - 114.2 ps
+     - 175.9 ps
+     - 131.4 ps
+     - 106.4 ps
    * - ``nerite_rts4``
      - ``core_clk``
-     - 319.3 ps
-     - 238.9 ps
-     - 193.1 ps
+     - 333.8 ps
+     - 244.8 ps
+     - 194.0 ps
    * - ``nerite_rts4``
      - ``host_clk``
-     - 209.2 ps
-     - 156.3 ps
-     - 126.5 ps
+     - 197.2 ps
+     - 147.2 ps
+     - 118.9 ps
 
 Resets
 ------
@@ -370,7 +374,7 @@ location. No chain mixes clocks, so no chain has a lockup latch.
      - 207
 
 The lengths are from the scan shift check on the final netlists of runs
-``release_1_1_3ch`` and ``release_1_1_4ch``, which shifted a pattern
+``release_1_2_3ch`` and ``release_1_2_4ch``, which shifted a pattern
 through all 4,738 and 5,660 flops. Each chain's last flop reaches its ``scan_out``
 through an AND gate with ``scan_en`` and a buffer, so ``scan_out`` is 0 in
 functional mode. The
@@ -587,8 +591,8 @@ uses.
 
 The table gives positions in um from the die's south-west corner, pin
 centres for pins. They are read from the final DEF and the bump files of
-each level's release build (runs ``release_1_1_3ch`` and
-``release_1_1_4ch``), as listed in the two hand-off manifests; they equal
+each level's release 1.2 build (runs ``release_1_2_3ch`` and
+``release_1_2_4ch``), as listed in the two hand-off manifests; they equal
 those read earlier from ``nerite_rts``'s placed DEF of release 1.0.1's
 global placement and from run ``first_pass_4ch``.
 
@@ -659,8 +663,10 @@ is that window's.
 Open items
 ----------
 
-None from sign-off: signoff/pending is empty. These limits of the views
-and of the evidence stay (doc/release_notes.rst, Known limitations):
+The pending list, tb/pending, is empty. ``nerite_rts`` of release 1.2 is
+not signed off: one routed clock net of its render tree reads 63.9 ps at
+SS (Nerite-RTS release notes, Release 1.2). These limits of the views and
+of the evidence stay (Nerite-RTS release notes, Known limitations):
 
 - The SRAM macros have only a typical Liberty view and abstract layouts,
   so SRAM timing at SS and FF, SRAM power and the drop at their pins are
@@ -669,13 +675,11 @@ and of the evidence stay (doc/release_notes.rst, Known limitations):
   only; elsewhere their slope carries no derate (Timing models above).
 - The drop figures hold only for the bump array described above; with the
   chip's own bumps the block must be analysed again.
-- Setup margin at SS is +16.2 ps in ``nerite_rts`` and +14.0 ps in
+- Setup margin at SS is +21.8 ps in ``nerite_rts`` and +16.7 ps in
   ``nerite_rts4``, set by the DAC ready input's path to the DAC output
-  registers (runs ``release_1_1_3ch`` and ``release_1_1_4ch``).
-- Hold margin at FF is +11.7 ps in ``nerite_rts`` and +2.5 ps in
-  ``nerite_rts4``, both on ``chirp_trigger``'s path to the trigger's first
-  register with an outside delay of 0. The early models carry that margin
-  to the top, where ``chirp_trigger`` into ``nerite_rts4`` has little to
-  spare.
-- The worst pin of ``nerite_rts4``'s clock tree, the render's clock gate,
-  reads 58.8 ps at SS against the 60 ps limit.
+  registers (runs ``release_1_2_3ch`` and ``release_1_2_4ch``).
+- Hold margin at FF is +9.3 ps in ``nerite_rts`` (a lane's write data into
+  an SRAM input) and +10.7 ps in ``nerite_rts4`` (``dac_tready`` to the
+  DAC output registers, with an outside delay of 0).
+- ``nerite_rts4`` meets its power target by 0.02 mW (45.87 against
+  45.89 mW at TT).

@@ -1,59 +1,202 @@
 Nerite-RTS release notes
 ========================
 
-Release 1.2 (not released)
---------------------------
+Release 1.2
+-----------
 
-Release 1.2 is to recover power at both levels and keep every target of
-release 1.1; it is not signed off. The RTL, the outlines, the floorplan, the pins, the power
-grid and the clock structure (a gate at the top of each unit's tree, the
-SRAM clock pins on the register tree) are those of release 1.1; both
-levels' netlists and global placements are byte-identical to release
-1.1's, which ``make release-check`` now guards for both levels. What
-changed, and why (run record Power recovery, release 1.2):
+Release 1.2 holds both levels, ``nerite_rts`` and ``nerite_rts4``. It
+mends two faults of the scene path that release 1.1 shares at both levels,
+and it builds the layout with the flow of the power recovery (run record
+Power recovery, release 1.2). What changed, and why:
 
-- **The clock tree is sized to its loads.** Release 1.1 built every
-  level of every tree with BUFx12, leaves too; with the fanout limit of 8
-  that made 863 and 1,005 BUFx12 and a third of the standard cells'
-  power. Each leaf cluster now has a BUFx4, each level above the leaves
-  one size for the whole level (BUFx6f to BUFx12, the smallest whose
-  loads read at most 40 ps estimated at SS), and the SRAM feeds' delay
-  buffers are BUFx4. Every tree pin stays under 45 ps estimated at SS.
-- **The clock-tree stage judges its tree afresh.** Every judgment of the
-  stage follows a full delay update, since single reads after odb edits
-  could return a slew from before the edits, and a session of its own
-  reads every tree pin from the written database and prints the worst and
-  any pin over the target before routing. The far-load step runs again
-  after the SRAM feeds, whose copies load the nets that it judged.
-- **Hold is repaired with the kit's delay cells.** HB1xp67 to HB4xp67 are
-  freed for hold repair alone, at margins that cover the largest loss of
-  hold slack measured on release 1.1 from each stage's estimate to the
-  routed layout: 20 ps at the clock tree, 24 ps at global route, the SRAM
-  inputs' extra 23 ps dropped.
-- **The clock check asks for 3 ps to spare at SS.** The project's clock
-  check fails on any clock-net pin over 57 ps at SS or 60 ps at FF.
-- **The testbench is locked.** tb/nerite_rts_tb.sv and tb/run_bench.sh are
-  those of release 1.1, and the project keeps one pending list, tb/pending.
-- **A power target is checked.** ``make check-power``, part of the own
-  checks of ``make signoff``, fails where a level's ``power_mw`` passes its
-  target: 42.35 mW for ``nerite_rts``, 45.89 mW for ``nerite_rts4``.
+- **A core reset discards a 0-target scene that waits for a table.** A
+  0-target scene is committed when its header is taken, but it waited for
+  a table in the receiver's scene-wait state, which a core reset held
+  through the reset and the clearing; release 1.1 then committed it after
+  the clearing and streamed its frames. The receiver now drops such a
+  scene while the core is not ready (rtl/host_rx.sv). ``test=core_reset``
+  shows it at both levels, and fails on release 1.1's RTL.
+- **A host reset at the commit edge lands a scene whole or not at all.**
+  The load enable of each table's 29 held fields held the synchronized
+  host reset, which rises at any time against ``host_clk``, so the request
+  could load while some held bits kept the previous commit's values. The
+  fields now load whenever a commit starts for their table, on registered
+  terms alone (rtl/scene_handshake.sv). ``make check-reset-reach``, a new
+  own check in continuous integration, fails any register without a reset
+  whose data or enable an asynchronous reset reaches; it fails on release
+  1.1's RTL (58 held fields) and passes now at both levels.
+- **The clock tree is sized to its loads.** Each leaf cluster has a BUFx4,
+  each level above the leaves one size for the whole level (BUFx6f to
+  BUFx12), and the SRAM feeds' delay buffers are BUFx4; every judgment of
+  the clock-tree stage follows a full delay update, and a session of its
+  own reads every tree pin afresh.
+- **Hold is repaired with the kit's delay cells**, HB1xp67 to HB4xp67,
+  freed for hold repair alone, at margins of 20 ps at the clock tree and
+  24 ps at global route.
+- **The clock check asks for 3 ps to spare at SS**: 57 ps at SS, 60 ps at
+  FF, at every pin of every clock net.
+- **A power target is checked.** ``make check-power`` fails where a
+  level's ``power_mw`` passes 42.35 mW (``nerite_rts``) or 45.89 mW
+  (``nerite_rts4``).
+- **The pending list is locked.** The locked files are the limits of both
+  levels and tb/pending; the testbench files are the project's. The
+  bench keeps its twelve runs: ``test=core_reset`` runs the zero-scene
+  scenario as its second part.
 
-- Candidate commit: 5e15837. Candidate builds from fresh clones of it
-  (runs ``rc2_3ch`` and ``rc2_4ch``, run record Power recovery, release
-  1.2) are not release runs: runs/signoff.csv still holds release 1.1's
-  figures, so the record check fails on the new power by design.
-- ``nerite_rts`` met the power target (41.37 mW against 42.35) and every
-  check of the sign-off tool but the record, but failed the project's
-  clock check: six leaf buffers of the render's tree read 63.7 to
-  65.7 ps at SS on one net that detailed routing made 102.7 um long,
-  which neither the placement nor the global-route estimate saw (35.4 ps).
-- ``nerite_rts4`` met the power target (45.65 mW against 45.89), every
-  check of the sign-off tool (29 passed, in a run that recorded its
-  figures) and every own check; its worst clock-tree pin read 49.8 ps at
-  SS.
-- Open before release: a clock step on the routed layout that mends such
-  nets, the figures recorded, and the release runs of both levels from one
-  commit with ``--record`` and ``--release``.
+- RTL and flow: commit 83be5a4 built both levels' layouts; commit 047da20
+  holds the same RTL and flow. Later commits change documents, run
+  records, the bench's ``core_reset`` case, own checks and the clock step
+  outside the build.
+- ``nerite_rts4`` is **signed off**, by run ``release_1_2_4ch``
+  (runs/clean_rebuild.rst): a fresh clone of commit 83be5a4 ran ``make
+  signoff THREADS=8 LEVEL=nerite_rts4``; on that build, from a clone of
+  commit ea7e40e, ``signoff run ... --record`` wrote its figures and
+  ``signoff run signoff/nerite_rts4.toml -D flow=build/nerite_rts4/flow
+  -j 8 --release`` passed (1,850 s), its report marked as a release with
+  no check unrun:
+
+  ::
+
+      N/A   frozen       the configuration freezes nothing
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      PASS  lock         3 of 3 items passed, 0 s
+      PASS  size         2 of 2 items passed, 66 s
+      PASS  structure    6 of 6 items passed, 83 s
+      PASS  design       14 of 14 items passed, 91 s
+      PASS  bench        16 of 16 items passed, 91 s
+      N/A   antenna      the kit has no antenna rules
+      PASS  crossings    6 of 6 items passed, 188 s
+      PASS  equiv        6 of 6 items passed, 234 s
+      PASS  coverage     3 of 3 items passed, 247 s
+      PASS  placement    4 of 4 items passed, 375 s
+      PASS  grid         7 of 7 items passed, 477 s
+      PASS  parasitics   3 of 3 items passed, 634 s
+      PASS  electrical   13 of 13 items passed, 635 s
+      PASS  slack        42 of 42 items passed, 639 s
+      PASS  corners      11 of 11 items passed, 639 s
+      PASS  lvs          7 of 7 items passed, 651 s
+      PASS  power        4 of 4 items passed, 813 s
+      PASS  clocks       16 of 16 items passed, 1213 s
+      PASS  constrained  19 of 19 items passed, 1213 s
+      PASS  sdc          21 of 21 items passed, 1214 s
+      PASS  exceptions   3 of 3 items passed, 1214 s
+      PASS  routing      6 of 6 items passed, 1336 s
+      PASS  macros       11 of 11 items passed, 1353 s
+      PASS  ir           2 of 2 items passed, 1377 s
+      PASS  gatesim      24 of 24 items passed, 1390 s
+      PASS  rtl          7 of 7 items passed, 1703 s
+      PASS  mutants      2 of 2 items passed, 1741 s
+      PASS  drc          3 of 3 items passed, 1763 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  faults       3 of 3 items passed, 77 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS nerite_rts4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+  Every own check passed, the hand-off set was collected and read back,
+  and its manifest is runs/nerite_rts4/handoff_manifest.rst.
+- ``nerite_rts`` is **not signed off** (run ``release_1_2_3ch``). A fresh
+  clone of commit 83be5a4 built it through the ECO stage; the same clone
+  finished it at commit 047da20, whose flow is the same. On that build,
+  from a clone of commit 047da20, ``signoff run ... --record`` wrote its
+  figures and ``signoff run signoff/nerite_rts.toml -D flow=build/flow -j
+  8 --release`` passed, its report marked as a release with no check
+  unrun:
+
+  ::
+
+      PASS  lock         3 of 3 items passed, 0 s
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      N/A   frozen       the configuration freezes nothing
+      N/A   antenna      the kit has no antenna rules
+      PASS  size         2 of 2 items passed, 72 s
+      PASS  structure    6 of 6 items passed, 85 s
+      PASS  design       14 of 14 items passed, 94 s
+      PASS  bench        16 of 16 items passed, 133 s
+      PASS  coverage     3 of 3 items passed, 166 s
+      PASS  equiv        6 of 6 items passed, 195 s
+      PASS  placement    4 of 4 items passed, 227 s
+      PASS  electrical   13 of 13 items passed, 233 s
+      PASS  parasitics   3 of 3 items passed, 234 s
+      PASS  slack        42 of 42 items passed, 236 s
+      PASS  corners      11 of 11 items passed, 236 s
+      PASS  grid         7 of 7 items passed, 298 s
+      PASS  crossings    6 of 6 items passed, 302 s
+      PASS  lvs          7 of 7 items passed, 435 s
+      PASS  macros       11 of 11 items passed, 542 s
+      PASS  constrained  19 of 19 items passed, 556 s
+      PASS  clocks       16 of 16 items passed, 556 s
+      PASS  exceptions   3 of 3 items passed, 556 s
+      PASS  sdc          21 of 21 items passed, 557 s
+      PASS  power        4 of 4 items passed, 791 s
+      PASS  routing      6 of 6 items passed, 1251 s
+      PASS  ir           2 of 2 items passed, 1302 s
+      PASS  gatesim      24 of 24 items passed, 1332 s
+      PASS  rtl          7 of 7 items passed, 1528 s
+      PASS  drc          3 of 3 items passed, 1605 s
+      PASS  mutants      2 of 2 items passed, 1660 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  faults       3 of 3 items passed, 64 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+  Every own check but the clock check passed, the power target among
+  them (41.41 mW against 42.35).
+  The project's clock check fails at SS: one leaf net of the render's tree
+  routed 103.0 um, and its six leaf buffers read 61.5 to 63.9 ps (57.4 ps
+  at FF). The clock step on the routed layout written for it
+  (flow/clock_eco.tcl, flow/clock_eco_apply.tcl) stopped in its detailed
+  route with DRT-1231 and is not part of the build.
+
+Figures of the two runs (the README's table of targets gives each against
+its target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``nerite_rts``, run ``release_1_2_3ch``
+     - ``nerite_rts4``, run ``release_1_2_4ch``
+   * - setup slack at SS, TT, FF
+     - +21.8, +89.8, +117.1 ps
+     - +16.7, +80.1, +112.1 ps
+   * - hold slack at SS, TT, FF
+     - +30.4, +20.0, +9.3 ps
+     - +25.4, +15.8, +10.7 ps
+   * - worst clock-tree pin at SS (57 ps asked, limit 60 ps)
+     - 63.9 ps (fails)
+     - 46.5 ps
+   * - port registers of ``core_clk`` from the mean at SS (limit 47.2 ps)
+     - 27.4 ps
+     - 36.8 ps
+   * - power at TT on the sign-off window (target)
+     - 41.41 mW (42.35 mW)
+     - 45.87 mW (45.89 mW)
+   * - clock tree's share of that power
+     - 4.83 mW
+     - 4.65 mW
+   * - cells, synthesized and final
+     - 47,516 and 53,410
+     - 57,766 and 65,153
+   * - final DEF, md5
+     - 44d5fdf2b313609dad99d872d26d7088
+     - a24901b785511a6925c9680f7c1e9c7a
+
+- tb/pending is empty.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- ``nerite_rts`` is not signed off: its clock check fails on one routed
+  net (above).
+- ``nerite_rts4`` meets its power target by 0.02 mW.
+- The sign-off windows are those of release 1.1; ``make window-power``
+  was not run on the release 1.2 layouts.
+- The SRAM macros are the kit's abstract views with a typical-only
+  Liberty view; the timing models are exact at the hand-off's driving
+  cell and load; the drop figures hold only for the bump array that the
+  integration notes describe (as in release 1.1).
 
 
 Release 1.1

@@ -576,16 +576,17 @@ routing. The 45 ps estimate leaves the 18% by which routing raised the
 slowest pin of release 1.1 under 57 ps at SS.
 
 Detailed routing can still take a tree net far round where neither
-estimate sees it: in ``nerite_rts`` a BUFx12 of the render's tree drives
-six leaf buffers about 30 um to its west, and its net routed 103 um, for
-63.9 ps at SS at those buffers. A clock step on the routed layout
-(flow/clock_eco.tcl, flow/clock_eco_apply.tcl) therefore extracts the
-layout after the ECO swaps, lists every clock net with a load pin over
-52 ps at SS, and gives those pins a buffer halfway between the driver and
-their middle, as the clock-tree stage gives far loads (a copy of the
-driver on its own input where driver and loads are tree buffers); only the
-new cells are legalized, and the touched nets are routed again
-incrementally. Without such a net the routed database goes on unchanged.
+estimate sees it: in ``nerite_rts`` (run ``release_1_2_3ch``) a BUFx12 of
+the render's tree drives six leaf buffers about 30 um to its west, and
+its net routed 103.0 um, 65.8 um of it on M5, for 61.5 to 63.9 ps at SS
+at those buffers, where placement and global routing read far less. A
+clock step on the routed layout (flow/clock_eco.tcl,
+flow/clock_eco_apply.tcl) is written for such nets: it lists every clock
+net with a load pin over 52 ps at SS on the extracted layout, gives those
+pins a buffer halfway between the driver and their middle, and routes the
+touched nets again incrementally. It is not part of the build: on
+``nerite_rts`` its detailed route stopped with DRT-1231 on an untouched
+pin and wrote no database.
 
 The project's clock check measures the slew at every pin of every clock
 net at SS and FF in both modes on the extracted layout, and fails on any

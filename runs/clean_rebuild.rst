@@ -474,6 +474,211 @@ not applicable: frozen, antenna, rebuilt, levels`` after 1,230 s, its
 report marked as a release with no check left unrun (verdict lines in
 doc/release_notes.rst).
 
+Run release_1_2_3ch: release 1.2, ``nerite_rts``, not signed off
+------------------------------------------------------------------
+
+- Commit 83be5a4, cloned into /var/cache/nerite/rel13/3ch/nerite with the
+  locked limits beside it, an empty build folder and an empty home folder;
+  ``make signoff THREADS=8 LEVEL=nerite_rts`` as one command, started
+  21:16:33 UTC on 27 December 2026, beside run ``release_1_2_4ch``.
+  Netlist 1_synth.v md5 b6853df1...; global placement components md5
+  74d2f6f5... (flow/release_1_2_nerite_rts.md5). Global route 21:54,
+  detailed route 22:03 to 23:10 with 0 violations, ECO (26 Vt swaps)
+  23:11.
+- The own clock check, run by hand on the first final database of this
+  build (23:14), read 61.5 to 63.9 ps at SS at the six leaf buffers of
+  ``clknet_4_3__leaf_u_render_engine.render_clk``, a BUFx12 at (40.2,
+  45.8) um that drives them at x 3.4 to 13.1 um; the net routed 103.0 um
+  (65.8 um on M5, 35.6 um on M6). The command was stopped then.
+- The clone checked out commit d3e73d2, which added the clock step on the
+  routed layout, and ran ``make signoff ... -o build/flow/7_eco.odb`` from
+  the ECO database (no file that the earlier stages read differs between
+  the two commits). The step listed this net and ``clknet_far_1`` (56.3 ps
+  at SS), placed two buffers, and its incremental detailed route stopped
+  after 45 minutes, in its third iteration, with DRT-1231 (no access point
+  for the scan input of ``u_host_side.u_scene_loader.shadow_chirps[6]`` at
+  (8.5, 75.6) um, on a net that the step did not touch). No database was
+  written.
+- The clone then checked out commit 047da20, whose flow is that of commit
+  83be5a4 again, and ran ``make signoff ... -o build/flow/7_eco.odb``
+  from 01:36: finish, GDS and views from the same ECO database; its own
+  sign-off run was stopped at once for the runs below. Final DEF md5
+  44d5fdf2b313609dad99d872d26d7088.
+- Sign-off from a fresh clone of commit 047da20 with the locked limits
+  beside it, its build folder holding only a link to the build above:
+  ``signoff run signoff/nerite_rts.toml -D flow=build/flow -j 8 --record
+  --only`` (the checks that give the recorded figures) wrote the 20
+  figures of runs/signoff.csv (``SIGNOFF PARTIAL``, 19 passed, 732 s);
+  then ``signoff run signoff/nerite_rts.toml -D flow=build/flow -j 8
+  --release`` ended ``SIGNOFF PASS nerite_rts: 30 passed; not applicable:
+  frozen, antenna, rebuilt, levels`` after about 1,730 s, its report
+  marked as a release with no check unrun:
+
+  ::
+
+      PASS  lock         3 of 3 items passed, 0 s
+      N/A   rebuilt      no [[rebuilt]] view is listed
+      N/A   frozen       the configuration freezes nothing
+      N/A   antenna      the kit has no antenna rules
+      PASS  size         2 of 2 items passed, 72 s
+      PASS  structure    6 of 6 items passed, 85 s
+      PASS  design       14 of 14 items passed, 94 s
+      PASS  bench        16 of 16 items passed, 133 s
+      PASS  coverage     3 of 3 items passed, 166 s
+      PASS  equiv        6 of 6 items passed, 195 s
+      PASS  placement    4 of 4 items passed, 227 s
+      PASS  electrical   13 of 13 items passed, 233 s
+      PASS  parasitics   3 of 3 items passed, 234 s
+      PASS  slack        42 of 42 items passed, 236 s
+      PASS  corners      11 of 11 items passed, 236 s
+      PASS  grid         7 of 7 items passed, 298 s
+      PASS  crossings    6 of 6 items passed, 302 s
+      PASS  lvs          7 of 7 items passed, 435 s
+      PASS  macros       11 of 11 items passed, 542 s
+      PASS  constrained  19 of 19 items passed, 556 s
+      PASS  clocks       16 of 16 items passed, 556 s
+      PASS  exceptions   3 of 3 items passed, 556 s
+      PASS  sdc          21 of 21 items passed, 557 s
+      PASS  power        4 of 4 items passed, 791 s
+      PASS  routing      6 of 6 items passed, 1251 s
+      PASS  ir           2 of 2 items passed, 1302 s
+      PASS  gatesim      24 of 24 items passed, 1332 s
+      PASS  rtl          7 of 7 items passed, 1528 s
+      PASS  drc          3 of 3 items passed, 1605 s
+      PASS  mutants      2 of 2 items passed, 1660 s
+      N/A   levels       no macro is a hardened block with a gds and no netlist
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  faults       3 of 3 items passed, 64 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+- Own checks in that clone: 16 chains (4,738 flops) shift; no unknown
+  control output after any reset order on the synthesized and the final
+  netlist; reset reach passes; every clock gate inside its times;
+  ``power_mw`` 41.41 mW against at most 42.35 mW; utilization 52.1% at global placement and 53.8% final; SLVT
+  5.0% of 53,410 final cells (4.7% at global placement); drop at 1.25 times peak power VDD 0.92% and VSS 0.96% (at the SRAM clock feed buffers near (176.1, 86.0) um), worst SRAM supply pin 0.56% (``VSS`` of scene table 0; ``make ir-report`` on the release run; the drop reading of ``make figures`` ran before that run's drop results existed and was run again after it).
+  Clock check: **fails** at SS, the six leaf buffers above at 61.5 to
+  63.9 ps over the 57 ps asked (register and macro pins 40.7 ps); at FF
+  the same buffers read 57.4 ps, under 60 ps; ``core_clk`` insertion
+  291.3 to 358.0 ps at SS over 4,547 clock pins.
+- Figures of the record run: setup slack +21.8 ps at SS, +89.8 ps at TT,
+  +117.1 ps at FF; hold +30.4, +20.0 and +9.3 ps (at FF a lane's write
+  data into an SRAM input); shift setup +3,191.8 ps at SS. Power
+  41.41 mW at TT on the render window (4.83 mW of it the clock tree);
+  static drop 0.73% (VDD) and 0.77% (VSS) at that power (limit 2.4%);
+  port registers of ``core_clk`` within 27.4 ps of the mean at SS; clock
+  slew 31.3 ps at TT; 47,516 synthesized cells; cell area 6,936.8 um2;
+  wire length 402,200 um; hold buffers at global route 3,906 HB4xp67
+  (398.6 um2).
+
+Run release_1_2_4ch: release 1.2, ``nerite_rts4``
+--------------------------------------------------
+
+- Commit 83be5a4 (the scene-path RTL on the flow of the power recovery),
+  cloned into /var/cache/nerite/rel13/4ch/nerite with the locked limits
+  in the folder beside the clone, an empty build folder and an empty home
+  folder; ``make signoff THREADS=8 LEVEL=nerite_rts4`` as one command,
+  started 21:16:33 UTC on 27 December 2026, beside the build of
+  ``nerite_rts`` (run ``release_1_2_3ch``). To keep the two detailed
+  routes apart in memory, this build's routing process was stopped from
+  22:08 to 23:10 (after global routing) and from 23:23 to 23:34; its
+  detailed route ended at 00:40. Netlist 1_synth.v md5
+  0ca04855...; global placement components md5 83fadc4b...
+  (flow/release_1_2_nerite_rts4.md5, which ``make release-check``
+  reproduces in the project's checkout and in continuous integration);
+  final DEF md5 a24901b785511a6925c9680f7c1e9c7a.
+- The build reached its own sign-off run at 00:58. That run was stopped
+  at once, with the own checks and hand-off of the same command, so that
+  the runs below could use the machine; the build's stages were all
+  complete. The clock step that commit d3e73d2 put into the flow, and
+  commit 047da20 took out again, lists no net on this build's ECO
+  database (worst clock load pin 46.5 ps at SS against its 52 ps), so
+  with it the build would have been the same.
+- Sign-off from a fresh clone of commit ea7e40e (the bench with
+  ``test=core_reset``'s second part) with the locked limits beside it,
+  its build folder holding only a link to the build above:
+  ``signoff run signoff/nerite_rts4.toml -D
+  flow=build/nerite_rts4/flow -j 8 --record --only`` (the checks that
+  give the recorded figures) wrote the 20 figures of runs/signoff.csv
+  (``SIGNOFF PARTIAL``, 19 passed, 964 s); then ``signoff run
+  signoff/nerite_rts4.toml -D flow=build/nerite_rts4/flow -j 8
+  --release`` ended ``SIGNOFF PASS nerite_rts4: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels`` after 1,850 s, its
+  report marked as a release with no check unrun:
+
+  ::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  structure    6 of 6 items passed, 83 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  bench        16 of 16 items passed, 91 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    6 of 6 items passed, 188 s
+    PASS  equiv        6 of 6 items passed, 234 s
+    PASS  coverage     3 of 3 items passed, 247 s
+    PASS  placement    4 of 4 items passed, 375 s
+    PASS  grid         7 of 7 items passed, 477 s
+    PASS  parasitics   3 of 3 items passed, 634 s
+    PASS  electrical   13 of 13 items passed, 635 s
+    PASS  slack        42 of 42 items passed, 639 s
+    PASS  corners      11 of 11 items passed, 639 s
+    PASS  lvs          7 of 7 items passed, 651 s
+    PASS  power        4 of 4 items passed, 813 s
+    PASS  clocks       16 of 16 items passed, 1213 s
+    PASS  constrained  19 of 19 items passed, 1213 s
+    PASS  sdc          21 of 21 items passed, 1214 s
+    PASS  exceptions   3 of 3 items passed, 1214 s
+    PASS  routing      6 of 6 items passed, 1336 s
+    PASS  macros       11 of 11 items passed, 1353 s
+    PASS  ir           2 of 2 items passed, 1377 s
+    PASS  gatesim      24 of 24 items passed, 1390 s
+    PASS  rtl          7 of 7 items passed, 1703 s
+    PASS  mutants      2 of 2 items passed, 1741 s
+    PASS  drc          3 of 3 items passed, 1763 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 77 s
+    PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS nerite_rts4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+- Own checks (``make own-checks`` in that clone, all passed): 16 chains
+  (5,660 flops) shift; no unknown control output after any reset order
+  on the synthesized and the final netlist; reset reach passes; every
+  clock gate inside its times; ``power_mw`` 45.87 mW against at most
+  45.89 mW; utilization 52.3% at global placement and 54.2% final; SLVT
+  5.8% of 65,153 final cells (5.1% at global placement); drop at 1.25
+  times peak power VDD 1.07% and VSS 1.07% (at the SRAM clock feed
+  buffers near (89.6, 86.1) um), worst SRAM supply pin 0.45% (``VSS`` of
+  scene table 0); clock check: register and macro pins 38.3 ps at SS and
+  21.4 ps at FF, tree pins 46.5 ps at SS and 35.4 ps at FF
+  (``u_core.u_render_engine.u_render_gate.u_cell/CLK``), none over 57 ps
+  at SS or 60 ps at FF; ``core_clk`` insertion 322.2 to 399.2 ps at SS
+  over 5,469 clock pins.
+- Figures of the release run: setup slack +16.7 ps at SS, +80.1 ps at
+  TT, +112.1 ps at FF; hold +25.4, +15.8 and +10.7 ps; shift setup
+  +3,186.7 ps at SS; worst setup and hold paths from ``dac_tready`` to
+  the DAC output registers. Power 45.87 mW at TT on the first 269 cycles
+  of transform stage 5 (4.65 mW of it the clock tree); static drop
+  0.86% per rail at that power (limit 2.4%); port registers of
+  ``core_clk`` within 36.8 ps of the mean at SS (limit 47.2 ps); clock
+  slew 27.0 ps at TT; 57,766 synthesized cells; cell area 8,461.8 um2;
+  wire length 500,114 um; 0 router violations; DRC and LVS pass;
+  coverage 99.85% of lines and 99.67% of branches; mutants 27 of 30 and
+  20 of 20.
+- Hand-off: collected in build/nerite_rts4/handoff by ``make handoff
+  LEVEL=nerite_rts4`` in the build's clone, with ``SIGNOFF_OUT`` set to
+  the release run's folder (the build's own sign-off run had been
+  stopped); ``make model-compare`` put every port edge of both models
+  0.42 to 0.50 ps pessimistic against flat timing at every corner, and
+  ``make handoff-check`` read both modes' SDC back in OpenSTA at every
+  corner within 2 ps of the sign-off slack. Outline, pins, bumps and the
+  checksum of every hand-off file: runs/nerite_rts4/handoff_manifest.rst
+  and runs/nerite_rts4/pins.csv, written from this build by
+  scripts/handoff_manifest.py.
+
 Run release_1_1_3ch: release 1.1, ``nerite_rts``
 -------------------------------------------------
 

@@ -3,8 +3,8 @@ Static drop at 1.25 times peak power
 
 These figures come from the static drop results of the whole sign-off run in
 build/signoff/nerite_rts, on the layout build/flow/6_final.odb, and were
-written by ``make ir-report`` (scripts/ir_report.py) at commit dcb9367. The
-sign-off power check measured 44.65 mW at TT in mode ``func`` on the bench
+written by ``make ir-report`` (scripts/ir_report.py) at commit 047da20. The
+sign-off power check measured 41.41 mW at TT in mode ``func`` on the bench
 run ``test=workload``, with activity counted from 45432.3 to 45686 ns (the
 bench's peak_start_ns to peak_end_ns). The activity file is
 build/signoff/nerite_rts/activity/activity.tcl. The power includes 21.62 mW
@@ -13,7 +13,7 @@ of the macros, the specification's SRAM figures, so it is an estimate.
 The sign-off ir check solved each rail at that power, with the instances'
 currents as sinks and the bump feed points of the configuration as ideal
 sources. A static solve is linear in the sink currents, so the drop at 1.25
-times the power (55.81 mW) is the solved drop multiplied by 1.25. Every
+times the power (51.77 mW) is the solved drop multiplied by 1.25. Every
 figure below is scaled that way. The limit is 3% of 0.7 V, 21 mV. The
 generator stops with an error, and writes nothing, on a missing file, an
 unreadable line or a missing figure (Power of the windows of one sustained
@@ -28,14 +28,14 @@ chirp, Seen to fail).
      - worst SRAM supply pin
      - where
    * - ``VDD``
-     - 8.56 mV (1.22%)
-     - ``clkbuf_sram_9``, M1, (85.428, 86.130) um
-     - 2.81 mV (0.40%)
+     - 6.42 mV (0.92%)
+     - ``clkbuf_sram_pad_1_3``, M1, (176.121, 86.130) um
+     - 2.76 mV (0.39%)
      - ``u_spectrum_a_odd.u_macro`` pin ``VDD``, M4, (74.510, 44.064) um
    * - ``VSS``
-     - 8.43 mV (1.20%)
-     - ``clkbuf_sram_9``, M1, (85.428, 85.860) um
-     - 4.17 mV (0.60%)
+     - 6.70 mV (0.96%)
+     - ``clkbuf_sram_pad_1_2``, M1, (176.121, 85.860) um
+     - 3.92 mV (0.56%)
      - ``u_host_side.u_scene_table_0.u_macro`` pin ``VSS``, M4, (6.340, 139.200) um
 
 The voltage files give one row for each instance's supply terminal, at the
@@ -54,47 +54,47 @@ Drop at each SRAM supply pin, at 1.25 times the power:
      - ``VSS``
    * - ``u_frame_a_even.u_macro``
      - ``fakeram_256x128``
-     - 2.29 mV
-     - 2.58 mV
+     - 2.24 mV
+     - 2.55 mV
    * - ``u_frame_a_odd.u_macro``
      - ``fakeram_256x128``
-     - 2.43 mV
-     - 2.29 mV
+     - 2.40 mV
+     - 2.25 mV
    * - ``u_frame_b_even.u_macro``
      - ``fakeram_256x128``
-     - 2.49 mV
-     - 2.56 mV
+     - 2.45 mV
+     - 2.51 mV
    * - ``u_frame_b_odd.u_macro``
      - ``fakeram_256x128``
-     - 2.06 mV
-     - 2.16 mV
+     - 2.01 mV
+     - 2.09 mV
    * - ``u_host_side.u_scene_table_0.u_macro``
      - ``fakeregfile_64x64``
-     - 1.74 mV
-     - 4.17 mV
+     - 1.69 mV
+     - 3.92 mV
    * - ``u_host_side.u_scene_table_1.u_macro``
      - ``fakeregfile_64x64``
-     - 2.42 mV
-     - 3.55 mV
+     - 2.30 mV
+     - 3.34 mV
    * - ``u_spectrum_a_even.u_macro``
      - ``fakeram_256x128``
-     - 2.39 mV
-     - 2.77 mV
+     - 2.30 mV
+     - 2.69 mV
    * - ``u_spectrum_a_odd.u_macro``
      - ``fakeram_256x128``
-     - 2.81 mV
-     - 2.69 mV
+     - 2.76 mV
+     - 2.63 mV
    * - ``u_spectrum_b_even.u_macro``
      - ``fakeram_256x128``
-     - 2.52 mV
-     - 2.58 mV
+     - 2.46 mV
+     - 2.50 mV
    * - ``u_spectrum_b_odd.u_macro``
      - ``fakeram_256x128``
-     - 2.36 mV
-     - 2.67 mV
+     - 2.30 mV
+     - 2.62 mV
 
 The maps show the worst drop of each rail's terminals within each pixel,
-from 0 (dark blue) to 8.56 mV (yellow) on both rails, with the colour bar
+from 0 (dark blue) to 6.70 mV (yellow) on both rails, with the colour bar
 below. North is up. White dots are the rail's feed points, the red cross is
 its worst point, and grey areas have no terminal (mostly the SRAM macros).
 

@@ -72,8 +72,7 @@ on its render window, ``baseline_1_1_4ch`` on its stage-5 window):
      - switching
      - leakage
      - total
-     - nerite_rts4: cells
-     - total
+     - nerite_rts4: cells and total
    * - clock-tree buffers
      - 863 (all BUFx12)
      - 4.906
@@ -261,6 +260,7 @@ lies under the routed figure (release 1.1: 22.871 against 22.973 mW in
      - nerite_rts4
      - 680 BUFx4, 258 BUFx6f, 4 BUFx8, 1 BUFx10, 91 BUFx12
      - 132.6 ps at far loads' copies
+     - not read
      - not read
      - rejected: the copies that the far-load step then made of the
        weaker drivers, placed far away, slowed the nets above them; the
@@ -619,21 +619,30 @@ their power: the margin of 24 ps at global route (release 1.1: 20, and
 43 at the SRAM inputs) put 950 delay cells there, and the final hold at
 FF (+4.65 ps, at the SRAM inputs) is lower than release 1.1's +11.7 ps.
 
+Release builds
+--------------
+
+The flow of commit 5e15837 built release 1.2 with the scene-path RTL
+(commit 83be5a4; runs ``release_1_2_3ch`` and ``release_1_2_4ch``, run
+record Clean rebuilds, sections of those runs). ``nerite_rts4`` met the
+power target (45.87 mW against 45.89) and every check, and is signed off.
+``nerite_rts`` met the power target (41.41 mW against 42.35) and failed
+the own clock check again in the same way as ``rc2_3ch``: one leaf net of
+the render's tree, a BUFx12 at (40.2, 45.8) um driving six leaf buffers
+at x 3.4 to 13.1 um, routed 103.0 um (65.8 um on M5, 35.6 um on M6), for
+61.5 to 63.9 ps at SS. A clock step on the routed layout
+(flow/clock_eco.tcl, flow/clock_eco_apply.tcl) placed a copy of the
+driver halfway to those buffers, but its incremental detailed route
+stopped with DRT-1231 on an untouched pin after 45 minutes.
+
 Not run or not met
 ------------------
 
-- The own clock check fails on ``nerite_rts``'s candidate (65.7 ps at
-  SS); no fix was built.
-- The release runs (a fresh clone of one commit with recorded figures,
-  ``make signoff`` for each level, ``--record`` and ``--release``) were
-  not run; runs/signoff.csv still holds release 1.1's figures.
-- ``make window-power`` was not run on the candidates, so whether each
-  level's sign-off window is still its highest after the changes is not
-  known.
-- The hand-off sets of both candidates were built and read back (timing
-  models 0.42 to 0.50 ps pessimistic at each level, hand-off constraints
-  within 2 ps of sign-off, drop reports passed). No candidate's manifest,
-  drop maps or layout picture was written into runs/, which still show
-  release 1.1.
+- The own clock check fails on ``nerite_rts`` (63.9 ps at SS in run
+  ``release_1_2_3ch``); the clock step is not part of the build, and no
+  other fix was built.
+- ``make window-power`` was not run on the release 1.2 layouts, so
+  whether each level's sign-off window is still its highest after the
+  changes is not known.
 - Hold repair with both corners loaded repairs each endpoint where it is
   worst (FF); a repair at FF alone was not tried.

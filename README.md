@@ -7,14 +7,14 @@ turns each chirp's spectrum into 512 baseband samples with an in-place
 inverse FFT, and streams one 128-bit word per sample to the DAC lane tiles at
 100 MS/s. A chirp trigger starts each chirp. The block is one flat ASAP7
 design, `nerite_rts`, with a 1.06 GHz core clock, three receive channels,
-about 48,000 synthesized cells and ten SRAM macros. Its four-channel
-derivative `nerite_rts4` wraps the same RTL at four channels (about 58,000
+about 47,500 synthesized cells and ten SRAM macros. Its four-channel
+derivative `nerite_rts4` wraps the same RTL at four channels (about 57,800
 cells) on a die of its own, with the same ports, clocks and targets.
 
-![Final layout of run release_1_1_3ch: SRAM macros and standard cells by unit](runs/layout.png)
+![Final layout of run release_1_2_3ch: SRAM macros and standard cells by unit](runs/layout.png)
 
 The picture shows the final layout of `nerite_rts` in run
-`release_1_1_3ch` (release 1.1), drawn from its DEF by
+`release_1_2_3ch` (release 1.2, not signed off), drawn from its DEF by
 scripts/layout_picture.py without the
 wiring: the eight 256x128 banks along the south edge with their pin edges,
 the two scene tables in the north-west, the cells coloured by unit (the
@@ -24,128 +24,98 @@ edge, whose registers stand level with their pins.
 
 ## Status
 
-Release 1.2, power recovery at both levels, is **not signed off**. Its
-changes stand at commit 5e15837 (runs/power_recovery.rst): a clock tree
-of sized buffers (BUFx4 leaves, one size a level above them), the tree
-judged afresh in the clock-tree stage, hold repair with the kit's delay
-cells at margins derived from the measured loss, the locked testbench and
-an own power-target check. A candidate build of each level from a fresh
-clone of that commit gave:
+Release 1.2 holds both levels. It mends two faults of the scene path that
+release 1.1 shares at both levels (doc/release_notes.rst, Release 1.2):
 
-- `nerite_rts` (run `rc2_3ch`): `power_mw` 41.37 mW against the target of
-  42.35 (release 1.1: 44.65), setup +13.4 ps at SS, hold +4.65 ps at FF;
-  the sign-off tool passed 29 checks and failed only the record check on
-  the new power, as it must until the figures are recorded. The own clock
-  check **fails**: one net of the render's tree, routed 102.7 um where
-  its estimate saw far less, reads 65.7 ps at SS at six leaf buffers,
-  over the 57 ps asked and the 60 ps limit.
-- `nerite_rts4` (run `rc2_4ch`, sign-off run with `--record`):
-  `SIGNOFF PASS nerite_rts4: 29 passed`, `power_mw` 45.65 mW against the
-  target of 45.89 (release 1.1: 48.60), setup +16.2 ps at SS, hold
-  +11.8 ps at FF, every own check passed, worst clock-tree pin 49.8 ps at
-  SS (release 1.1: 58.8 ps).
+- A 0-target scene that waits for a table is discarded by a core reset,
+  with every other committed scene; release 1.1 committed it after the
+  clearing and streamed its frames (rtl/host_rx.sv, `test=core_reset`).
+- A host reset at the edge where a commit starts lands the scene whole
+  or not at all; in release 1.1 the reset reached the held fields' load
+  enable, so the core could adopt a mixture of the new and the previous
+  commit (rtl/scene_handshake.sv, `make check-reset-reach`).
 
-A fix for that net on the routed layout (neither the placement nor the
-global-route estimate saw its length, and a stronger driver alone reached
-58.5 ps), the recorded figures and the release runs are open.
-Until then release 1.1 below is the signed-off state. `make ci` on a
-clean clone of commit 5e15837, through `.ci/run` with its package
-installs and an empty home folder, passed in 20.1 minutes.
+The layout is built with the flow of the power recovery (run record
+Power recovery, release 1.2): a clock tree of sized buffers judged
+afresh in its stage and hold repair with the kit's delay cells.
 
-Release 1.1 is commit dcb9367, and both levels are **signed off**
-(doc/release_notes.rst). For each level a fresh clone of that commit, in
-a folder of its own with the locked limits beside it and empty build and
-home folders, ran `make signoff THREADS=8` as one command, one level
-after the other (runs/clean_rebuild.rst):
+Release 1.2 is **signed off for `nerite_rts4` only**:
 
-- `nerite_rts`, run `release_1_1_3ch` (1 h 39 min): `SIGNOFF PASS
-  nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt,
-  levels` (lock 2 of 2, goals 5 of 5 items, record 22 of 22), own checks
-  passed, hand-off set built and read back. Final DEF md5 a118c445...,
-  byte-identical to the build of the same scripts in the project's
-  checkout (run `tree_slew_3ch`).
-- `nerite_rts4`, run `release_1_1_4ch` (1 h 59 min): `SIGNOFF PASS
-  nerite_rts4: 30 passed; not applicable: frozen, antenna, rebuilt,
-  levels` (lock 2 of 2, its four goals in 5 of 5 items with the die area
-  39,260.2 um2, record 22 of 22), own checks passed, hand-off set built
-  and read back. Final DEF md5 f4e05135..., byte-identical to run
-  `tree_slew_4ch`'s.
+- `nerite_rts4`, run `release_1_2_4ch` (runs/clean_rebuild.rst): a fresh
+  clone of commit 83be5a4 ran `make signoff THREADS=8
+  LEVEL=nerite_rts4`; on that build, from a clone of commit ea7e40e (the
+  bench as it now stands), `signoff run ... --record` wrote its figures
+  and `signoff run ... --release` printed `SIGNOFF PASS nerite_rts4: 30
+  passed; not applicable: frozen, antenna, rebuilt, levels`, with no
+  check unrun. Every own check passed, the power target among them
+  (45.87 mW against 45.89; release 1.1: 48.60), and the hand-off set was
+  collected and read back.
+- `nerite_rts`, run `release_1_2_3ch`: **not signed off**. On its build
+  (commit 83be5a4, finished at commit 047da20 with the same flow) the
+  sign-off tool passed in a release run from a clone of commit 047da20
+  (`SIGNOFF PASS nerite_rts: 30 passed`), and every own check but one
+  passed, the power target among them. The project's clock check fails: one net of the render's tree,
+  `clknet_4_3__leaf_u_render_engine.render_clk`, routed 103.0 um where
+  its Steiner length is near 50 um, and its six leaf buffers read 61.5
+  to 63.9 ps at SS, over the 57 ps asked and the 60 ps limit (57.4 ps at
+  FF). A clock step on the
+  routed layout was written for it (flow/clock_eco.tcl,
+  flow/clock_eco_apply.tcl), but its incremental detailed route stopped
+  with DRT-1231 on a pin that it did not touch; the step is not part of
+  the build. Power 41.41 mW against the target of 42.35 (release 1.1:
+  44.65).
 
-On each build, `signoff run signoff/LEVEL.toml -D flow=BUILD --record`
-passed and left runs/signoff.csv unchanged, and `signoff run ...
---release` printed `SIGNOFF PASS` with 30 checks passed, its report
-marked as a release with no check unrun. Its pending list was empty. The
-RTL is frozen at commit 1f481c7; both outlines are fixed and locked
-goals. Each level's outline, pins, bumps and the checksum of every
-hand-off file are in its hand-off manifest (runs/handoff_manifest.rst,
-runs/nerite_rts4/handoff_manifest.rst).
+Release 1.1 (commit dcb9367, runs `release_1_1_3ch` and
+`release_1_1_4ch`) was signed off at both levels and holds both scene-path
+faults; its figures stay in doc/release_notes.rst and
+runs/clean_rebuild.rst. Release 1.0.1 (commit 4c00871) and release 1.0
+(commit 99c65b0) stay described in the release notes.
 
-Release 1.1 rebuilds the clock tree so that every pin of it meets 60 ps
-of slew, not only the clock pins (runs/clock_tree_slew.rst): a fanout
-limit of 8 for the tree builder, a buffered and repeated wire at each
-clock port, a buffer halfway to far loads, and repeated SRAM feeds taken
-near the macros. The own clock check fails on any clock-net pin over
-60 ps; it fails on release 1.0.1's layout (136.8 ps at an inner pin). This
-changes `nerite_rts`'s clock tree and routing, so release 1.1 signs it
-off again; its netlist and global placement stay those of release 1.0.1,
-which `make release-check` proves in continuous integration. Before the
-clock-tree change, the level settings built a clock-tree database
-byte-identical to release 1.0.1's (run `tree_compare_1_0_1`,
-runs/release_tree_compare.rst). `nerite_rts4`'s sign-off power window is
-the first 269 cycles of transform stage 5, its chirp's highest; `make
-check-gates` holds every clock gate and scene-table read of both levels
-to the specification's idle times; the lanes' order is left to the
-placer, with the reason in the specification (runs/lane_order.rst).
-
-Release 1.0.1 (commit 4c00871, run `clean_rebuild_3`) and release 1.0
-(commit 99c65b0) stay described in the release notes. Release 1.0.1's
-layout fails the project's clock check as it now stands (42 inner pins
-of its tree over 60 ps at SS), which release 1.1 mends.
-
-Both levels' builds repeat bit for bit: the release clones synthesized
-the same netlists as the project's checkout and wrote the same final
-DEFs. Continuous integration runs both levels' function checks, the
-clock-gate check, their flow through global placement and their early
-sign-off checks side by side, with synthesis again in a second folder
-and the release checksums for `nerite_rts`; it does not rebuild the
-layout.
+Both levels' netlists and global placements repeat bit for bit: `make
+release-check` in continuous integration synthesizes and places each
+level again and compares them with the release builds' checksums
+(flow/release_1_2_LEVEL.md5). Continuous integration runs both levels'
+function checks, the clock-gate and reset-reach checks, their flow
+through global placement and their early sign-off checks side by side,
+with synthesis again in a second folder for `nerite_rts`; it does not
+rebuild the layout.
 
 ### Four-channel derivative
 
-`nerite_rts4` wraps the same RTL at four receive channels (57,778
-synthesized cells) on a die of its own (241.542 x 162.540 um, core
-237.222 x 158.220 um), with the same ports in the same order on the same
-edges but its own pin positions and bump origin (doc/integration.rst,
-Four-channel level). Its layout in run `release_1_1_4ch`, with each
-butterfly lane shaded apart, is runs/nerite_rts4/layout.png.
+`nerite_rts4` wraps the same RTL at four receive channels (57,766
+synthesized cells, run `release_1_2_4ch`) on a die of its own (241.542 x
+162.540 um, core 237.222 x 158.220 um), with the same ports in the same
+order on the same edges but its own pin positions and bump origin
+(doc/integration.rst, Four-channel level). Its layout in run
+`release_1_2_4ch`, with each butterfly lane shaded apart, is
+runs/nerite_rts4/layout.png.
 
 ## Targets and results
 
-The figures are from runs `release_1_1_3ch` and `release_1_1_4ch`
-(commit dcb9367), each from its sign-off run unless the row names another
-source. The specification's outline rule (about 3:2, 52%) was fixed for
-`nerite_rts` at RTL freeze and for `nerite_rts4` at its first global
-placement.
+The figures are from runs `release_1_2_3ch` and `release_1_2_4ch`, each
+from its release sign-off run unless the row names another source. The
+specification's outline rule (about 3:2, 52%) was fixed for `nerite_rts`
+at RTL freeze and for `nerite_rts4` at its first global placement.
 
-| target | specification | `nerite_rts`, release 1.1 | `nerite_rts4`, release 1.1 |
+| target | specification | `nerite_rts`, release 1.2 (not signed off) | `nerite_rts4`, release 1.2 |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +16.2 ps at SS, +73.9 ps at TT, +101.1 ps at FF | +14.0 ps at SS, +96.3 ps at TT, +129.6 ps at FF |
-| hold at SS, TT and FF | 8 ps uncertainty | +33.3 ps at SS, +22.4 ps at TT, +11.7 ps at FF | +19.0 ps at SS, +10.8 ps at TT, +2.5 ps at FF |
+| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +21.8 ps at SS, +89.8 ps at TT, +117.1 ps at FF | +16.7 ps at SS, +80.1 ps at TT, +112.1 ps at FF |
+| hold at SS, TT and FF | 8 ps uncertainty | +30.4 ps at SS, +20.0 ps at TT, +9.3 ps at FF | +25.4 ps at SS, +15.8 ps at TT, +10.7 ps at FF |
 | host clock | 2,560 ps, asynchronous | met in the same run (slack check, 42 items) | met (slack check, 42 items) |
-| scan shift | 10 ns | setup +3,184 ps, hold +11.7 ps (worst corner) | setup +3,184 ps, hold +2.5 ps (worst corner) |
-| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 19.4 ps of the mean at SS (limit 47.2 ps) | the same; port registers within 29.4 ps of the mean |
-| clock slew at every clock-tree pin | 60 ps at every pin, corner and mode | 23.3 ps at TT at the clock pins (sign-off); at every pin, own check: 47.3 ps at SS, 38.9 ps at FF, both modes | 28.9 ps at TT (sign-off); own check: 58.8 ps at SS, 49.5 ps at FF |
-| SLVT share | at most 25% of cells | 5.1% of final cells (2,741 of 53,298), 4.7% at global placement (own check) | 5.6% of final cells (3,651 of 64,631), 5.1% at global placement (own check) |
-| outline and utilization | about 3:2, 52% | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.7% final | core 237.222 x 158.220 um (1.499:1), die 241.542 x 162.540 um = 39,260.2 um2 (locked goal); 52.3% at global placement, 54.0% final |
-| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass | the same |
-| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 1.22%, VSS 1.20%, worst SRAM supply pin 0.60% (own check, runs/ir_report.rst); 0.98% at the peak power itself (limit 2.4%) | VDD 1.12%, VSS 1.21%, worst SRAM supply pin 0.47% (own check, runs/nerite_rts4/ir_report.rst); 0.97% at the peak power itself |
-| peak power | on the sustained 64-target run | 44.65 mW at TT on the render window (8.06 mW of it the clock, 21.62 mW the SRAMs' specified figures), the highest of the chirp's windows (runs/window_power.rst) | 48.60 mW at TT on the first half of transform stage 5 (7.33 mW clock, 21.52 mW SRAM), its highest window when the windows were compared in run `first_pass_4ch` (runs/first_pass_4ch.rst) |
+| scan shift | 10 ns | setup +3,192 ps, hold +9.3 ps (worst corner) | setup +3,187 ps, hold +10.7 ps (worst corner) |
+| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 27.4 ps of the mean at SS (limit 47.2 ps) | the same; port registers within 36.8 ps of the mean |
+| clock slew at every clock-tree pin | 60 ps at every pin, corner and mode | 31.3 ps at TT at the clock pins (sign-off); at every pin, own check: **63.9 ps at SS** at six leaf buffers of one render net (fails), 57.4 ps at FF | 27.0 ps at TT (sign-off); own check: 46.5 ps at SS, 35.4 ps at FF, both modes |
+| SLVT share | at most 25% of cells | 5.0% of final cells (2,649 of 53,410), 4.7% at global placement (own check) | 5.8% of final cells (3,785 of 65,153), 5.1% at global placement (own check) |
+| outline and utilization | about 3:2, 52% | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.8% final | core 237.222 x 158.220 um (1.499:1), die 241.542 x 162.540 um = 39,260.2 um2 (locked goal); 52.3% at global placement, 54.2% final |
+| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass | the same, DRC and LVS pass |
+| static IR drop per rail at 1.25 times peak power | at most 3% | VDD 0.92%, VSS 0.96%, worst SRAM supply pin 0.56% (own check, runs/ir_report.rst); 0.77% at the peak power itself (limit 2.4%) | VDD 1.07%, VSS 1.07%, worst SRAM supply pin 0.45% (own check, runs/nerite_rts4/ir_report.rst); 0.86% at the peak power itself (limit 2.4%) |
+| peak power | on the sustained 64-target run | 41.41 mW at TT on the render window (4.83 mW of it the clock tree), against the power target of 42.35 mW; the window is release 1.1's highest (runs/window_power.rst), not measured again | 45.87 mW at TT on the first half of transform stage 5 (4.65 mW clock tree), against the target of 45.89 mW; the window is the highest of run `first_pass_4ch` (runs/first_pass_4ch.rst), not measured again |
 | DAC rate, sustained workload | 100 MS/s | 100.05 MS/s (bench) | 100.05 MS/s (bench) |
 | trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run (bench) | 4 cycles in every paced chirp |
 | lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every bench run | the same |
-| cells | about 50,000 (estimate) | 47,358 synthesized; 53,298 final with taps, tree and repair | 57,778 synthesized; 64,631 final |
+| cells | about 50,000 (estimate) | 47,516 synthesized; 53,410 final with taps, tree and repair | 57,766 synthesized; 65,153 final |
 | coverage | 90% of lines and branches | 99.85% of lines, 99.67% of branches | 99.85% of lines, 99.67% of branches |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | 86.7% (26 of 30), 100% (20 of 20) |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | 90% (27 of 30), 100% (20 of 20) |
 
 Figures that rest on the SRAM macros' abstract views or on their
 typical-only Liberty view (SRAM timing with a 10% derate, SRAM power, the
@@ -153,29 +123,33 @@ drop at their pins) are estimates.
 
 ## What is open
 
-Nothing is open at sign-off for either level: the pending list,
-tb/pending, is empty.
-Release 1.2 is open: its candidate of `nerite_rts` fails the own clock
-check at one routed net (65.7 ps at SS), its figures are not recorded,
-its release runs and its window-power measurement have not run, and
-`nerite_rts4` meets the power target by 0.24 mW only
-(runs/power_recovery.rst, Not run or not met).
+The pending list, tb/pending, is empty.
 
-These weak spots and limits of release 1.1 stay (doc/release_notes.rst, Known
-limitations):
-
-- `nerite_rts4`'s worst clock-tree pin, the render's clock gate, has
-  1.2 ps to the 60 ps limit, and its hold at FF 2.5 ps (`chirp_trigger`
-  to the trigger's first register); both pass, with little margin.
-- The new tree costs power: about 3 mW at TT in each level
-  (runs/clock_tree_slew.rst).
+- `nerite_rts` fails the project's clock check on one routed net of the
+  render's tree (Status). The clock step on the routed layout is written
+  but stopped with DRT-1231 in its detailed route; a fix that keeps
+  detailed routing from taking the net round (or an ECO whose detailed
+  route completes) and a release run of `nerite_rts` are open.
+- `make window-power` was not run on the release 1.2 layouts, so whether
+  each level's sign-off window is still its highest after the clock tree
+  was sized is not known; the windows are those of release 1.1.
+- `nerite_rts4` meets the power target by 0.02 mW only (45.87 against
+  45.89 mW).
+- Hold at FF is +9.3 ps on `nerite_rts` (a lane's write data into an
+  SRAM input) and +10.7 ps on `nerite_rts4` (`dac_tready` to the DAC
+  output registers).
+- The reset-reach check reads the RTL, not the mapped netlist
+  (runs/own_checks.rst, Reset reach).
+- `test=core_reset`'s second part starts from a reset in mid-run, not
+  from power-up; on the RTL of release 1.1 it fails on its first
+  scenario, and whether its second scenario alone (a 0-target header
+  taken 4.5 ns after a core reset begins) fails there was shown only by
+  a scratch copy of the case, not by a committed one. The case assumes
+  that the host side sees a core reset two host edges after it begins,
+  which the interface does not state in edges.
 - Typical-only SRAM views; timing models that are exact only at the
-  hand-off's driving cell and load (up to 5.8 ps optimistic with a slower
-  clock-port driver, on the release 1.0 layout); drop figures valid for
-  the described bump array only.
-- Setup margin at SS is 16.2 ps (`nerite_rts`) and 14.0 ps
-  (`nerite_rts4`), set by the DAC ready input's paths to the DAC output
-  registers.
+  hand-off's driving cell and load; drop figures valid for the described
+  bump array only.
 
 ## Using the repository
 
@@ -209,7 +183,9 @@ installs, which were already in place), and on a clean clone of commit
 ba85a41 the same way in 17.2 minutes, beside the release runs' `--record`
 and `--release` on 4 threads (runs/clean_rebuild.rst). `.ci/run` itself,
 with its package installs, passed on a clean clone of commit 30d83b9 with
-an empty home folder and a bare environment in 23.9 minutes.
+an empty home folder and a bare environment in 23.9 minutes, and on a
+clean clone of commit d3e73d2 (the reset-reach check added) with an empty
+home folder in 27.5 minutes, beside a detailed routing run.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
@@ -217,10 +193,11 @@ The full build, sign-off and hand-off run outside continuous integration:
     make signoff THREADS=8 LEVEL=nerite_rts4
 
 The first builds `nerite_rts` in build/flow, the second the four-channel
-derivative `nerite_rts4` in build/nerite_rts4/flow, both with the flow of
-the release 1.2 candidate, which is not signed off (Status). The same two
-commands on a clean clone of commit dcb9367 rebuild the signed-off views
-of release 1.1. Run them one after the
+derivative `nerite_rts4` in build/nerite_rts4/flow, both as in release
+1.2: the second gives the signed-off layout of `nerite_rts4`, the first
+the layout of `nerite_rts` that fails the project's clock check (Status).
+The same two commands on a clean clone of commit dcb9367 rebuild the
+signed-off views of release 1.1, with its scene-path faults. Run them one after the
 other, because detailed routing of one level takes most of the machine's
 memory. Each builds every stage, runs every check of `signoff run` with the
 level's configuration (signoff/nerite_rts.toml or signoff/nerite_rts4.toml)
@@ -229,8 +206,12 @@ then collects and reads back the hand-off set (`make handoff`). It fails if
 any of the three fails. Every target below takes `LEVEL=nerite_rts4`, and
 flow/levels/LEVEL.mk holds every value that differs between the levels. Run
 `release_1_1_3ch` took 1 h 39 min on 8 threads, 46 minutes of it in
-routing, and `release_1_1_4ch` 1 h 59 min, 59 minutes of it in routing; detailed routing needs
-about 24 GB of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
+routing, and `release_1_1_4ch` 1 h 59 min, 59 minutes of it in routing;
+with the sized tree and delay cells of release 1.2 detailed routing took
+about 70 minutes for `nerite_rts` and 80 for `nerite_rts4` (runs
+`release_1_2_3ch` and `release_1_2_4ch`, beside other runs). Detailed
+routing needs about 25 GB of memory for `nerite_rts` and 29 GB for
+`nerite_rts4`.
 
 | target | result |
 |---|---|
@@ -238,7 +219,7 @@ about 24 GB of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 | `make synth-repeat` | synthesis again in /tmp/nerite-synth-repeat/second-folder, compared byte for byte (part of `make ci`) |
 | `make release-check` | md5 of the level's 1_synth.v and of its placed cells against release 1.2 (part of `make ci` for both levels) |
 | `make floorplan pdn scan place` | checkpoints build/flow/1_floorplan.odb to 4_place.odb |
-| `make cts route eco clock-eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb, 7_clock.odb (the clock step on the routed layout) and 6_final.odb |
+| `make cts route eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb and 6_final.odb |
 | `make gds` | build/flow/6_final.gds |
 | `make views` | LEF abstract, a base Liberty model per corner (each in its own session, not handed off), a resolved SDC per mode |
 | `make handoff` | GDS, LEF, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make model-compare` and `make handoff-check` |
@@ -287,8 +268,8 @@ slew at every pin of the clock tree (runs/own_checks.rst).
   for bit
 - doc/design_review.rst: the plan review's findings and what covers them
 - doc/integration.rst: notes for chip integration
-- doc/release_notes.rst: releases 1.1, 1.0.1 and 1.0, their hand-off sets
-  and known limitations
+- doc/release_notes.rst: releases 1.2, 1.1, 1.0.1 and 1.0, their hand-off
+  sets and known limitations
 - runs/: the run table (runs.csv) and a record of each run that decided
   something; runs/clean_rebuild.rst for the release runs,
   runs/handoff_manifest.rst and runs/pins.csv (with those of
