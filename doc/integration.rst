@@ -391,17 +391,16 @@ Every view is built from the checkout by make and written under build/flow.
 collects the set there under the block's name, and reads it back
 (``make handoff-check``); for ``nerite_rts4`` the folder is
 build/nerite_rts4/handoff and the files are named ``nerite_rts4``. The
-release sets are those of runs ``release_1_1_3ch`` and
-``release_1_1_4ch`` (runs/clean_rebuild.rst), release 1.1. The size and
+release sets are those of runs ``release_1_2_3ch`` (not signed off) and
+``release_1_2_4ch`` (runs/clean_rebuild.rst), release 1.2, each collected
+by ``make handoff`` from its build with the release sign-off run's drop
+results, power and activity, and read back. The size and
 MD5 checksum of every file of each set are in the level's hand-off
 manifest (runs/handoff_manifest.rst, runs/nerite_rts4/handoff_manifest.rst).
 
 The MD5 checksums of the release sets' views, from the two manifests. The
 GDS and SPEF carry the time they were written, so a rebuild of the same
-commit gives them other bytes. The other views in the table were
-byte-identical between the release builds and the builds of the same
-scripts in the project's checkout (runs ``tree_slew_3ch`` and
-``tree_slew_4ch``).
+commit gives them other bytes. The LEF views are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -410,41 +409,41 @@ scripts in the project's checkout (runs ``tree_slew_3ch`` and
      - ``nerite_rts``
      - ``nerite_rts4``
    * - .gds
-     - ``97d349f4dd6dcbb5d60a7ad9a3ffbe43``
-     - ``ec9efb9700b9cd65c37ef565a2a553cd``
+     - ``88183ccf8ecb1dbf29ebf729207d9a85``
+     - ``2a9c3ec04879a05ee181a1588fc3e5dc``
    * - .lef
      - ``954a8b939ef62ecab01780a79e32d846``
      - ``73daf188b2f22388393c6dd5544bf433``
    * - .v
-     - ``1a278335f162dca9240dd8a5c63ecb20``
-     - ``7bf4db5f77f3463d53bcce61352b4dd6``
+     - ``8807845200ae689910eb5e197f12b69f``
+     - ``3fd0400c323af11f43b269c4d6ae3e3c``
    * - .spef
-     - ``a72add604e4612a4fcce08bc9c395412``
-     - ``e1ab0dae1d68f7bae2833673932c0d1b``
+     - ``0a88338b3bec31c7fbf1f78e7a9fe66f``
+     - ``a98933ec5f0cb0c38d9d0771dbc466d1``
    * - _func.sdc
-     - ``ee796b33b1aed7bc001545307d926f79``
-     - ``efa4a702eeb6ee937373b965e2e7a86f``
+     - ``972317fcb88605d675d2409e8933f35f``
+     - ``4fafc2071891cbf330949ee516247a67``
    * - _shift.sdc
-     - ``30bf6de7a81c474ab4956cd88f696e85``
-     - ``cf6be11c55db94fc594ff69d67eb3351``
+     - ``5f7c3e5d4d738ea63cea4804f1f78059``
+     - ``15996d55d9088546fd761678c1c2a143``
    * - _slow_late.lib
-     - ``e38bfb29868499e4c65ca2e73f92e6d4``
-     - ``78a020936643895992b6e6d87597fe98``
+     - ``5ebe261e1adf9e32a3849024470c34f9``
+     - ``b31ffbf91111b93c925905273239acbc``
    * - _slow_early.lib
-     - ``44192af103aeeef04a6840a924554e4e``
-     - ``6e91b729a7802f19a8f2509ca6641f00``
+     - ``949d48971e5e1e7b30868a16d460a186``
+     - ``9e379b3cac9a55ae585ecabfe5444d45``
    * - _typical_late.lib
-     - ``c7d031067d3c0dfd06abd2facb68009d``
-     - ``f50de297f3e1ce012564465c397ff661``
+     - ``586ffd3f210d15dd300b88f7e57539bd``
+     - ``70b85a4b0f199166b164cb9b46886bb3``
    * - _typical_early.lib
-     - ``61592f8e5ec50817c61c168d4f080488``
-     - ``972e9dba4a8d24e4db60b8a6f11e75ef``
+     - ``7c99d0f802ea7784bf27df878337be2e``
+     - ``da6dae52c8c6c2884cbd8430990ae17d``
    * - _fast_late.lib
-     - ``c121efe6913273e6caacafa527e68358``
-     - ``b910f091746d98f81037b4087a62f650``
+     - ``f601ebd35990d53dae39a82de64399de``
+     - ``a9fd3bf6522adba24b38019e87a2e47a``
    * - _fast_early.lib
-     - ``2c1f3c227a47a4a4d4366f57b6f8954c``
-     - ``f6a8bd4876fb6e18cde244ea088e1e0c``
+     - ``4cf2b1807dc164ff05a6322b8bfe0af3``
+     - ``bfa60343756cffcad617238c48a28bf4``
 
 The files of the set, named here for ``nerite_rts``:
 

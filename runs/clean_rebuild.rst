@@ -570,6 +570,12 @@ Run release_1_2_3ch: release 1.2, ``nerite_rts``, not signed off
   slew 31.3 ps at TT; 47,516 synthesized cells; cell area 6,936.8 um2;
   wire length 402,200 um; hold buffers at global route 3,906 HB4xp67
   (398.6 um2).
+- Hand-off: collected in build/handoff by ``make handoff`` in the build's
+  clone, with ``SIGNOFF_OUT`` set to the release run's folder; ``make
+  model-compare`` put every port edge of both models 0.42 to 0.50 ps
+  pessimistic against flat timing at every corner, and ``make
+  handoff-check`` read both modes' SDC back within 2 ps of the sign-off
+  slack. Manifest: runs/handoff_manifest.rst and runs/pins.csv.
 
 Run release_1_2_4ch: release 1.2, ``nerite_rts4``
 --------------------------------------------------

@@ -54,16 +54,16 @@ Release 1.2 is **signed off for `nerite_rts4` only**:
   (commit 83be5a4, finished at commit 047da20 with the same flow) the
   sign-off tool passed in a release run from a clone of commit 047da20
   (`SIGNOFF PASS nerite_rts: 30 passed`), and every own check but one
-  passed, the power target among them. The project's clock check fails: one net of the render's tree,
-  `clknet_4_3__leaf_u_render_engine.render_clk`, routed 103.0 um where
-  its Steiner length is near 50 um, and its six leaf buffers read 61.5
+  passed, the power target among them. The project's clock check fails:
+  one net of the render's tree,
+  `clknet_4_3__leaf_u_render_engine.render_clk`, routed 103.0 um while
+  its leaf buffers lie 27 to 37 um west of its driver, and its six leaf buffers read 61.5
   to 63.9 ps at SS, over the 57 ps asked and the 60 ps limit (57.4 ps at
-  FF). A clock step on the
-  routed layout was written for it (flow/clock_eco.tcl,
-  flow/clock_eco_apply.tcl), but its incremental detailed route stopped
-  with DRT-1231 on a pin that it did not touch; the step is not part of
-  the build. Power 41.41 mW against the target of 42.35 (release 1.1:
-  44.65).
+  FF). A clock step on the routed layout was written for it
+  (flow/clock_eco.tcl, flow/clock_eco_apply.tcl), but its incremental
+  detailed route stopped with DRT-1231 on a pin that it did not touch;
+  the step is not part of the build. Power 41.41 mW against the target
+  of 42.35 (release 1.1: 44.65).
 
 Release 1.1 (commit dcb9367, runs `release_1_1_3ch` and
 `release_1_1_4ch`) was signed off at both levels and holds both scene-path
