@@ -169,8 +169,7 @@ floorplan and scan check, and the sign-off tool's early check on the placed
 database, and checks that the level's netlist and global placement are
 still those of release 1.2 (`make release-check`, against the checksums
 in flow/release_1_2_LEVEL.md5, which `scripts/release_check.sh --write`
-recorded; both levels' netlists and placements are those of release
-1.1). For `nerite_rts` it also synthesizes again in a second folder
+recorded from the release 1.2 builds). For `nerite_rts` it also synthesizes again in a second folder
 under /tmp and compares the two netlists byte for byte (`make
 synth-repeat`). .ci/run first installs make, gzip and
 util-linux from Debian and NumPy from PyPI (requirements.txt). On clean
