@@ -184,7 +184,9 @@ and `--release` on 4 threads (runs/clean_rebuild.rst). `.ci/run` itself,
 with its package installs, passed on a clean clone of commit 30d83b9 with
 an empty home folder and a bare environment in 23.9 minutes, and on a
 clean clone of commit d3e73d2 (the reset-reach check added) with an empty
-home folder in 27.5 minutes, beside a detailed routing run.
+home folder in 27.5 minutes, beside a detailed routing run, and on a
+clean clone of commit 11a4244 (the last commit that changes what
+continuous integration reads) in 29.3 minutes, beside sign-off runs.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
