@@ -576,17 +576,32 @@ routing. The 45 ps estimate leaves the 18% by which routing raised the
 slowest pin of release 1.1 under 57 ps at SS.
 
 Detailed routing can still take a tree net far round where neither
-estimate sees it: in ``nerite_rts`` (run ``release_1_2_3ch``) a BUFx12 of
-the render's tree drives six leaf buffers about 30 um to its west, and
-its net routed 103.0 um, 65.8 um of it on M5, for 61.5 to 63.9 ps at SS
-at those buffers, where placement and global routing read far less. A
-clock step on the routed layout (flow/clock_eco.tcl,
-flow/clock_eco_apply.tcl) is written for such nets: it lists every clock
-net with a load pin over 52 ps at SS on the extracted layout, gives those
-pins a buffer halfway between the driver and their middle, and routes the
-touched nets again incrementally. It is not part of the build: on
-``nerite_rts`` its detailed route stopped with DRT-1231 on an untouched
-pin and wrote no database.
+estimate sees it. A tree buffer that stands in a channel between SRAMs
+and drives loads on the far side of one needs a horizontal track over the
+macro, where only M6 is free (the macros block M1 to M4) and the cells on
+both sides use it; the net then goes round the macro. The clock step on
+the routed layout (``make clock-eco``: flow/clock_eco.tcl,
+flow/clock_eco_apply.tcl) mends such nets before finishing. It lists every
+clock net with a load pin over 52 ps at SS on the extracted layout, and
+gives each one buffer, of its driver's cell, for its slow pins:
+
+- where another net of the same tree, at the same depth below the tree's
+  root, has a load within 20 um of the slow pins' middle, the buffer
+  stands at that middle and hangs on that net, so the slow loads lie one
+  buffer deeper and the long wire is gone;
+- else, where the straight line from the driver's own driver to the slow
+  pins crosses macros, the buffer stands at the corner of the last one's
+  halo on the pins' side, so that neither wire crosses a macro; the driver
+  itself moves there when every load of the net is slow, and a copy of it
+  on its input net takes the slow pins otherwise;
+- else a copy of the driver stands halfway between the driver and the
+  slow pins.
+
+Only the new and moved cells are legalized. Incremental global routing
+gives the touched nets new guides, and detailed routing then starts again
+from every net's guides, since an incremental detailed route over the old
+wires stopped with DRT-1231 on a pin that the step had not touched.
+Without a listed net the routed database goes on unchanged.
 
 The project's clock check measures the slew at every pin of every clock
 net at SS and FF in both modes on the extracted layout, and fails on any

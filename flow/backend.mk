@@ -4,7 +4,7 @@ SCRATCH_DIR ?= $(LEVEL_SCRATCH)
 VIEW_CORNERS = slow typical fast
 export SCRATCH_DIR
 
-.PHONY: cts route eco finish gds views
+.PHONY: cts route eco clock-eco finish gds views
 
 # Clock tree, SRAM clocks and post-tree repair
 cts: $(BUILD_DIR)/5_cts.odb
@@ -23,9 +23,18 @@ $(BUILD_DIR)/7_eco.odb: flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl $(BUILD
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/eco.log | grep -E "^(Before|After|Clock|Slack|Setup round|Electrical|Worst hold|Listed)|ERROR"; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOG)/eco_apply.log | grep -E "^Swapped|ERROR"; test $${PIPESTATUS[0]} -eq 0
 
+# Clock step on the routed layout: a new buffer for the slow loads of each
+# clock net that detailed routing made slow, then a detailed route of every
+# net from its guides
+# Without such a net 7_clock.odb is a copy of 7_eco.odb.
+clock-eco: $(BUILD_DIR)/7_clock.odb
+$(BUILD_DIR)/7_clock.odb: flow/clock_eco.tcl flow/clock_eco_apply.tcl flow/corners.tcl $(BUILD_DIR)/7_eco.odb
+	$(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(LOG)/clock_eco.log | grep -E "^Clock ECO|ERROR"; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/clock_eco_apply.tcl 2>&1 | tee $(LOG)/clock_eco_apply.log | grep -E "^Clock ECO|DRT-0199|ERROR"; test $${PIPESTATUS[0]} -eq 0
+
 # Fill, final checks, DEF, netlist and parasitics
 finish: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/6_final.odb: flow/finish.tcl flow/corners.tcl $(BUILD_DIR)/7_eco.odb
+$(BUILD_DIR)/6_final.odb: flow/finish.tcl flow/corners.tcl $(BUILD_DIR)/7_clock.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/finish.log | grep -E "^(Clock|Slack)|ERROR"; test $${PIPESTATUS[0]} -eq 0
 
 # Merge the cells' layout into the routed DEF

@@ -1,14 +1,7 @@
 # Nerite-RTS clock step on the routed layout: find the slow clock nets
 #
-# Not part of the build: make does not run this step, and flow/finish.tcl
-# reads 7_eco.odb. At commit d3e73d2 the build ran it (make clock-eco,
-# 7_clock.odb). On nerite_rts's release build it listed two nets and
-# placed two buffers, but the incremental detailed route stopped in its
-# third iteration, 45 minutes in, with DRT-1231 (no access point for the
-# scan input of u_host_side.u_scene_loader.shadow_chirps[6], on a net that
-# the step did not touch), and wrote no database. To run it by hand:
-# LEVEL=... BUILD_DIR=... openroad flow/clock_eco.tcl, then
-# flow/clock_eco_apply.tcl, then point flow/finish.tcl at 7_clock.odb.
+# make clock-eco runs this session and then flow/clock_eco_apply.tcl, which
+# writes 7_clock.odb for flow/finish.tcl.
 #
 # The clock-tree stage judges every tree pin on placement estimates, and
 # global routing keeps them, but detailed routing can still take a clock
@@ -16,8 +9,9 @@
 # 102.7 um where both estimates read 35.4 ps, and six leaf buffers read 63.7
 # to 65.7 ps at SS once extracted. This session extracts the routed layout
 # after the ECO swaps, reads the slew at every load pin of every clock net
-# with propagated clocks (the larger of SS and FF, which is SS), and lists each net with a load pin over clock_eco_target, with
-# those pins, for flow/clock_eco_apply.tcl. Extraction drops the detailed
+# with propagated clocks (the larger of SS and FF, which is SS), and lists
+# each net with a load pin over clock_eco_target, with those pins, for
+# flow/clock_eco_apply.tcl. Extraction drops the detailed
 # router's patches from the database in memory, so this session writes no
 # database.
 

@@ -1,7 +1,7 @@
 # Nerite-RTS finishing
 
 source [file join [file dirname [info script]] corners.tcl]
-read_stage $build/7_eco.odb
+read_stage $build/7_clock.odb
 set block [ord::get_db_block]
 
 # Fill every row gap
