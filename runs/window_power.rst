@@ -254,6 +254,128 @@ and the drop at any window but the render's and the sign-off one. The
 check leaves glitch power out, since the activity comes from a run
 without cell delays.
 
+Release 1.2
+-----------
+
+The windows were measured again on the release 1.2 layouts, whose clock
+tree was rebuilt with sized buffers. The sign-off window is now the
+configuration's ``[power] from_ns`` and ``to_ns``, read through the bench
+figures that they name, so that ``nerite_rts4``'s window (the first 269
+cycles of stage 5) is checked against its sign-off run as ``nerite_rts``'s
+render window is.
+
+``nerite_rts4``, run ``release_1_2_4ch``: ``make window-power
+LEVEL=nerite_rts4 THREADS=4`` in the clone of that run's sign-off (commit
+ea7e40e, with scripts/window_power.py as committed here), each window a
+``signoff run --only power`` of 5 to 7 minutes on the release run's
+gate-level workload run (chirp 8, T = edge 44,016). Power at TT in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - edges from T
+     - power
+     - macros
+     - clock
+     - transform
+     - render
+   * - stage 0
+     - 2 to 522
+     - 38.69
+     - 21.36
+     - 4.64
+     - 9.44
+     - 0.02
+   * - stage 1
+     - 522 to 1,042
+     - 41.11
+     - 21.39
+     - 4.65
+     - 11.28
+     - 0.02
+   * - stage 2
+     - 1,042 to 1,562
+     - 43.51
+     - 21.45
+     - 4.65
+     - 13.06
+     - 0.02
+   * - stage 3
+     - 1,562 to 2,082
+     - 45.07
+     - 21.48
+     - 4.65
+     - 14.16
+     - 0.02
+   * - stage 4
+     - 2,082 to 2,602
+     - 45.44
+     - 21.50
+     - 4.65
+     - 14.38
+     - 0.02
+   * - stage 5
+     - 2,602 to 3,122
+     - 45.71
+     - 21.51
+     - 4.65
+     - 14.53
+     - 0.02
+   * - stage 6
+     - 3,122 to 3,642
+     - 43.57
+     - 21.51
+     - 4.65
+     - 12.81
+     - 0.02
+   * - stage 7
+     - 3,642 to 4,162
+     - 39.67
+     - 21.50
+     - 4.65
+     - 9.65
+     - 0.02
+   * - stage 8
+     - 4,162 to 4,682
+     - 42.79
+     - 21.69
+     - 5.30
+     - 9.62
+     - 2.03
+   * - render (in stage 8)
+     - 4,162 to 4,431
+     - 45.68
+     - 21.81
+     - 5.73
+     - 9.70
+     - 3.88
+   * - streaming alone
+     - 4,682 to 5,429
+     - 24.98
+     - 21.24
+     - 1.79
+     - 0.44
+     - 0.02
+   * - whole period
+     - 2 to 5,429
+     - 40.39
+     - 21.45
+     - 4.31
+     - 10.52
+     - 0.21
+   * - sign-off window (first 269 cycles of stage 5)
+     - 2,602 to 2,871
+     - **45.87**
+     - 21.51
+     - 4.65
+     - 14.64
+     - 0.02
+
+The sign-off window gave 45.867 mW, the figure of the release sign-off
+run, and it is still the highest window of the chirp, 0.19 mW above the
+render window and 0.16 mW above the whole of stage 5.
+
 Seen to fail
 ------------
 
@@ -291,6 +413,12 @@ build/ipr/bad/.
    * - ``make window-power``
      - a bench log whose ``peak_start_ns`` is one cycle late
      - ``FAIL: peak_start_ns 45433.268 is not edge T + 4162 of chirp 8``
+   * - ``make window-power``
+     - ``nerite_rts4``'s release run, with the script taking the bench's
+       render window as the sign-off window (before it read the
+       configuration's window)
+     - ``FAIL: the sign-off window (render) gives 45.684 mW here and
+       45.867 mW in build/signoff/nerite_rts4``
    * - ``make window-power``
      - a window's ``report.json`` without ``power_mw``, and a log whose
        counted window starts 1 ns late

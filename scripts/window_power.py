@@ -85,11 +85,27 @@ def bench_chirp():
         fail(f"chirp {middle} lasts {triggers[middle + 1] - trigger} cycles, not {PERIOD_CYCLES}")
 
     # Check that the bench's own peak window starts at the render of this chirp
-    start = figure(log, "peak_start_ns", log_path)
-    end = figure(log, "peak_end_ns", log_path)
-    if abs(rise_ns(trigger + RENDER_START_EDGE, period_ns) - start) > 0.001:
-        fail(f"peak_start_ns {start} is not edge T + {RENDER_START_EDGE} of chirp {middle} (T {trigger})")
+    peak_start = figure(log, "peak_start_ns", log_path)
+    if abs(rise_ns(trigger + RENDER_START_EDGE, period_ns) - peak_start) > 0.001:
+        fail(f"peak_start_ns {peak_start} is not edge T + {RENDER_START_EDGE} of chirp {middle} (T {trigger})")
+
+    # The sign-off window is the configuration's: a bench figure's name or a time
+    start, end = (signoff_time(log, log_path, key) for key in ("from_ns", "to_ns"))
     return log_path, period_ns, middle, trigger, start, end
+
+
+def signoff_time(log, log_path, key):
+    values = re.findall(rf"^{key} = (.+)$", read_text(CONFIG), re.M)
+    if len(values) != 1:
+        fail(f"{CONFIG} should have one {key} line, not {len(values)}")
+    value = values[0].strip()
+    name = re.fullmatch(r'"(\w+)"', value)
+    if name:
+        return figure(log, name.group(1), log_path)
+    try:
+        return float(value)
+    except ValueError:
+        fail(f"cannot read {key} = {value} in {CONFIG}")
 
 
 # Core edge n rises at (n + 0.5) periods, as in the bench
