@@ -8,14 +8,12 @@ Its ports and their behaviour are given in Nerite-RTS interface, and the
 derivation of its floorplan, grid and budgets in Nerite-RTS implementation
 plan. These notes give what you need at the top level.
 
-Release 1.2 holds both levels. ``nerite_rts4`` is signed off (run
-``release_1_2_4ch``, runs/clean_rebuild.rst): every check of the sign-off
-tool passed in a release run, the project's own checks passed, and the
-hand-off set was built and read back. ``nerite_rts`` is not signed off: its
-layout (run ``release_1_2_3ch``) fails the project's clock check on one
-routed clock net (Nerite-RTS release notes, Release 1.2). Use release 1.1's
-``nerite_rts`` (commit dcb9367) only if its scene-path faults are
-acceptable. Every figure below names the run that made it. The outline,
+Release 1.2 holds both levels, and both are signed off: ``nerite_rts``
+by run ``release_1_2_3ch_clock_step`` and ``nerite_rts4`` by run
+``release_1_2_4ch`` (runs/clean_rebuild.rst). In each, every check of the
+sign-off tool passed in a release run, the project's own checks passed,
+and the hand-off set was built and read back. Every figure below names the
+run that made it. The outline,
 pins, bumps and the checksum of every hand-off file of each level are
 listed in its hand-off manifest, written from the release build by
 scripts/handoff_manifest.py: runs/handoff_manifest.rst with runs/pins.csv
@@ -29,7 +27,7 @@ not at all. Its clock tree is sized for power, so its layout, timing, power
 and hand-off files differ from release 1.1's (commit dcb9367); its pins,
 outline, bumps and port budgets do not change. The mean ``core_clk``
 insertion at SS and the power at TT on each level's sign-off window are
-307.0 ps and 41.41 mW for ``nerite_rts`` (release 1.1: 310.0 ps, 44.65 mW)
+306.8 ps and 41.42 mW for ``nerite_rts`` (release 1.1: 310.0 ps, 44.65 mW)
 and 333.8 ps and 45.87 mW for ``nerite_rts4`` (319.3 ps, 48.60 mW), so a
 top built around release 1.1's views must take release 1.2's.
 
@@ -70,8 +68,8 @@ macros fill 52.3% of the core (run ``place_rtl_freeze``); in run
 ``clean_rebuild_2`` they fill 52.4% at global placement and 53.6% in the
 final layout, with the tree, repair and tie cells. flow/floorplan.tcl states
 these numbers and prints the utilization that a netlist would give. In
-release 1.2 (run ``release_1_2_3ch``) they fill 52.1% at global
-placement and 53.8% in the final layout.
+release 1.2 (run ``release_1_2_3ch_clock_step``) they fill 52.1% at
+global placement and 53.8% in the final layout.
 
 Pins
 ----
@@ -79,7 +77,7 @@ Pins
 Pins are placed at the die edge and spread evenly along their stretch of
 it. The south edge has no pins, because the SRAM band stands along it.
 runs/pins.csv lists every signal pin with its layer and centre, read
-from the final DEF of run ``release_1_2_3ch``.
+from the final DEF of run ``release_1_2_3ch_clock_step``.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +180,7 @@ between the levels, and the block's share agreed before it is signed off.
      - ``nerite_rts``
      - ``nerite_rts4``
    * - ``VDD``
-     - 6.42 mV (0.92%)
+     - 6.46 mV (0.92%)
      - 7.48 mV (1.07%)
    * - ``VSS``
      - 6.70 mV (0.96%)
@@ -192,8 +190,9 @@ between the levels, and the block's share agreed before it is signed off.
      - 3.13 mV (0.45%)
 
 These figures come from the sign-off tool's static drop results of the
-release runs of runs ``release_1_2_3ch`` and ``release_1_2_4ch``, scaled
-to 1.25 times the power of each level's sign-off window at TT: 41.41 mW
+release runs of runs ``release_1_2_3ch_clock_step`` and
+``release_1_2_4ch``, scaled to 1.25 times the power of each level's
+sign-off window at TT: 41.42 mW
 for ``nerite_rts`` on the render window, 45.87 mW for ``nerite_rts4`` on
 the first half of transform stage 5 (runs/ir_report.rst and
 runs/nerite_rts4/ir_report.rst, written by ``make ir-report``, which also
@@ -277,8 +276,8 @@ constant in each mode and change only between shift cycles.
 
 The mean insertion delays below are the sign-off tool's, from each port
 to the registers, on the extracted final layouts of runs
-``release_1_2_3ch`` and ``release_1_2_4ch``; they are the same in both
-modes. At SS the port registers of ``core_clk`` lie within 27.4 ps
+``release_1_2_3ch_clock_step`` and ``release_1_2_4ch``; they are the same
+in both modes. At SS the port registers of ``core_clk`` lie within 28.8 ps
 (``nerite_rts``) and 36.8 ps (``nerite_rts4``) of the mean, against the
 specification's 47.2 ps.
 
@@ -292,14 +291,14 @@ specification's 47.2 ps.
      - fast
    * - ``nerite_rts``
      - ``core_clk``
-     - 307.0 ps
-     - 225.1 ps
-     - 178.4 ps
+     - 306.8 ps
+     - 224.9 ps
+     - 178.3 ps
    * - ``nerite_rts``
      - ``host_clk``
-     - 175.9 ps
-     - 131.4 ps
-     - 106.4 ps
+     - 177.8 ps
+     - 132.9 ps
+     - 107.7 ps
    * - ``nerite_rts4``
      - ``core_clk``
      - 333.8 ps
@@ -374,7 +373,7 @@ location. No chain mixes clocks, so no chain has a lockup latch.
      - 207
 
 The lengths are from the scan shift check on the final netlists of runs
-``release_1_2_3ch`` and ``release_1_2_4ch``, which shifted a pattern
+``release_1_2_3ch_clock_step`` and ``release_1_2_4ch``, which shifted a pattern
 through all 4,738 and 5,660 flops. Each chain's last flop reaches its ``scan_out``
 through an AND gate with ``scan_en`` and a buffer, so ``scan_out`` is 0 in
 functional mode. The
@@ -391,7 +390,7 @@ Every view is built from the checkout by make and written under build/flow.
 collects the set there under the block's name, and reads it back
 (``make handoff-check``); for ``nerite_rts4`` the folder is
 build/nerite_rts4/handoff and the files are named ``nerite_rts4``. The
-release sets are those of runs ``release_1_2_3ch`` (not signed off) and
+release sets are those of runs ``release_1_2_3ch_clock_step`` and
 ``release_1_2_4ch`` (runs/clean_rebuild.rst), release 1.2, each collected
 by ``make handoff`` from its build with the release sign-off run's drop
 results, power and activity, and read back. The size and
@@ -409,40 +408,40 @@ commit gives them other bytes. The LEF views are those of release 1.1.
      - ``nerite_rts``
      - ``nerite_rts4``
    * - .gds
-     - ``88183ccf8ecb1dbf29ebf729207d9a85``
+     - ``31e5a86f26e1fab13aecda87488be3a4``
      - ``2a9c3ec04879a05ee181a1588fc3e5dc``
    * - .lef
      - ``954a8b939ef62ecab01780a79e32d846``
      - ``73daf188b2f22388393c6dd5544bf433``
    * - .v
-     - ``8807845200ae689910eb5e197f12b69f``
+     - ``3237beb857ed06b82fb05be2ef252bb1``
      - ``3fd0400c323af11f43b269c4d6ae3e3c``
    * - .spef
-     - ``0a88338b3bec31c7fbf1f78e7a9fe66f``
+     - ``6762222e9c3eb2b5441112d0f7fe3094``
      - ``a98933ec5f0cb0c38d9d0771dbc466d1``
    * - _func.sdc
-     - ``972317fcb88605d675d2409e8933f35f``
+     - ``f1dc54146de8e22f50cf76be4d35fcb0``
      - ``4fafc2071891cbf330949ee516247a67``
    * - _shift.sdc
-     - ``5f7c3e5d4d738ea63cea4804f1f78059``
+     - ``2a560d4b514c0ebe7f2edc9150d24de9``
      - ``15996d55d9088546fd761678c1c2a143``
    * - _slow_late.lib
-     - ``5ebe261e1adf9e32a3849024470c34f9``
+     - ``3d461a917ab545c9088e51310df82995``
      - ``b31ffbf91111b93c925905273239acbc``
    * - _slow_early.lib
-     - ``949d48971e5e1e7b30868a16d460a186``
+     - ``5de1f0f9f5b1114356797f09ca7dfb4c``
      - ``9e379b3cac9a55ae585ecabfe5444d45``
    * - _typical_late.lib
-     - ``586ffd3f210d15dd300b88f7e57539bd``
+     - ``10472fed2dcffc28f3c4696e96c1c429``
      - ``70b85a4b0f199166b164cb9b46886bb3``
    * - _typical_early.lib
-     - ``7c99d0f802ea7784bf27df878337be2e``
+     - ``1ff05b41c6cd9ad7af77182426ce34cd``
      - ``da6dae52c8c6c2884cbd8430990ae17d``
    * - _fast_late.lib
-     - ``f601ebd35990d53dae39a82de64399de``
+     - ``40842bea569fe7449c656abb55d11fda``
      - ``a9fd3bf6522adba24b38019e87a2e47a``
    * - _fast_early.lib
-     - ``4cf2b1807dc164ff05a6322b8bfe0af3``
+     - ``5c5012bfa460716a1f32bfbe3e3dffda``
      - ``bfa60343756cffcad617238c48a28bf4``
 
 The files of the set, named here for ``nerite_rts``:
@@ -590,7 +589,7 @@ uses.
 
 The table gives positions in um from the die's south-west corner, pin
 centres for pins. They are read from the final DEF and the bump files of
-each level's release 1.2 build (runs ``release_1_2_3ch`` and
+each level's release 1.2 build (runs ``release_1_2_3ch_clock_step`` and
 ``release_1_2_4ch``), as listed in the two hand-off manifests; they equal
 those read earlier from ``nerite_rts``'s placed DEF of release 1.0.1's
 global placement and from run ``first_pass_4ch``.
@@ -662,9 +661,7 @@ is that window's.
 Open items
 ----------
 
-The pending list, tb/pending, is empty. ``nerite_rts`` of release 1.2 is
-not signed off: one routed clock net of its render tree reads 63.9 ps at
-SS (Nerite-RTS release notes, Release 1.2). These limits of the views and
+The pending list, tb/pending, is empty. These limits of the views and
 of the evidence stay (Nerite-RTS release notes, Known limitations):
 
 - The SRAM macros have only a typical Liberty view and abstract layouts,
@@ -674,10 +671,10 @@ of the evidence stay (Nerite-RTS release notes, Known limitations):
   only; elsewhere their slope carries no derate (Timing models above).
 - The drop figures hold only for the bump array described above; with the
   chip's own bumps the block must be analysed again.
-- Setup margin at SS is +21.8 ps in ``nerite_rts`` and +16.7 ps in
+- Setup margin at SS is +20.8 ps in ``nerite_rts`` and +16.7 ps in
   ``nerite_rts4``, set by the DAC ready input's path to the DAC output
-  registers (runs ``release_1_2_3ch`` and ``release_1_2_4ch``).
-- Hold margin at FF is +9.3 ps in ``nerite_rts`` (a lane's write data into
+  registers (runs ``release_1_2_3ch_clock_step`` and ``release_1_2_4ch``).
+- Hold margin at FF is +9.2 ps in ``nerite_rts`` (a lane's write data into
   an SRAM input) and +10.7 ps in ``nerite_rts4`` (``dac_tready`` to the
   DAC output registers, with an outside delay of 0).
 - ``nerite_rts4`` meets its power target by 0.02 mW (45.87 against

@@ -35,6 +35,13 @@ Power recovery, release 1.2). What changed, and why:
   24 ps at global route.
 - **The clock check asks for 3 ps to spare at SS**: 57 ps at SS, 60 ps at
   FF, at every pin of every clock net.
+- **A clock step on the routed layout** (``make clock-eco``) gives the
+  slow loads of any clock net that detailed routing took far round a
+  buffer of their own, placed so that no wire crosses an SRAM, and routes
+  every net again from its guides. In ``nerite_rts`` one render tree net
+  had gone round an SRAM, since the tracks over the macros were full, and
+  its six leaf buffers read 61.5 to 63.9 ps at SS; after the step the
+  worst clock-tree pin reads 47.4 ps.
 - **A power target is checked.** ``make check-power`` fails where a
   level's ``power_mw`` passes 42.35 mW (``nerite_rts``) or 45.89 mW
   (``nerite_rts4``).
@@ -43,10 +50,12 @@ Power recovery, release 1.2). What changed, and why:
   bench keeps its twelve runs: ``test=core_reset`` runs the zero-scene
   scenario as its second part.
 
-- RTL and flow: commit 83be5a4 built both levels' layouts; commit 047da20
-  holds the same RTL and flow. Later commits change documents, run
-  records, the bench's ``core_reset`` case, own checks and the clock step
-  outside the build.
+- RTL and flow: commit 83be5a4 built both levels' layouts up to the ECO
+  stage, and ``nerite_rts4``'s to the end. Commit cf7d6d4 added the clock
+  step, which ran on ``nerite_rts``'s ECO database, and finished that
+  level; on ``nerite_rts4`` the step lists no net and leaves the build
+  as it was. Later commits change documents, run records and the window
+  power script.
 - ``nerite_rts4`` is **signed off**, by run ``release_1_2_4ch``
   (runs/clean_rebuild.rst): a fresh clone of commit 83be5a4 ran ``make
   signoff THREADS=8 LEVEL=nerite_rts4``; on that build, from a clone of
@@ -95,59 +104,59 @@ Power recovery, release 1.2). What changed, and why:
 
   Every own check passed, the hand-off set was collected and read back,
   and its manifest is runs/nerite_rts4/handoff_manifest.rst.
-- ``nerite_rts`` is **not signed off** (run ``release_1_2_3ch``). A fresh
-  clone of commit 83be5a4 built it through the ECO stage; the same clone
-  finished it at commit 047da20, whose flow is the same. On that build,
-  from a clone of commit 047da20, ``signoff run ... --record`` wrote its
+- ``nerite_rts`` is **signed off**, by run ``release_1_2_3ch_clock_step``
+  (runs/clean_rebuild.rst): the build of run ``release_1_2_3ch`` (a
+  fresh clone of commit 83be5a4) up to its ECO database, the clock step
+  of commit cf7d6d4 on it, and finish, GDS and views in a fresh clone of
+  commit cf7d6d4. In that clone ``signoff run ... --record`` wrote its
   figures and ``signoff run signoff/nerite_rts.toml -D flow=build/flow -j
-  8 --release`` passed, its report marked as a release with no check
-  unrun:
+  8 --release`` passed (about 1,740 s), its report marked as a release
+  with no check unrun:
 
   ::
 
+      N/A   frozen       the configuration freezes nothing
       PASS  lock         3 of 3 items passed, 0 s
       N/A   rebuilt      no [[rebuilt]] view is listed
-      N/A   frozen       the configuration freezes nothing
+      PASS  size         2 of 2 items passed, 39 s
       N/A   antenna      the kit has no antenna rules
-      PASS  size         2 of 2 items passed, 72 s
-      PASS  structure    6 of 6 items passed, 85 s
-      PASS  design       14 of 14 items passed, 94 s
-      PASS  bench        16 of 16 items passed, 133 s
-      PASS  coverage     3 of 3 items passed, 166 s
-      PASS  equiv        6 of 6 items passed, 195 s
-      PASS  placement    4 of 4 items passed, 227 s
-      PASS  electrical   13 of 13 items passed, 233 s
-      PASS  parasitics   3 of 3 items passed, 234 s
-      PASS  slack        42 of 42 items passed, 236 s
-      PASS  corners      11 of 11 items passed, 236 s
-      PASS  grid         7 of 7 items passed, 298 s
-      PASS  crossings    6 of 6 items passed, 302 s
-      PASS  lvs          7 of 7 items passed, 435 s
-      PASS  macros       11 of 11 items passed, 542 s
-      PASS  constrained  19 of 19 items passed, 556 s
-      PASS  clocks       16 of 16 items passed, 556 s
-      PASS  exceptions   3 of 3 items passed, 556 s
-      PASS  sdc          21 of 21 items passed, 557 s
-      PASS  power        4 of 4 items passed, 791 s
-      PASS  routing      6 of 6 items passed, 1251 s
-      PASS  ir           2 of 2 items passed, 1302 s
-      PASS  gatesim      24 of 24 items passed, 1332 s
-      PASS  rtl          7 of 7 items passed, 1528 s
-      PASS  drc          3 of 3 items passed, 1605 s
-      PASS  mutants      2 of 2 items passed, 1660 s
+      PASS  structure    6 of 6 items passed, 56 s
+      PASS  design       14 of 14 items passed, 95 s
+      PASS  bench        16 of 16 items passed, 99 s
+      PASS  equiv        6 of 6 items passed, 114 s
+      PASS  coverage     3 of 3 items passed, 147 s
+      PASS  placement    4 of 4 items passed, 179 s
+      PASS  crossings    6 of 6 items passed, 268 s
+      PASS  grid         7 of 7 items passed, 294 s
+      PASS  electrical   13 of 13 items passed, 386 s
+      PASS  parasitics   3 of 3 items passed, 389 s
+      PASS  slack        42 of 42 items passed, 391 s
+      PASS  corners      11 of 11 items passed, 392 s
+      PASS  lvs          7 of 7 items passed, 402 s
+      PASS  macros       11 of 11 items passed, 713 s
+      PASS  exceptions   3 of 3 items passed, 806 s
+      PASS  clocks       16 of 16 items passed, 807 s
+      PASS  constrained  19 of 19 items passed, 807 s
+      PASS  sdc          21 of 21 items passed, 807 s
+      PASS  power        4 of 4 items passed, 836 s
+      PASS  gatesim      24 of 24 items passed, 1098 s
+      PASS  ir           2 of 2 items passed, 1207 s
+      PASS  routing      6 of 6 items passed, 1214 s
+      PASS  drc          3 of 3 items passed, 1524 s
+      PASS  mutants      2 of 2 items passed, 1583 s
+      PASS  rtl          7 of 7 items passed, 1666 s
       N/A   levels       no macro is a hardened block with a gds and no netlist
       PASS  goals        5 of 5 items passed, 0 s
-      PASS  faults       3 of 3 items passed, 64 s
+      PASS  faults       3 of 3 items passed, 72 s
       PASS  record       22 of 22 items passed, 0 s
       SIGNOFF PASS nerite_rts: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-  Every own check but the clock check passed, the power target among
-  them (41.41 mW against 42.35).
-  The project's clock check fails at SS: one leaf net of the render's tree
-  routed 103.0 um, and its six leaf buffers read 61.5 to 63.9 ps (57.4 ps
-  at FF). The clock step on the routed layout written for it
-  (flow/clock_eco.tcl, flow/clock_eco_apply.tcl) stopped in its detailed
-  route with DRT-1231 and is not part of the build.
+  Every own check passed, the clock check (worst tree pin 47.4 ps at SS)
+  and the power target (41.42 mW against 42.35) among them; the hand-off
+  set was collected and read back, and its manifest is
+  runs/handoff_manifest.rst. Run ``release_1_2_3ch``, the same build
+  finished without the clock step, passed the sign-off tool too but
+  failed the clock check (63.9 ps at SS), and is not released.
 
 Figures of the two runs (the README's table of targets gives each against
 its target):
@@ -156,31 +165,31 @@ its target):
    :header-rows: 1
 
    * - figure
-     - ``nerite_rts``, run ``release_1_2_3ch``
+     - ``nerite_rts``, run ``release_1_2_3ch_clock_step``
      - ``nerite_rts4``, run ``release_1_2_4ch``
    * - setup slack at SS, TT, FF
-     - +21.8, +89.8, +117.1 ps
+     - +20.8, +88.2, +116.1 ps
      - +16.7, +80.1, +112.1 ps
    * - hold slack at SS, TT, FF
-     - +30.4, +20.0, +9.3 ps
+     - +28.4, +18.2, +9.2 ps
      - +25.4, +15.8, +10.7 ps
    * - worst clock-tree pin at SS (57 ps asked, limit 60 ps)
-     - 63.9 ps (fails)
+     - 47.4 ps
      - 46.5 ps
    * - port registers of ``core_clk`` from the mean at SS (limit 47.2 ps)
-     - 27.4 ps
+     - 28.8 ps
      - 36.8 ps
    * - power at TT on the sign-off window (target)
-     - 41.41 mW (42.35 mW)
+     - 41.42 mW (42.35 mW)
      - 45.87 mW (45.89 mW)
    * - clock tree's share of that power
-     - 4.83 mW
+     - 4.84 mW
      - 4.65 mW
    * - cells, synthesized and final
-     - 47,516 and 53,410
+     - 47,516 and 53,411
      - 57,766 and 65,153
    * - final DEF, md5
-     - 44d5fdf2b313609dad99d872d26d7088
+     - 31087d4d5bbe98420d6cab5c98eaec9f
      - a24901b785511a6925c9680f7c1e9c7a
 
 - tb/pending is empty.
@@ -188,8 +197,9 @@ its target):
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- ``nerite_rts`` is not signed off: its clock check fails on one routed
-  net (above).
+- The clock step mends, after routing, the nets that the clock-tree
+  stage's buffers in the channels between SRAMs leave to go round one;
+  the stage itself still places them there.
 - ``nerite_rts4`` meets its power target by 0.02 mW.
 - The sign-off windows are those of release 1.1; ``make window-power``
   was not run on the release 1.2 layouts.

@@ -577,6 +577,75 @@ Run release_1_2_3ch: release 1.2, ``nerite_rts``, not signed off
   handoff-check`` read both modes' SDC back within 2 ps of the sign-off
   slack. Manifest: runs/handoff_manifest.rst and runs/pins.csv.
 
+Run release_1_2_3ch_clock_step: release 1.2, ``nerite_rts``, signed off
+-----------------------------------------------------------------------
+
+- The build of run ``release_1_2_3ch`` (commit 83be5a4) up to its ECO
+  database, 7_eco.odb (md5 10ca6430...), which the clock step of commit
+  cf7d6d4 takes. The step's measure on that database, the same code as at
+  commit d3e73d2, had listed ``clknet_4_3__leaf_u_render_engine.render_clk``
+  (six leaf buffers, 61.5 to 63.9 ps at SS) and ``clknet_far_1`` (one leaf
+  buffer, 56.3 ps).
+- flow/clock_eco_apply.tcl as committed in cf7d6d4 (run from a copy whose
+  only difference is the path of flow/corners.tcl), 8 threads, in
+  /var/cache/nerite/s19/trial, 03:17 to 04:19 UTC on 28 December 2026.
+  It hung a BUFx12, ``clkbuf_eco_1``, at (6.84, 47.84) um on
+  ``clknet_4_2__leaf_u_render_engine.render_clk`` (same tree depth, its
+  nearest load 5.6 um away) for the six leaf buffers, and moved
+  ``clkbuf_far_1`` from (40.16, 63.85) um to the north-west corner of
+  the halo of ``u_spectrum_a_even`` (19.33, 87.51) um. On global-route
+  parasitics the touched nets' worst load pins read 12.0 to 38.0 ps at
+  SS. Every one of 54,436 signal nets then lost its wire and was routed
+  again from its guides: 12,300 violations after iteration 0, 1,445,
+  857, 29, and 0 after iteration 4; 58 minutes of detailed routing, peak
+  25.5 GB. The step's measure on the new 7_clock.odb lists no net:
+  worst clock load pin 47.4 ps at SS.
+- A fresh clone of commit cf7d6d4 with the locked limits beside it, its
+  build folder holding copies of that build's stages and the new
+  7_clock.odb: ``make gds views macro-views LEVEL=nerite_rts THREADS=8
+  -o build/flow/7_clock.odb`` from 04:32 (finish, GDS and views). Final
+  DEF md5 31087d4d5bbe98420d6cab5c98eaec9f; 53,411 final cells (one
+  more than run ``release_1_2_3ch``).
+- Sign-off in that clone: ``signoff run signoff/nerite_rts.toml -D
+  flow=build/flow -j 8 --record --only`` (the checks that give the
+  recorded figures) wrote the 20 figures of runs/signoff.csv (``SIGNOFF
+  PARTIAL``, 19 passed, 601 s); then ``signoff run signoff/nerite_rts.toml
+  -D flow=build/flow -j 8 --release`` ended ``SIGNOFF PASS nerite_rts:
+  30 passed; not applicable: frozen, antenna, rebuilt, levels`` after
+  about 1,740 s, its report marked as a release with no check unrun
+  (verdict lines in doc/release_notes.rst).
+- Own checks in that clone: 16 chains (4,738 flops) shift; no unknown
+  control output after any reset order on the synthesized and the final
+  netlist; reset reach passes; every clock gate inside its times;
+  ``power_mw`` 41.42 mW against at most 42.35 mW; utilization 52.1% at
+  global placement and 53.8% final; SLVT 5.0% of 53,411 final cells;
+  drop at 1.25 times peak power VDD 0.92% and VSS 0.96% (at the SRAM
+  clock feed buffers near (176.1, 86.0) um), worst SRAM supply pin 0.56%
+  (``VSS`` of scene table 0). Clock check passes in both modes: worst
+  tree pin 47.4 ps at SS (``clkbuf_4_7__f_u_render_engine.render_clk/A``)
+  and 36.3 ps at FF, register and macro pins 40.4 ps at SS; ``core_clk``
+  insertion 290.7 to 359.6 ps at SS over 4,547 clock pins.
+- Figures of the release run: setup slack +20.8 ps at SS, +88.2 ps at TT,
+  +116.1 ps at FF; hold +28.4, +18.2 and +9.2 ps (at FF a lane's write
+  data into an SRAM input); shift setup +3,190.8 ps at SS. Power 41.42 mW
+  at TT on the render window (4.84 mW of it the clock tree); static drop
+  0.74% (VDD) and 0.77% (VSS) at that power (limit 2.4%); port registers
+  of ``core_clk`` within 28.8 ps of the mean at SS; clock slew 31.8 ps at
+  TT; 47,516 synthesized cells; cell area 6,937 um2; wire length
+  402,158 um.
+- Hand-off: ``make handoff`` in that clone, with the release run's
+  drop results, power and activity. Its first two starts began the
+  clock-tree stage again, since the clone's flow files were newer than
+  the copied stages (``-o`` does not reach make's inner calls); each was
+  stopped before it wrote a file (5_cts.odb kept md5 74911b53...), the
+  stages' dates were set in order with ``make -t``, and ``make handoff``
+  ran through: ``make model-compare`` put every port edge of both models
+  0.42 to 0.50 ps pessimistic against flat timing at every corner, and
+  ``make handoff-check`` read both modes' SDC back within 2 ps of the
+  sign-off slack. Manifest: runs/handoff_manifest.rst and runs/pins.csv;
+  drop report runs/ir_report.rst (``make ir-report``); layout picture
+  runs/layout.png.
+
 Run release_1_2_4ch: release 1.2, ``nerite_rts4``
 --------------------------------------------------
 

@@ -3,8 +3,8 @@ Static drop at 1.25 times peak power
 
 These figures come from the static drop results of the whole sign-off run in
 build/signoff/nerite_rts, on the layout build/flow/6_final.odb, and were
-written by ``make ir-report`` (scripts/ir_report.py) at commit 047da20. The
-sign-off power check measured 41.41 mW at TT in mode ``func`` on the bench
+written by ``make ir-report`` (scripts/ir_report.py) at commit cf7d6d4. The
+sign-off power check measured 41.42 mW at TT in mode ``func`` on the bench
 run ``test=workload``, with activity counted from 45432.3 to 45686 ns (the
 bench's peak_start_ns to peak_end_ns). The activity file is
 build/signoff/nerite_rts/activity/activity.tcl. The power includes 21.62 mW
@@ -28,7 +28,7 @@ chirp, Seen to fail).
      - worst SRAM supply pin
      - where
    * - ``VDD``
-     - 6.42 mV (0.92%)
+     - 6.46 mV (0.92%)
      - ``clkbuf_sram_pad_1_3``, M1, (176.121, 86.130) um
      - 2.76 mV (0.39%)
      - ``u_spectrum_a_odd.u_macro`` pin ``VDD``, M4, (74.510, 44.064) um
@@ -75,11 +75,11 @@ Drop at each SRAM supply pin, at 1.25 times the power:
    * - ``u_host_side.u_scene_table_1.u_macro``
      - ``fakeregfile_64x64``
      - 2.30 mV
-     - 3.34 mV
+     - 3.35 mV
    * - ``u_spectrum_a_even.u_macro``
      - ``fakeram_256x128``
      - 2.30 mV
-     - 2.69 mV
+     - 2.68 mV
    * - ``u_spectrum_a_odd.u_macro``
      - ``fakeram_256x128``
      - 2.76 mV

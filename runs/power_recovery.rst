@@ -630,19 +630,21 @@ power target (45.87 mW against 45.89) and every check, and is signed off.
 the own clock check again in the same way as ``rc2_3ch``: one leaf net of
 the render's tree, a BUFx12 at (40.2, 45.8) um driving six leaf buffers
 at x 3.4 to 13.1 um, routed 103.0 um (65.8 um on M5, 35.6 um on M6), for
-61.5 to 63.9 ps at SS. A clock step on the routed layout
-(flow/clock_eco.tcl, flow/clock_eco_apply.tcl) placed a copy of the
-driver halfway to those buffers, but its incremental detailed route
-stopped with DRT-1231 on an untouched pin after 45 minutes.
+61.5 to 63.9 ps at SS. A first clock step on the routed layout placed a
+copy of the driver halfway to those buffers, but its incremental
+detailed route stopped with DRT-1231 on an untouched pin after 45
+minutes. The clock step of commit cf7d6d4 hung a buffer for them on a
+neighbouring net of the same tree, moved one far repeater of
+``core_clk``'s tree past the same SRAM, and routed every net again from
+its guides; the finished layout (run ``release_1_2_3ch_clock_step``)
+passed the sign-off tool and every own check, at 41.42 mW, with its
+worst clock-tree pin at 47.4 ps at SS, and is signed off.
 
 Not run or not met
 ------------------
 
-- The own clock check fails on ``nerite_rts`` (63.9 ps at SS in run
-  ``release_1_2_3ch``); the clock step is not part of the build, and no
-  other fix was built.
-- ``make window-power`` was not run on the release 1.2 layouts, so
-  whether each level's sign-off window is still its highest after the
-  changes is not known.
+- The clock-tree stage still places tree buffers in the channels between
+  SRAMs for loads on the far side of one; the clock step mends the nets
+  that then go round after routing, not their cause.
 - Hold repair with both corners loaded repairs each endpoint where it is
   worst (FF); a repair at FF alone was not tried.

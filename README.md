@@ -11,10 +11,10 @@ about 47,500 synthesized cells and ten SRAM macros. Its four-channel
 derivative `nerite_rts4` wraps the same RTL at four channels (about 57,800
 cells) on a die of its own, with the same ports, clocks and targets.
 
-![Final layout of run release_1_2_3ch: SRAM macros and standard cells by unit](runs/layout.png)
+![Final layout of run release_1_2_3ch_clock_step: SRAM macros and standard cells by unit](runs/layout.png)
 
 The picture shows the final layout of `nerite_rts` in run
-`release_1_2_3ch` (release 1.2, not signed off), drawn from its DEF by
+`release_1_2_3ch_clock_step` (release 1.2), drawn from its DEF by
 scripts/layout_picture.py without the
 wiring: the eight 256x128 banks along the south edge with their pin edges,
 the two scene tables in the north-west, the cells coloured by unit (the
@@ -39,8 +39,24 @@ The layout is built with the flow of the power recovery (run record
 Power recovery, release 1.2): a clock tree of sized buffers judged
 afresh in its stage and hold repair with the kit's delay cells.
 
-Release 1.2 is **signed off for `nerite_rts4` only**:
+Release 1.2 is **signed off at both levels**:
 
+- `nerite_rts`, run `release_1_2_3ch_clock_step` (runs/clean_rebuild.rst):
+  the build of a fresh clone of commit 83be5a4 up to its ECO database,
+  then the clock step on the routed layout of commit cf7d6d4 (`make
+  clock-eco`, flow/clock_eco.tcl and flow/clock_eco_apply.tcl), and
+  finish, GDS and views in a clone of commit cf7d6d4. The clock step
+  gave the six leaf buffers of one render tree net, which detailed
+  routing had taken round an SRAM (61.5 to 63.9 ps at SS), a buffer of
+  their own beside them, moved one far repeater of `core_clk`'s tree past
+  the same SRAM, and routed every net again from its guides. In that
+  clone `signoff run ... --record` wrote its figures and `signoff run
+  ... --release` printed `SIGNOFF PASS nerite_rts: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels`, with no check unrun.
+  Every own check passed: the worst clock-tree pin reads 47.4 ps at SS
+  and 36.3 ps at FF, and the power is 41.42 mW against the target of
+  42.35 (release 1.1: 44.65). The hand-off set was collected and read
+  back.
 - `nerite_rts4`, run `release_1_2_4ch` (runs/clean_rebuild.rst): a fresh
   clone of commit 83be5a4 ran `make signoff THREADS=8
   LEVEL=nerite_rts4`; on that build, from a clone of commit ea7e40e (the
@@ -49,21 +65,14 @@ Release 1.2 is **signed off for `nerite_rts4` only**:
   passed; not applicable: frozen, antenna, rebuilt, levels`, with no
   check unrun. Every own check passed, the power target among them
   (45.87 mW against 45.89; release 1.1: 48.60), and the hand-off set was
-  collected and read back.
-- `nerite_rts`, run `release_1_2_3ch`: **not signed off**. On its build
-  (commit 83be5a4, finished at commit 047da20 with the same flow) the
-  sign-off tool passed in a release run from a clone of commit 047da20
-  (`SIGNOFF PASS nerite_rts: 30 passed`), and every own check but one
-  passed, the power target among them. The project's clock check fails:
-  one net of the render's tree,
-  `clknet_4_3__leaf_u_render_engine.render_clk`, routed 103.0 um while
-  its leaf buffers lie 27 to 37 um west of its driver, and its six leaf buffers read 61.5
-  to 63.9 ps at SS, over the 57 ps asked and the 60 ps limit (57.4 ps at
-  FF). A clock step on the routed layout was written for it
-  (flow/clock_eco.tcl, flow/clock_eco_apply.tcl), but its incremental
-  detailed route stopped with DRT-1231 on a pin that it did not touch;
-  the step is not part of the build. Power 41.41 mW against the target
-  of 42.35 (release 1.1: 44.65).
+  collected and read back. That build had no clock step; the step's
+  measure lists no net on its ECO database (worst clock load pin 46.5 ps
+  at SS against 52), so with the step the build copies that database and
+  is the same.
+
+Neither level was rebuilt from an empty folder at the head: the stages
+before the clock step read no file that differs between commit 83be5a4
+and the head, and the stages after it ran at commit cf7d6d4.
 
 Release 1.1 (commit dcb9367, runs `release_1_1_3ch` and
 `release_1_1_4ch`) was signed off at both levels and holds both scene-path
@@ -92,20 +101,20 @@ runs/nerite_rts4/layout.png.
 
 ## Targets and results
 
-The figures are from runs `release_1_2_3ch` and `release_1_2_4ch`, each
+The figures are from runs `release_1_2_3ch_clock_step` and `release_1_2_4ch`, each
 from its release sign-off run unless the row names another source. The
 specification's outline rule (about 3:2, 52%) was fixed for `nerite_rts`
 at RTL freeze and for `nerite_rts4` at its first global placement.
 
-| target | specification | `nerite_rts`, release 1.2 (not signed off) | `nerite_rts4`, release 1.2 |
+| target | specification | `nerite_rts`, release 1.2 | `nerite_rts4`, release 1.2 |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +21.8 ps at SS, +89.8 ps at TT, +117.1 ps at FF | +16.7 ps at SS, +80.1 ps at TT, +112.1 ps at FF |
-| hold at SS, TT and FF | 8 ps uncertainty | +30.4 ps at SS, +20.0 ps at TT, +9.3 ps at FF | +25.4 ps at SS, +15.8 ps at TT, +10.7 ps at FF |
+| core clock at SS, 0.63 V, 100 C | 943 ps, 28 ps setup uncertainty, 5% derates | setup slack +20.8 ps at SS, +88.2 ps at TT, +116.1 ps at FF | +16.7 ps at SS, +80.1 ps at TT, +112.1 ps at FF |
+| hold at SS, TT and FF | 8 ps uncertainty | +28.4 ps at SS, +18.2 ps at TT, +9.2 ps at FF | +25.4 ps at SS, +15.8 ps at TT, +10.7 ps at FF |
 | host clock | 2,560 ps, asynchronous | met in the same run (slack check, 42 items) | met (slack check, 42 items) |
-| scan shift | 10 ns | setup +3,192 ps, hold +9.3 ps (worst corner) | setup +3,187 ps, hold +10.7 ps (worst corner) |
-| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 27.4 ps of the mean at SS (limit 47.2 ps) | the same; port registers within 36.8 ps of the mean |
-| clock slew at every clock-tree pin | 60 ps at every pin, corner and mode | 31.3 ps at TT at the clock pins (sign-off); at every pin, own check: **63.9 ps at SS** at six leaf buffers of one render net (fails), 57.4 ps at FF | 27.0 ps at TT (sign-off); own check: 46.5 ps at SS, 35.4 ps at FF, both modes |
-| SLVT share | at most 25% of cells | 5.0% of final cells (2,649 of 53,410), 4.7% at global placement (own check) | 5.8% of final cells (3,785 of 65,153), 5.1% at global placement (own check) |
+| scan shift | 10 ns | setup +3,191 ps, hold +9.2 ps (worst corner) | setup +3,187 ps, hold +10.7 ps (worst corner) |
+| DAC stream in and out, trigger, host stream | 613, 377 and 1,150 ps outside | budgets from the mean clock arrival; sdc and slack checks pass; port registers within 28.8 ps of the mean at SS (limit 47.2 ps) | the same; port registers within 36.8 ps of the mean |
+| clock slew at every clock-tree pin | 60 ps at every pin, corner and mode | 31.8 ps at TT at the clock pins (sign-off); own check: 47.4 ps at SS, 36.3 ps at FF, both modes | 27.0 ps at TT (sign-off); own check: 46.5 ps at SS, 35.4 ps at FF, both modes |
+| SLVT share | at most 25% of cells | 5.0% of final cells (2,649 of 53,411), 4.7% at global placement (own check) | 5.8% of final cells (3,785 of 65,153), 5.1% at global placement (own check) |
 | outline and utilization | about 3:2, 52% | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.8% final | core 237.222 x 158.220 um (1.499:1), die 241.542 x 162.540 um = 39,260.2 um2 (locked goal); 52.3% at global placement, 54.2% final |
 | routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass | the same, DRC and LVS pass |
 | static IR drop per rail at 1.25 times peak power | at most 3% | VDD 0.92%, VSS 0.96%, worst SRAM supply pin 0.56% (own check, runs/ir_report.rst); 0.77% at the peak power itself (limit 2.4%) | VDD 1.07%, VSS 1.07%, worst SRAM supply pin 0.45% (own check, runs/nerite_rts4/ir_report.rst); 0.86% at the peak power itself (limit 2.4%) |
@@ -113,7 +122,7 @@ at RTL freeze and for `nerite_rts4` at its first global placement.
 | DAC rate, sustained workload | 100 MS/s | 100.05 MS/s (bench) | 100.05 MS/s (bench) |
 | trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run (bench) | 4 cycles in every paced chirp |
 | lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every bench run | the same |
-| cells | about 50,000 (estimate) | 47,516 synthesized; 53,410 final with taps, tree and repair | 57,766 synthesized; 65,153 final |
+| cells | about 50,000 (estimate) | 47,516 synthesized; 53,411 final with taps, tree and repair | 57,766 synthesized; 65,153 final |
 | coverage | 90% of lines and branches | 99.85% of lines, 99.67% of branches | 99.85% of lines, 99.67% of branches |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | 90% (27 of 30), 100% (20 of 20) |
 
@@ -125,17 +134,18 @@ drop at their pins) are estimates.
 
 The pending list, tb/pending, is empty.
 
-- `nerite_rts` fails the project's clock check on one routed net of the
-  render's tree (Status). The clock step on the routed layout is written
-  but stopped with DRT-1231 in its detailed route; a fix that keeps
-  detailed routing from taking the net round (or an ECO whose detailed
-  route completes) and a release run of `nerite_rts` are open.
+- The clock step on the routed layout mends nets that detailed routing
+  takes round an SRAM after the fact; the cause, tree buffers that the
+  clock-tree stage puts in the channels between SRAMs for loads on the
+  far side of one, stays in that stage. The release layout of
+  `nerite_rts` comes from stages run at two commits (Status); a rebuild
+  from an empty folder at the head was not run.
 - `make window-power` was not run on the release 1.2 layouts, so whether
   each level's sign-off window is still its highest after the clock tree
   was sized is not known; the windows are those of release 1.1.
 - `nerite_rts4` meets the power target by 0.02 mW only (45.87 against
   45.89 mW).
-- Hold at FF is +9.3 ps on `nerite_rts` (a lane's write data into an
+- Hold at FF is +9.2 ps on `nerite_rts` (a lane's write data into an
   SRAM input) and +10.7 ps on `nerite_rts4` (`dac_tready` to the DAC
   output registers).
 - The reset-reach check reads the RTL, not the mapped netlist
@@ -195,8 +205,7 @@ The full build, sign-off and hand-off run outside continuous integration:
 
 The first builds `nerite_rts` in build/flow, the second the four-channel
 derivative `nerite_rts4` in build/nerite_rts4/flow, both as in release
-1.2: the second gives the signed-off layout of `nerite_rts4`, the first
-the layout of `nerite_rts` that fails the project's clock check (Status).
+1.2 (Status).
 The same two commands on a clean clone of commit dcb9367 rebuild the
 signed-off views of release 1.1, with its scene-path faults. Run them one after the
 other, because detailed routing of one level takes most of the machine's
@@ -210,9 +219,10 @@ flow/levels/LEVEL.mk holds every value that differs between the levels. Run
 routing, and `release_1_1_4ch` 1 h 59 min, 59 minutes of it in routing;
 with the sized tree and delay cells of release 1.2 detailed routing took
 about 70 minutes for `nerite_rts` and 80 for `nerite_rts4` (runs
-`release_1_2_3ch` and `release_1_2_4ch`, beside other runs). Detailed
-routing needs about 25 GB of memory for `nerite_rts` and 29 GB for
-`nerite_rts4`.
+`release_1_2_3ch` and `release_1_2_4ch`, beside other runs), and the
+clock step of `nerite_rts`, which routes every net again, 62 minutes
+(run `release_1_2_3ch_clock_step`). Detailed routing needs about 25 GB
+of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 
 | target | result |
 |---|---|
@@ -220,7 +230,7 @@ routing needs about 25 GB of memory for `nerite_rts` and 29 GB for
 | `make synth-repeat` | synthesis again in /tmp/nerite-synth-repeat/second-folder, compared byte for byte (part of `make ci`) |
 | `make release-check` | md5 of the level's 1_synth.v and of its placed cells against release 1.2 (part of `make ci` for both levels) |
 | `make floorplan pdn scan place` | checkpoints build/flow/1_floorplan.odb to 4_place.odb |
-| `make cts route eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb and 6_final.odb |
+| `make cts route eco clock-eco finish` | checkpoints 5_cts.odb, 7_route.odb, 7_eco.odb, 7_clock.odb and 6_final.odb |
 | `make gds` | build/flow/6_final.gds |
 | `make views` | LEF abstract, a base Liberty model per corner (each in its own session, not handed off), a resolved SDC per mode |
 | `make handoff` | GDS, LEF, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make model-compare` and `make handoff-check` |
