@@ -192,6 +192,11 @@ its target):
      - 31087d4d5bbe98420d6cab5c98eaec9f
      - a24901b785511a6925c9680f7c1e9c7a
 
+- ``make window-power`` on both release layouts measured every window of
+  a sustained chirp with the sign-off power check: each level's sign-off
+  window is still its highest, 1.00 mW above the next in ``nerite_rts``
+  and 0.16 mW in ``nerite_rts4`` (run record Window power, section
+  Release 1.2).
 - tb/pending is empty.
 
 Known limitations
@@ -201,8 +206,6 @@ Known limitations
   stage's buffers in the channels between SRAMs leave to go round one;
   the stage itself still places them there.
 - ``nerite_rts4`` meets its power target by 0.02 mW.
-- The sign-off windows are those of release 1.1; ``make window-power``
-  was not run on the release 1.2 layouts.
 - The SRAM macros are the kit's abstract views with a typical-only
   Liberty view; the timing models are exact at the hand-off's driving
   cell and load; the drop figures hold only for the bump array that the

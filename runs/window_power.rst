@@ -376,6 +376,122 @@ The sign-off window gave 45.867 mW, the figure of the release sign-off
 run, and it is still the highest window of the chirp, 0.19 mW above the
 render window and 0.16 mW above the whole of stage 5.
 
+``nerite_rts``, run ``release_1_2_3ch_clock_step``: ``make window-power
+LEVEL=nerite_rts THREADS=4`` in the clone of that run (commit cf7d6d4,
+with scripts/window_power.py as committed here), then the window
+``stage5head`` with ``WINDOWS=stage5head
+EXTRA_WINDOWS=stage5head:2602:2871``, and the table collected with
+``COLLECT_ONLY=1``; each window took 4 to 6 minutes on the release run's
+gate-level workload run (chirp 8, T = edge 44,016). Power at TT in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - edges from T
+     - power
+     - macros
+     - clock
+     - transform
+     - render
+   * - stage 0
+     - 2 to 522
+     - 35.11
+     - 21.33
+     - 3.89
+     - 7.23
+     - 0.02
+   * - stage 1
+     - 522 to 1,042
+     - 36.91
+     - 21.35
+     - 3.89
+     - 8.62
+     - 0.02
+   * - stage 2
+     - 1,042 to 1,562
+     - 38.70
+     - 21.39
+     - 3.89
+     - 9.96
+     - 0.02
+   * - stage 3
+     - 1,562 to 2,082
+     - 39.84
+     - 21.41
+     - 3.89
+     - 10.78
+     - 0.02
+   * - stage 4
+     - 2,082 to 2,602
+     - 40.12
+     - 21.43
+     - 3.89
+     - 10.95
+     - 0.02
+   * - stage 5
+     - 2,602 to 3,122
+     - 40.30
+     - 21.43
+     - 3.89
+     - 11.04
+     - 0.02
+   * - stage 6
+     - 3,122 to 3,642
+     - 38.73
+     - 21.43
+     - 3.89
+     - 9.72
+     - 0.02
+   * - stage 7
+     - 3,642 to 4,162
+     - 35.84
+     - 21.43
+     - 3.89
+     - 7.32
+     - 0.02
+   * - stage 8
+     - 4,162 to 4,682
+     - 38.78
+     - 21.55
+     - 4.44
+     - 7.32
+     - 1.87
+   * - render (in stage 8), the sign-off window
+     - 4,162 to 4,431
+     - **41.42**
+     - 21.62
+     - 4.84
+     - 7.39
+     - 3.57
+   * - stage 5, first 269 cycles (``stage5head``)
+     - 2,602 to 2,871
+     - 40.42
+     - 21.43
+     - 3.89
+     - 11.13
+     - 0.02
+   * - streaming alone
+     - 4,682 to 5,429
+     - 24.95
+     - 21.24
+     - 1.82
+     - 0.41
+     - 0.02
+   * - whole period
+     - 2 to 5,429
+     - 36.43
+     - 21.39
+     - 3.66
+     - 8.02
+     - 0.19
+
+The render window gave 41.419 mW, the figure of the release sign-off run,
+and it is still the highest window of the chirp, 1.00 mW above the first
+269 cycles of stage 5 and 1.12 mW above the whole of stage 5. Both
+levels therefore keep their sign-off windows. The first table above is of
+an earlier layout (run ``final_rtl_freeze``) and is not compared here.
+
 Seen to fail
 ------------
 

@@ -72,7 +72,10 @@ Release 1.2 is **signed off at both levels**:
 
 Neither level was rebuilt from an empty folder at the head: the stages
 before the clock step read no file that differs between commit 83be5a4
-and the head, and the stages after it ran at commit cf7d6d4.
+and the head, and the stages after it ran at commit cf7d6d4. The clock
+step's first form, which routed only the touched nets again over the old
+wires and stopped with DRT-1231, is at commit 047da20 (outside the build
+there); the build no longer uses it.
 
 Release 1.1 (commit dcb9367, runs `release_1_1_3ch` and
 `release_1_1_4ch`) was signed off at both levels and holds both scene-path
@@ -118,7 +121,7 @@ at RTL freeze and for `nerite_rts4` at its first global placement.
 | outline and utilization | about 3:2, 52% | core 228.798 x 152.820 um (1.497:1), die 233.118 x 157.140 um = 36,632.2 um2 (locked goal); 52.1% at global placement, 53.8% final | core 237.222 x 158.220 um (1.499:1), die 241.542 x 162.540 um = 39,260.2 um2 (locked goal); 52.3% at global placement, 54.2% final |
 | routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 0 router violations, DRC and LVS pass | the same, DRC and LVS pass |
 | static IR drop per rail at 1.25 times peak power | at most 3% | VDD 0.92%, VSS 0.96%, worst SRAM supply pin 0.56% (own check, runs/ir_report.rst); 0.77% at the peak power itself (limit 2.4%) | VDD 1.07%, VSS 1.07%, worst SRAM supply pin 0.45% (own check, runs/nerite_rts4/ir_report.rst); 0.86% at the peak power itself (limit 2.4%) |
-| peak power | on the sustained 64-target run | 41.41 mW at TT on the render window (4.83 mW of it the clock tree), against the power target of 42.35 mW; the window is release 1.1's highest (runs/window_power.rst), not measured again | 45.87 mW at TT on the first half of transform stage 5 (4.65 mW clock tree), against the target of 45.89 mW; the window is the highest of run `first_pass_4ch` (runs/first_pass_4ch.rst), not measured again |
+| peak power | on the sustained 64-target run | 41.42 mW at TT on the render window (4.84 mW of it the clock tree), against the power target of 42.35 mW; still the highest of the chirp's 13 windows, 1.00 mW above the next (`make window-power`, runs/window_power.rst, Release 1.2) | 45.87 mW at TT on the first half of transform stage 5 (4.65 mW clock tree), against the target of 45.89 mW; still the highest of 13 windows, 0.16 mW above the next (the same record) |
 | DAC rate, sustained workload | 100 MS/s | 100.05 MS/s (bench) | 100.05 MS/s (bench) |
 | trigger to first sample | at most 6 cycles, constant | 4 cycles in every paced chirp of every run (bench) | 4 cycles in every paced chirp |
 | lane loop, read to write-back | at most 8 cycles | 7 cycles, checked by an assertion in every bench run | the same |
@@ -140,9 +143,6 @@ The pending list, tb/pending, is empty.
   far side of one, stays in that stage. The release layout of
   `nerite_rts` comes from stages run at two commits (Status); a rebuild
   from an empty folder at the head was not run.
-- `make window-power` was not run on the release 1.2 layouts, so whether
-  each level's sign-off window is still its highest after the clock tree
-  was sized is not known; the windows are those of release 1.1.
 - `nerite_rts4` meets the power target by 0.02 mW only (45.87 against
   45.89 mW).
 - Hold at FF is +9.2 ps on `nerite_rts` (a lane's write data into an
@@ -195,8 +195,9 @@ with its package installs, passed on a clean clone of commit 30d83b9 with
 an empty home folder and a bare environment in 23.9 minutes, and on a
 clean clone of commit d3e73d2 (the reset-reach check added) with an empty
 home folder in 27.5 minutes, beside a detailed routing run, and on a
-clean clone of commit 11a4244 (the last commit that changes what
-continuous integration reads) in 29.3 minutes, beside sign-off runs.
+clean clone of commit 11a4244 in 29.3 minutes, beside sign-off runs,
+and on a clean clone of commit c47d3d3 (the clock step in the build) in
+28.1 minutes, beside a window-power run and a rebuild of `nerite_rts`.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
