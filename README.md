@@ -143,6 +143,10 @@ The pending list, tb/pending, is empty.
   far side of one, stays in that stage. The release layout of
   `nerite_rts` comes from stages run at two commits (Status); a rebuild
   from an empty folder at the head was not run.
+- Of the clock step's placements only two have run on a layout: the
+  buffer hung on a neighbouring net of the same tree and the moved
+  driver (`nerite_rts`). The copy at a macro's corner, the copy halfway
+  and the repeater after a driver that is not a tree buffer have not.
 - `nerite_rts4` meets the power target by 0.02 mW only (45.87 against
   45.89 mW).
 - Hold at FF is +9.2 ps on `nerite_rts` (a lane's write data into an
