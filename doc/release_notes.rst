@@ -156,7 +156,9 @@ Power recovery, release 1.2). What changed, and why:
   set was collected and read back, and its manifest is
   runs/handoff_manifest.rst. Run ``release_1_2_3ch``, the same build
   finished without the clock step, passed the sign-off tool too but
-  failed the clock check (63.9 ps at SS), and is not released.
+  failed the clock check (63.9 ps at SS), and is not released. A fresh
+  clone of commit c47d3d3 with empty folders rebuilt the same final DEF
+  byte for byte with ``make gds`` (run ``rebuild_1_2_3ch``).
 
 Figures of the two runs (the README's table of targets gives each against
 its target):

@@ -70,9 +70,12 @@ Release 1.2 is **signed off at both levels**:
   at SS against 52), so with the step the build copies that database and
   is the same.
 
-Neither level was rebuilt from an empty folder at the head: the stages
-before the clock step read no file that differs between commit 83be5a4
-and the head, and the stages after it ran at commit cf7d6d4. The clock
+A fresh clone of commit c47d3d3 with empty build and home folders
+rebuilt `nerite_rts` with `make gds THREADS=8 LEVEL=nerite_rts` in 3 h 3
+min (run `rebuild_1_2_3ch`, runs/clean_rebuild.rst): every stage through
+the ECO database, the clock step's 7_clock.odb and the final DEF
+(31087d4d...) are byte for byte those of the signed-off layout. The
+sign-off runs were not repeated on that rebuild. The clock
 step's first form, which routed only the touched nets again over the old
 wires and stopped with DRT-1231, is at commit 047da20 (outside the build
 there); the build no longer uses it.
@@ -140,9 +143,7 @@ The pending list, tb/pending, is empty.
 - The clock step on the routed layout mends nets that detailed routing
   takes round an SRAM after the fact; the cause, tree buffers that the
   clock-tree stage puts in the channels between SRAMs for loads on the
-  far side of one, stays in that stage. The release layout of
-  `nerite_rts` comes from stages run at two commits (Status); a rebuild
-  from an empty folder at the head was not run.
+  far side of one, stays in that stage.
 - Of the clock step's placements only two have run on a layout: the
   buffer hung on a neighbouring net of the same tree and the moved
   driver (`nerite_rts`). The copy at a macro's corner, the copy halfway
