@@ -197,10 +197,9 @@ for ``nerite_rts`` on the render window, 45.87 mW for ``nerite_rts4`` on
 the first half of transform stage 5 (runs/ir_report.rst and
 runs/nerite_rts4/ir_report.rst, written by ``make ir-report``, which also
 give each rail's worst point, every SRAM pin and a drop map). Each window
-was its level's highest of a sustained chirp in release 1.1
-(runs/window_power.rst for ``nerite_rts``, runs/first_pass_4ch.rst for
-``nerite_rts4``); the windows were not compared again on release 1.2. The
-worst point of each rail is at the SRAM clock feed buffers in the bank
+is its level's highest of a sustained chirp on the release 1.2 layout
+(run record *Power of the windows of one sustained chirp*, section
+Release 1.2). The worst point of each rail is at the SRAM clock feed buffers in the bank
 band (about (176.1, 86.0) um in ``nerite_rts`` and (89.6, 86.1) um in
 ``nerite_rts4``). The sign-off tool feeds each rail at the M9 straps
 under its bumps (the [power] sources of each level's configuration). The
