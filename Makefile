@@ -117,12 +117,13 @@ release-check: $(BUILD_DIR)/4_place.odb
 	scripts/release_check.sh $(RELEASE_SUMS) $(BUILD_DIR)
 
 # Continuous integration of one level: function checks, the clock-gate
-# check, the reset-reach check, the flow through global placement with the
-# floorplan check, the early sign-off on the placed database and the
-# release checksums; for nerite_rts also the reset-reach check's own cases
-# and synthesis in a second folder
-CI_STEPS_nerite_rts = function check-gates test-reset-reach check-reset-reach flow-ci synth-repeat early release-check
-CI_STEPS_nerite_rts4 = function check-gates check-reset-reach flow-ci early release-check
+# check, the reset-reach check on the RTL, the flow through global placement
+# with the floorplan check, the reset-reach check on the synthesized
+# netlist, the early sign-off on the placed database and the release
+# checksums; for nerite_rts also the reset-reach check's own cases and
+# synthesis in a second folder
+CI_STEPS_nerite_rts = function check-gates test-reset-reach check-reset-reach flow-ci check-reset-reach-netlist synth-repeat early release-check
+CI_STEPS_nerite_rts4 = function check-gates check-reset-reach flow-ci check-reset-reach-netlist early release-check
 .PHONY: ci-level
 ci-level:
 	@for step in $(CI_STEPS_$(LEVEL)); do \

@@ -5,7 +5,7 @@ CHECKS_OPENROAD ?= timeout 3600 openroad -no_init -no_splash -exit
 export CHECKS_DIR
 CLOCK_RUNS ?= func/slow func/fast shift/slow shift/fast
 
-.PHONY: check-scan check-reset check-reset-reach test-reset-reach check-gates check-power figures own-checks
+.PHONY: check-scan check-reset check-reset-reach check-reset-reach-netlist test-reset-reach check-gates check-power figures own-checks
 
 # Shift through every scan chain
 check-scan:
@@ -25,17 +25,47 @@ check-reset-reach:
 	TOP=$(LEVEL_TOP) OUT=$(RESET_REACH_DIR)/netlist.json $(RESET_REACH_YOSYS) -l $(RESET_REACH_DIR)/yosys.log > /dev/null
 	python3 scripts/reset_reach.py $(RESET_REACH_DIR)/netlist.json $(LEVEL_TOP)
 
+# The same check on the level's mapped netlists: the synthesized one, which
+# must exist, and the final one once it exists
+# scripts/reset_reach_netlist.ys.tcl flattens each into the gates and flops
+# of the kit's Liberty functions.
+RESET_REACH_NETLIST_YOSYS = TMPDIR=/tmp YOSYS_MAX_THREADS=1 yosys -q -c scripts/reset_reach_netlist.ys.tcl
+RESET_REACH_NETLISTS ?= $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/final.v
+check-reset-reach-netlist:
+	@mkdir -p $(RESET_REACH_DIR)
+	@status=0; checked=0; \
+	for netlist in $(RESET_REACH_NETLISTS); do \
+	  name=$$(basename $$netlist .v); \
+	  if [[ ! -s $$netlist ]]; then \
+	    if [[ $$name == final ]]; then echo "check-reset-reach-netlist: no $$netlist yet"; continue; fi; \
+	    echo "check-reset-reach-netlist: FAIL: no netlist $$netlist"; status=1; continue; \
+	  fi; \
+	  echo "Reset reach on $$netlist"; checked=$$((checked + 1)); \
+	  TOP=$(LEVEL_TOP) NETLIST=$$netlist OUT=$(RESET_REACH_DIR)/$$name.json \
+	    $(RESET_REACH_NETLIST_YOSYS) -l $(RESET_REACH_DIR)/$$name.yosys.log > /dev/null || { echo "check-reset-reach-netlist: $$netlist: yosys failed, see $(RESET_REACH_DIR)/$$name.yosys.log"; status=1; continue; }; \
+	  python3 scripts/reset_reach.py $(RESET_REACH_DIR)/$$name.json $(LEVEL_TOP) || status=1; \
+	done; \
+	[[ $$checked -gt 0 ]] || status=1; \
+	exit $$status
+
 # The same check on its cases: each case named in the list must give the
-# verdict beside it
-RESET_REACH_CASES = held_enable:1 gate_read_across:1 cleared:0
+# verdict beside it, the RTL cases (.sv) mapped to gates, the netlist cases
+# (.v) of the kit's cells read through their Liberty functions
+RESET_REACH_CASES = held_enable.sv:1 gate_read_across.sv:1 cleared.sv:0 \
+  held_enable_cells.v:1 gate_read_across_cells.v:1 cleared_cells.v:0 latch_cells.v:2
 test-reset-reach:
 	@mkdir -p $(RESET_REACH_DIR)/cases
 	@status=0; \
 	for entry in $(RESET_REACH_CASES); do \
-	  name=$${entry%:*}; want=$${entry#*:}; \
-	  TOP=reset_reach_case OUT=$(RESET_REACH_DIR)/cases/$$name.json \
-	    RTL_FILES="rtl/reset_sync.sv rtl/clock_gate.sv tests/cases/reset_reach/$$name.sv" \
-	    $(RESET_REACH_YOSYS) -l $(RESET_REACH_DIR)/cases/$$name.log > /dev/null || { echo "test-reset-reach: $$name: yosys failed"; status=1; continue; }; \
+	  file=tests/cases/reset_reach/$${entry%:*}; want=$${entry#*:}; name=$$(basename $${file%.*}); \
+	  if [[ $$file == *.sv ]]; then \
+	    TOP=reset_reach_case OUT=$(RESET_REACH_DIR)/cases/$$name.json \
+	      RTL_FILES="rtl/reset_sync.sv rtl/clock_gate.sv $$file" \
+	      $(RESET_REACH_YOSYS) -l $(RESET_REACH_DIR)/cases/$$name.log > /dev/null || { echo "test-reset-reach: $$name: yosys failed"; status=1; continue; }; \
+	  else \
+	    TOP=reset_reach_case NETLIST=$$file OUT=$(RESET_REACH_DIR)/cases/$$name.json \
+	      $(RESET_REACH_NETLIST_YOSYS) -l $(RESET_REACH_DIR)/cases/$$name.log > /dev/null || { echo "test-reset-reach: $$name: yosys failed"; status=1; continue; }; \
+	  fi; \
 	  python3 scripts/reset_reach.py $(RESET_REACH_DIR)/cases/$$name.json reset_reach_case > $(RESET_REACH_DIR)/cases/$$name.txt; got=$$?; \
 	  tail -1 $(RESET_REACH_DIR)/cases/$$name.txt; \
 	  if [[ $$got == $$want ]]; then echo "test-reset-reach: $$name: exit $$got as expected"; \
@@ -68,7 +98,7 @@ figures:
 # Run them all, each one even after a failure
 own-checks:
 	@status=0; \
-	for target in check-scan check-reset check-reset-reach check-gates check-power figures; do \
+	for target in check-scan check-reset check-reset-reach check-reset-reach-netlist check-gates check-power figures; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -10,12 +10,16 @@
 # keep others at the edge where the reset arrives: a commit can then land
 # in part.
 #
-# The netlist is the RTL flattened and mapped to single-bit gates by
-# scripts/reset_reach.ys.tcl, with no optimization. For each reset port the
-# check asserts the port and its synchronizer's flops, sets test_mode and
-# scan_en low (function mode) and every other input and register unknown,
-# and evaluates the gates in three-valued logic. Three-valued logic can
-# read a constant as unknown, never the other way, so a pass is sound.
+# The netlist is either the RTL flattened and mapped to single-bit gates by
+# scripts/reset_reach.ys.tcl, or a mapped netlist of the kit's cells
+# flattened into the gates and flops of their Liberty functions by
+# scripts/reset_reach_netlist.ys.tcl, in both cases with no optimization.
+# For each reset port the check asserts the port and its synchronizer's
+# flops, sets test_mode and scan_en low (function mode, which also makes
+# every scan flop load its D input) and every other input and register
+# unknown, and evaluates the gates in three-valued logic. Three-valued
+# logic can read a constant as unknown, never the other way, so a pass is
+# sound.
 #
 # A register with no constant next value in reset fails where the reset
 # reaches its own data or enable logic. Where the reset reaches only the
@@ -30,11 +34,17 @@
 # reset. SRAM macros are registers without a reset: one fails where the
 # reset reaches its write enable, address, data or mask.
 #
+# In a mapped netlist a synchronizer flop is the kit's flop with
+# asynchronous set and clear, whose set and clear logic must hang on one
+# reset port alone, and a clock reaches its registers through buffers and
+# inverters of the clock tree as well as through a clock gate of any size.
+#
 # Usage: reset_reach.py NETLIST.json TOP
 # Exit 0 when no register fails, 1 when one does, 2 when the netlist cannot
 # be read or holds a cell this check does not know.
 
 import json
+import re
 import sys
 
 if len(sys.argv) != 3:
@@ -64,8 +74,10 @@ GATES = {
     "$_MUX_": ("A", "B", "S"),
 }
 FLOPS = {"$_DFF_P_", "$_DFF_N_"}
-ASYNC_FLOPS = {"$_ALDFF_PN_"}
-CLOCK_GATES = {"ICGx1_ASAP7_75t_L": ("CLK", "ENA", "SE", "GCLK")}
+# Synchronizer flops: the RTL's load form and the kit's set and clear form
+ASYNC_FLOPS = {"$_ALDFF_PN_": ("L",), "$_DFFSR_PPP_": ("S", "R")}
+# Clock gates of every size, all with pins CLK, ENA, SE and GCLK
+CLOCK_GATE = re.compile(r"ICGx[0-9p]+(DC)?_ASAP7_75t_(L|SL)")
 # Write-side inputs, and the clock of each input pin
 MACROS = {
     "fakeram_256x128": ("ce_in", "we_in", "addr_in", "wd_in"),
@@ -115,6 +127,14 @@ for name, net in sorted(module["netnames"].items(), key=lambda item: item[1].get
             if not net.get("hide_name") or bit not in bit_names:
                 bit_names.setdefault(bit, label)
 
+
+def register_name(cell_name, q):
+    """The netlist instance of a flop from a Liberty cell, else the name of its output."""
+    if cell_name.startswith("$flatten\\") and ".$auto$liberty" in cell_name:
+        return cell_name[len("$flatten\\"):].split(".$auto$liberty")[0]
+    return bit_names.get(q, "?")
+
+
 port_bits = {}
 for name, port in module["ports"].items():
     for index, bit in enumerate(port["bits"]):
@@ -126,10 +146,10 @@ for name, cell in module["cells"].items():
     if kind in GATES:
         gates.append(cell)
     elif kind in FLOPS:
-        flops.append(cell)
+        flops.append((name, cell))
     elif kind in ASYNC_FLOPS:
-        async_flops.append(cell)
-    elif kind in CLOCK_GATES:
+        async_flops.append((name, cell))
+    elif CLOCK_GATE.fullmatch(kind):
         clock_gates.append((name, cell))
     elif kind in MACROS:
         macros.append((name, cell))
@@ -167,11 +187,25 @@ for start in range(len(gates)):
 gated_clock = {cell["connections"]["GCLK"][0]: (name, cell) for name, cell in clock_gates}
 
 
+def clock_source(bit):
+    """The net behind a clock pin, back through the tree's buffers and inverters."""
+    seen = set()
+    while bit in driver and gates[driver[bit]]["type"] in ("$_BUF_", "$_NOT_") and bit not in seen:
+        seen.add(bit)
+        bit = gates[driver[bit]]["connections"]["A"][0]
+    return bit
+
+
+def clock_gate_of(bit):
+    """The clock gate in front of a clock pin, or None."""
+    return gated_clock.get(clock_source(bit))
+
 
 def clock_root(bit):
     """The clock port bit behind a register's clock pin, through a clock gate."""
+    bit = clock_source(bit)
     if bit in gated_clock:
-        bit = gated_clock[bit][1]["connections"]["CLK"][0]
+        bit = clock_source(gated_clock[bit][1]["connections"]["CLK"][0])
     if bit not in port_bits:
         fail_to_run(f"clock net {bit_names.get(bit, bit)} is neither a port nor a clock gate's output")
     return bit
@@ -179,10 +213,10 @@ def clock_root(bit):
 
 # Clock of every register and macro input that each gate output feeds
 sink_clocks = {}
-for cell in flops:
+for _, cell in flops:
     sink_clocks.setdefault(cell["connections"]["D"][0], set()).add(clock_root(cell["connections"]["C"][0]))
 for _, cell in clock_gates:
-    sink_clocks.setdefault(cell["connections"]["ENA"][0], set()).add(cell["connections"]["CLK"][0])
+    sink_clocks.setdefault(cell["connections"]["ENA"][0], set()).add(clock_root(cell["connections"]["CLK"][0]))
 for _, cell in macros:
     for clock, pins in MACRO_CLOCKS[cell["type"]].items():
         root = clock_root(cell["connections"][clock][0])
@@ -208,13 +242,35 @@ def fanout_clocks(bit):
     return clocks
 
 
+def input_ports(bits):
+    """Ports that a set of nets depends on through gates, and whether anything else feeds it."""
+    seen, stack, ports, other = set(bits), list(bits), set(), False
+    while stack:
+        bit = stack.pop()
+        if isinstance(bit, str):
+            continue
+        if bit in port_bits:
+            ports.add(bit)
+        elif bit in driver:
+            for pin in GATES[gates[driver[bit]]["type"]]:
+                source = gates[driver[bit]]["connections"][pin][0]
+                if source not in seen:
+                    seen.add(source)
+                    stack.append(source)
+        else:
+            other = True
+    return ports, other
+
+
 # Group the synchronizer flops by the reset port that clears them
 resets = {}
-for cell in async_flops:
-    load = cell["connections"]["L"][0]
-    if load not in port_bits:
-        fail_to_run(f"asynchronous flop {bit_names.get(cell['connections']['Q'][0])} is cleared by a net that is no port")
-    resets.setdefault(port_bits[load], []).append(cell)
+for name, cell in async_flops:
+    pins = [cell["connections"][pin][0] for pin in ASYNC_FLOPS[cell["type"]]]
+    ports, other = input_ports(pins)
+    label = register_name(name, cell["connections"]["Q"][0])
+    if len(ports) != 1 or other:
+        fail_to_run(f"asynchronous flop {label} is cleared by logic that does not hang on exactly one port")
+    resets.setdefault(port_bits[ports.pop()], []).append((name, cell))
 
 failures = 0
 for reset, cells in sorted(resets.items()):
@@ -224,33 +280,48 @@ for reset, cells in sorted(resets.items()):
     reset_bit = module["ports"][reset]["bits"][0]
     value[reset_bit] = 0
     reached.add(reset_bit)
-    for cell in cells:
-        q = cell["connections"]["Q"][0]
-        value[q] = constant(cell["connections"]["AD"][0])
-        reached.add(q)
 
     def read(bit):
         if isinstance(bit, str):
             return constant(bit)
         return value.get(bit, X)
 
-    for index in order:
-        cell = gates[index]
-        pins = [cell["connections"][port][0] for port in GATES[cell["type"]]]
-        output = cell["connections"]["Y"][0]
-        value[output] = evaluate(cell["type"], *[read(bit) for bit in pins])
-        if any(bit in reached for bit in pins):
-            reached.add(output)
+    def propagate():
+        for index in order:
+            cell = gates[index]
+            pins = [cell["connections"][port][0] for port in GATES[cell["type"]]]
+            output = cell["connections"]["Y"][0]
+            value[output] = evaluate(cell["type"], *[read(bit) for bit in pins])
+            if any(bit in reached for bit in pins):
+                reached.add(output)
 
-    reset_clock = clock_root(cells[0]["connections"]["C"][0])
+    # Set each synchronizer flop to the value that the reset forces on it
+    # The set and clear logic of the kit's flop is evaluated first; clear
+    # wins where both are active, as in the cell.
+    if any(cell["type"] != "$_ALDFF_PN_" for _, cell in cells):
+        propagate()
+    for name, cell in cells:
+        q = cell["connections"]["Q"][0]
+        if cell["type"] == "$_ALDFF_PN_":
+            value[q] = constant(cell["connections"]["AD"][0])
+        else:
+            set_value, clear_value = read(cell["connections"]["S"][0]), read(cell["connections"]["R"][0])
+            value[q] = 0 if clear_value == 1 else (1 if set_value == 1 and clear_value == 0 else X)
+        if value[q] == X:
+            fail_to_run(f"{reset} does not force synchronizer flop {register_name(name, q)} to a constant")
+        reached.add(q)
+    propagate()
+
+    reset_clock = clock_root(cells[0][1]["connections"]["C"][0])
     checked, steered, behind_gates = 0, [], {}
-    for cell in flops:
+    for flop_name, cell in flops:
         d = cell["connections"]["D"][0]
         clock = cell["connections"]["C"][0]
         q = cell["connections"]["Q"][0]
         enable, enable_reached = 1, False
-        if clock in gated_clock:
-            gate = gated_clock[clock][1]["connections"]
+        clock_gate = clock_gate_of(clock)
+        if clock_gate:
+            gate = clock_gate[1]["connections"]
             enable = evaluate("$_OR_", read(gate["ENA"][0]), read(gate["SE"][0]))
             enable_reached = gate["ENA"][0] in reached or gate["SE"][0] in reached
         if d not in reached and not enable_reached:
@@ -258,15 +329,15 @@ for reset, cells in sorted(resets.items()):
         checked += 1
         if enable == 1 and read(d) != X:
             continue
-        name = bit_names.get(q, "?")
+        name = register_name(flop_name, q)
         if d in reached:
             steered.append(f"{name} (its own data or enable logic)")
         elif clock_root(clock) != reset_clock:
-            steered.append(f"{name} (behind clock gate {gated_clock[clock][0]} on another clock)")
+            steered.append(f"{name} (behind clock gate {clock_gate[0]} on another clock)")
         elif fanout_clocks(q) - {reset_clock}:
-            steered.append(f"{name} (behind clock gate {gated_clock[clock][0]}, read on another clock)")
+            steered.append(f"{name} (behind clock gate {clock_gate[0]}, read on another clock)")
         else:
-            behind_gates.setdefault(gated_clock[clock][0], []).append(name)
+            behind_gates.setdefault(clock_gate[0], []).append(name)
     for name, cell in macros:
         for port in MACROS[cell["type"]]:
             hits = [bit for bit in cell["connections"][port] if bit in reached]
