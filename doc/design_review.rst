@@ -451,5 +451,9 @@ the plan (Clocks, resets and modes).
      - **Covered.** ``make check-reset-reach`` (own check, in continuous
        integration for both levels) fails any register without a reset
        whose data or enable an asynchronous reset reaches: on the RTL
-       before the fix, the 58 held fields; on the current RTL, none. A
+       before the fix, the 58 held fields; on the current RTL, none.
+       ``make check-reset-reach-netlist`` does the same on each level's
+       synthesized netlist (and final netlist once built), and fails on a
+       copy of ``nerite_rts``'s in which one held field keeps its value in
+       reset. A
        zero-delay bench cannot show this fault.

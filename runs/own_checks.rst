@@ -3,8 +3,8 @@ Own checks
 
 The project's own checks cover what ``signoff`` does not measure. You run
 them with ``make own-checks``, or one at a time with ``make check-scan``,
-``make check-reset``, ``make check-reset-reach`` and ``make figures``
-(flow/checks.mk). Each script prints
+``make check-reset``, ``make check-reset-reach``, ``make
+check-reset-reach-netlist`` and ``make figures`` (flow/checks.mk). Each script prints
 its progress, keeps its logs in build/checks/, and exits non-zero on a miss
 or when it cannot run.
 
@@ -35,6 +35,16 @@ or when it cannot run.
        own data or enable logic; one behind a clock gate that the reset
        opens fails where it runs or is read on another clock; an SRAM write
        input fails where the reset reaches it (section Reset reach).
+   * - ``check-reset-reach-netlist``
+     - scripts/reset_reach_netlist.ys.tcl, scripts/reset_reach.py
+     - The same evaluation on the level's synthesized netlist (1_synth.v,
+       which must exist) and on its final netlist (final.v) once it exists.
+       Yosys reads the SS Liberty of the LVT and SLVT cells without
+       ``-lib``, so each cell becomes the gates of its functions and each
+       flop the flop of its ff group, and flattens the netlist into them.
+       The clock gates and SRAM macros stay black boxes. Scan flops load
+       their D input, since ``scan_en`` is low. A cell that the check does
+       not know stops it with exit 2.
    * - ``figures``
      - scripts/report_figures.tcl, scripts/report_clocks.tcl
      - Utilization, SLVT share (25% at most), static drop per rail and at the
@@ -122,6 +132,23 @@ Seen to fail
      - tests/cases/reset_reach/held_enable.sv and gate_read_across.sv
        (``make test-reset-reach``, in continuous integration)
      - 4 registers fail in each, exit 1; cleared.sv passes, exit 0
+   * - reset reach, netlist
+     - tests/cases/reset_reach/held_enable_cells.v (two SDFHx1 whose load
+       enable holds the synchronized reset) and gate_read_across_cells.v
+       (two DFFHQNx1 behind an ICGx1 that the reset opens, read on another
+       clock), netlists of ASAP7 cells (``make test-reset-reach``)
+     - 2 registers fail in each, exit 1; cleared_cells.v passes, exit 0;
+       latch_cells.v, with a DHLx1 latch, stops with exit 2
+   * - reset reach, netlist
+     - a scratch copy of the synthesized netlist of ``nerite_rts`` in which
+       ``held_chirps[0][0]`` of the scene handshake keeps its value while
+       ``host_rst`` is high (an AO22x1 and two inverters in front of its D)
+     - 1 register fails, ``host_rst_n reaches
+       u_host_side.u_scene_handshake.held_chirps[0][0]$_DFFE_PP_ (its own
+       data or enable logic)``, exit 1
+   * - reset reach, netlist
+     - a build folder without 1_synth.v
+     - ``FAIL: no netlist``, non-zero exit
 
 Figures on the signed-off layout
 --------------------------------
@@ -531,8 +558,80 @@ On the RTL of commit aa7bd3b both levels pass, each in about 15 s.
 streamer, render and lane clock gates (643, 621 or 653, and 192 or 256),
 read on ``core_clk`` alone. No SRAM write input is reached.
 
-The check reads the RTL, not the synthesized or final netlist. Synthesis
-keeps each register's function, in which the reset has no part for a
-register without one, but it may restructure the gates; the check does not
-read the mapped cells, so such a structural path in the netlist would not
-be seen.
+Synthesis keeps each register's function, in which the reset has no part
+for a register without one, but it may restructure the gates, and scan
+insertion, the clock tree and repair change them again. ``make
+check-reset-reach-netlist`` therefore runs the same evaluation on the
+level's mapped netlist: 1_synth.v, which must exist, and final.v where a
+layout has been built. Yosys reads the kit's SS Liberty of both Vt
+flavours without ``-lib``, so every combinational cell becomes the gates
+of its ``function`` and every flop the flop of its ff group, with the
+clock gates and SRAM macros as black boxes as in the RTL check. The
+synchronizer flops are the kit's DFFASRHQNx1, whose set and clear logic
+must hang on one reset port alone, and clocks are traced through the
+tree's buffers and inverters. The check runs on one thread, after
+``flow-ci`` in continuous integration for both levels and in ``make
+own-checks``.
+
+The figures below are from the check at commit 7c0c3f6 on netlists built
+in a clone of that commit with ``make synth``, whose 1_synth.v files are
+those of release 1.2 (md5 b6853df1... for ``nerite_rts``, 0ca04855... for
+``nerite_rts4``). The scan netlist was written from 3_scan.odb of the same
+build with the cells without signal pins left out, as
+scripts/scan_shift.sh does; it holds 4,738 SDFH scan flops. Times are
+wall-clock on one thread, beside other runs, and include Yosys (28 s and
+36 s on the two synthesized netlists).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and netlist
+     - flops
+     - reached by ``core_rst_n``
+     - behind a gate that it opens
+     - reached by ``host_rst_n``
+     - fail
+     - exit
+     - time
+   * - ``nerite_rts``, build/flow/1_synth.v
+     - 4,752
+     - 4,535
+     - 1,412 (643, 577, 192)
+     - 159
+     - 0
+     - 0
+     - 44 s, 0.66 GB
+   * - ``nerite_rts4``, build/nerite_rts4/flow/1_synth.v
+     - 5,674
+     - 5,457
+     - 1,540 (643, 641, 256)
+     - 159
+     - 0
+     - 0
+     - 57 s, 0.78 GB
+   * - ``nerite_rts``, netlist of 3_scan.odb
+     - 4,752
+     - 4,535
+     - 1,412 (643, 577, 192)
+     - 159
+     - 0
+     - 0
+     - 36 s
+
+The gated registers are those of the streamer, render and lane clock
+gates, read on ``core_clk`` alone, and no SRAM write input is reached. The
+mapped netlist of ``nerite_rts`` holds 4,752 of the 4,893 registers that
+the RTL check counts, so fewer are reached there (4,535 against 4,676).
+
+The netlist check does not cover the following. No final netlist with its
+clock tree and hold buffers has been read yet: the netlist of 3_scan.odb
+is the latest that was checked, and the final netlist is read only by
+``make own-checks`` after a layout build. Each cell's logic is that of its
+SS Liberty function. A cell of another Vt stops Yosys, and a cell whose
+output has no function (other than the clock gates) or a latch stops the
+script with exit 2. The clock gates' latch stays a black box, and the polarity
+of a clock through inverters is not judged. As in the RTL check, only
+function mode is evaluated (``test_mode`` and ``scan_en`` low), output
+ports count as read on the reset's own clock, and timing, glitches and
+the order in which the bits of a register see the reset are not part of
+it.

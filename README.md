@@ -90,8 +90,9 @@ Both levels' netlists and global placements repeat bit for bit: `make
 release-check` in continuous integration synthesizes and places each
 level again and compares them with the release builds' checksums
 (flow/release_1_2_LEVEL.md5). Continuous integration runs both levels'
-function checks, the clock-gate and reset-reach checks, their flow
-through global placement and their early sign-off checks side by side,
+function checks, the clock-gate check, the reset-reach check on the RTL
+and on the synthesized netlist, their flow through global placement and
+their early sign-off checks side by side,
 with synthesis again in a second folder for `nerite_rts`; it does not
 rebuild the layout.
 
@@ -153,7 +154,11 @@ The pending list, tb/pending, is empty.
 - Hold at FF is +9.2 ps on `nerite_rts` (a lane's write data into an
   SRAM input) and +10.7 ps on `nerite_rts4` (`dac_tready` to the DAC
   output registers).
-- The reset-reach check reads the RTL, not the mapped netlist
+- The reset-reach check reads the RTL and the mapped netlists, but no
+  final netlist with its clock tree and hold buffers has been read yet:
+  it passes at both levels on 1_synth.v and on `nerite_rts`'s netlist
+  with scan flops, and `make own-checks` reads final.v only after a
+  layout build. It judges function mode alone, not timing
   (runs/own_checks.rst, Reset reach).
 - `test=core_reset`'s second part starts from a reset in mid-run, not
   from power-up; on the RTL of release 1.1 it fails on its first
@@ -180,8 +185,9 @@ it runs the sign-off tool's function checks (lock, design, bench, coverage
 and mutants), the project's clock-gate check on the RTL (`make
 check-gates`), the reset-reach check on the RTL (`make check-reset-reach`,
 and for `nerite_rts` its cases, `make test-reset-reach`), the flow from synthesis through global placement with the
-floorplan and scan check, and the sign-off tool's early check on the placed
-database, and checks that the level's netlist and global placement are
+floorplan and scan check, the reset-reach check on the synthesized
+netlist (`make check-reset-reach-netlist`), and the sign-off tool's early
+check on the placed database, and checks that the level's netlist and global placement are
 still those of release 1.2 (`make release-check`, against the checksums
 in flow/release_1_2_LEVEL.md5, which `scripts/release_check.sh --write`
 recorded from the release 1.2 builds). For `nerite_rts` it also synthesizes again in a second folder
@@ -242,8 +248,9 @@ of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 | `make handoff` | GDS, LEF, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make model-compare` and `make handoff-check` |
 | `make handoff-check` | each hand-off SDC read in OpenSTA with the netlist and SPEF at every corner, against the sign-off slack |
 | `make model-compare` | the late and early Liberty models of each corner written into build/handoff, and timed against flat timing per port, edge and corner (fails on any optimistic edge or on more than 10 ps of pessimism) |
-| `make own-checks` | scan shift through every chain, reset unknown-state simulation, reset reach, clock gates against their idle times, the power target, project figures (clock slew judged at every pin of every clock net) |
-| `make check-reset-reach` | no register without a reset sees an asynchronous reset, on the level's RTL mapped to gates (part of `make ci` and `make own-checks`); `make test-reset-reach` runs it on its cases in tests/cases/reset_reach |
+| `make own-checks` | scan shift through every chain, reset unknown-state simulation, reset reach on the RTL and on the synthesized and final netlists, clock gates against their idle times, the power target, project figures (clock slew judged at every pin of every clock net) |
+| `make check-reset-reach` | no register without a reset sees an asynchronous reset, on the level's RTL mapped to gates (part of `make ci` and `make own-checks`); `make test-reset-reach` runs it on its cases in tests/cases/reset_reach, RTL and netlists of ASAP7 cells |
+| `make check-reset-reach-netlist` | the same on the level's 1_synth.v, which must exist, and on its final.v once it exists, each read through the kit's Liberty functions (part of `make ci` after the flow, and of `make own-checks`) |
 | `make check-power` | `power_mw` of the level's sign-off report against its release 1.2 target (LEVEL_POWER_TARGET_MW in flow/levels/LEVEL.mk); open, not failed, only where tb/pending lists `power_target_LEVEL` with its reason (part of `make own-checks`) |
 | `make check-gates` | every clock gate and scene-table read against the times in the specification, Clock gates, on the RTL (part of `make ci`) |
 | `make ir-report` | drop at 1.25 times peak power per rail and at the SRAM pins, with drop maps |
