@@ -319,7 +319,7 @@ The block holds ``host_tready`` low:
   taken at the 8th (one edge later where the release falls too close to an
   edge for the synchronizer),
 - while the core is in reset or is clearing its banks after a reset, as seen
-  through a synchronizer on the host side,
+  through a synchronizer on the host side (Resets gives the edges),
 - after it takes a scene header, until a scene table is free,
 - after it takes the last word of a scene packet, until that scene has been
   handed to the core.
@@ -509,7 +509,16 @@ two-stage synchronizer in their own domain.
      - ``dac_tvalid`` falls at once. The chirp on the port is dropped. All
        committed scenes are discarded (the active one, the pending one and a
        0-target scene that waits for a table), and both tables return to the
-       host side. After release the core clears its spectrum banks for 256
+       host side. The host side sees the reset at the second ``host_clk``
+       edge after the first ``core_clk`` edge of the reset. A word can
+       still be taken at that edge, and a scene that it completes is
+       discarded with the others. ``host_tready`` is low from the next
+       edge (one edge later where the assertion falls too close to a
+       ``core_clk`` edge, or that edge too close to a ``host_clk`` edge,
+       for the synchronizer). Counted from the assertion, this is the
+       second or third ``host_clk`` edge, at most one core cycle and two
+       host cycles (6.1 ns at the nominal clocks) later. After release
+       the core clears its spectrum banks for 256
        cycles, during which triggers are ignored and ``host_tready`` stays
        low. Counting the first ``core_clk`` edge after the release as the
        first, a trigger first sampled high at the 259th edge or later can be

@@ -308,6 +308,15 @@ clock gate opens under reset only at the next edge. Count the length at the
 port, because in ``test_mode`` the synchronizer is bypassed and adds no
 edges after the release.
 
+The host side learns of a core reset from the core's ready level
+(``ready_level`` in ``scene_handshake``), a register that the synchronized
+core reset clears at the first ``core_clk`` edge of the reset. A two-stage
+``sync_2ff`` on ``host_clk`` carries it across, and its output gates
+``host_tready``, the loader's free tables and the commit request without a
+further register. The host side therefore sees the reset at the second host
+edge after that core edge, which is the rule given in Nerite-RTS interface,
+Resets, and the testbench holds ``host_tready`` low from the next host edge.
+
 The host side's ownership synchronizers reset to "core owns", and
 ``host_tready`` stays low through the 7th host edge after ``host_rst_n`` is
 released (Nerite-RTS interface, Resets), so the host side reads the core's

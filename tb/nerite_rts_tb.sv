@@ -40,8 +40,10 @@ module nerite_rts_tb;
   localparam real HOST_PERIOD_NS = 2.56;
   localparam real DRIVE_DELAY_NS = 0.1;
 
-  // Host side view of a core reset: a synchronizer plus the ready register
-  localparam int CORE_RESET_SEEN_EDGES = 5;
+  // The host side sees a core reset at the second host edge after the
+  // reset's first core edge, the last edge that can still take a word, and
+  // host_tready is low from the next one (Nerite-RTS interface, Resets)
+  localparam int CORE_RESET_SEEN_EDGES = 2;
   localparam int CLEARING_CYCLES = 256;
 
   // Report limits
@@ -165,10 +167,8 @@ module nerite_rts_tb;
   longint core_checks_from = 64'sh7fffffffffffffff;
 
   // Core reset as seen by the host side
-  real core_reset_assert_ns = -1.0e9;
-  real core_reset_release_ns = -1.0e9;
-  bit  core_reset_low = 1'b0;
-  int  host_edges_in_core_reset = 0;
+  longint core_reset_seen_edge = 64'sh7fffffffffffffff;
+  real    core_reset_release_ns = -1.0e9;
 
   // DAC port history
   logic         previous_valid = 1'b0;
@@ -230,6 +230,13 @@ module nerite_rts_tb;
 
   function automatic real host_rise_ns(longint n);
     return (real'(n) + 0.5) * HOST_PERIOD_NS;
+  endfunction
+
+  // First host edge after a time in ns
+  function automatic longint host_edge_after_ns(real ns);
+    longint n;
+    n = longint'($floor(ns / HOST_PERIOD_NS - 0.5)) + 1;
+    return (n < 0) ? 0 : n;
   endfunction
 
   // Lanes of a DAC word that are not zero
@@ -496,14 +503,11 @@ module nerite_rts_tb;
       if (e == time_of(record) - 1) begin
         core_rst_n = 1'b0;
         core_reset_pulse = 1'b1;
-        core_reset_low = 1'b1;
-        host_edges_in_core_reset = 0;
-        core_reset_assert_ns = $realtime;
+        core_reset_seen_edge = host_edge_after_ns(core_rise_ns(e + 1)) + CORE_RESET_SEEN_EDGES - 1;
         core_reset_release_ns = 1.0e18;
       end
       if (e == time_of(record) - 1 + argument_of(record)) begin
         core_rst_n = 1'b1;
-        core_reset_low = 1'b0;
         core_reset_release_ns = $realtime;
         core_checks_from = earlier(core_checks_from, e + 4);
         core_reset_pointer++;
@@ -562,10 +566,7 @@ module nerite_rts_tb;
     end
 
     // Core reset and clearing hold ready low, seen through a synchronizer
-    if (core_reset_low) begin
-      host_edges_in_core_reset++;
-    end
-    if (edge_ns >= core_reset_assert_ns + CORE_RESET_SEEN_EDGES * HOST_PERIOD_NS
+    if (k > core_reset_seen_edge
         && edge_ns <= core_reset_release_ns + CLEARING_CYCLES * core_period_ns
         && host_tready !== 1'b0) begin
       fail($sformatf("host_tready is %b at host edge %0d during core reset or clearing", host_tready, k));
