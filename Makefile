@@ -108,6 +108,13 @@ build/views/%_nopower.lib: scripts/strip_macro_power.py
 function: macro-views
 	signoff run $(LEVEL_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(LEVEL_FUNCTION)
 
+# Bench runs that the sign-off tool's limit of twelve leaves out, on the
+# level's RTL through the project's own runner
+BENCH_EXTRA ?= core_reset_late
+.PHONY: bench-extra
+bench-extra:
+	tb/run_bench.sh $(BENCH_EXTRA)
+
 # Release 1.2 unchanged: each level's netlist and global placement
 # against the checksums recorded from its release build
 # (scripts/release_check.sh --write wrote flow/release_1_2_LEVEL.md5)
@@ -116,14 +123,14 @@ RELEASE_SUMS = flow/release_1_2_$(LEVEL).md5
 release-check: $(BUILD_DIR)/4_place.odb
 	scripts/release_check.sh $(RELEASE_SUMS) $(BUILD_DIR)
 
-# Continuous integration of one level: function checks, the clock-gate
-# check, the reset-reach check on the RTL, the flow through global placement
-# with the floorplan check, the reset-reach check on the synthesized
-# netlist, the early sign-off on the placed database and the release
-# checksums; for nerite_rts also the reset-reach check's own cases and
-# synthesis in a second folder
-CI_STEPS_nerite_rts = function check-gates test-reset-reach check-reset-reach flow-ci check-reset-reach-netlist synth-repeat early release-check
-CI_STEPS_nerite_rts4 = function check-gates check-reset-reach flow-ci check-reset-reach-netlist early release-check
+# Continuous integration of one level: function checks, the bench runs
+# outside them, the clock-gate check, the reset-reach check on the RTL, the
+# flow through global placement with the floorplan check, the reset-reach
+# check on the synthesized netlist, the early sign-off on the placed
+# database and the release checksums; for nerite_rts also the reset-reach
+# check's own cases and synthesis in a second folder
+CI_STEPS_nerite_rts = function bench-extra check-gates test-reset-reach check-reset-reach flow-ci check-reset-reach-netlist synth-repeat early release-check
+CI_STEPS_nerite_rts4 = function bench-extra check-gates check-reset-reach flow-ci check-reset-reach-netlist early release-check
 .PHONY: ci-level
 ci-level:
 	@for step in $(CI_STEPS_$(LEVEL)); do \

@@ -860,6 +860,15 @@ nothing differed.
        it. Both scenes must be discarded with every other committed scene.
        Each chirp after these resets is empty until a scene sent after the
        reset is adopted, and no scene follows the second reset.
+   * - ``core_reset_late``
+     - The second reset of ``core_reset``'s second part alone, from
+       power-up, at the same edges: one scene active and the other table
+       free, ``core_rst_n`` at its minimum length from core edge 50,445,
+       and a 0-target header at host edge 18,583, 4.5 ns after the reset
+       begins. That is the second host edge after the reset's first core
+       edge, the last at which the host side takes a word before it sees
+       the reset. The scene must be discarded, and every chirp after the
+       reset is empty.
    * - ``backpressure``
      - ``dac_tready`` patterns, long stalls followed by catch-up at one word
        a cycle, and a new trigger while the old chirp is held back. The run
@@ -895,6 +904,12 @@ nothing differed.
        shift 0, so that one unit left in any bin of either bank would change
        the DAC words. The first chirps rendered into bank A and bank B after
        each reset must match the model.
+
+The sign-off tool takes a bench of at most twelve runs, so
+``core_reset_late`` stands outside its list. ``make bench-extra`` runs it
+at the level in ``LEVEL`` through tb/run_bench.sh, and continuous
+integration and ``make own-checks`` run it at both levels. The sign-off
+tool's coverage, mutants and netlist runs do not include it.
 
 The lane loop assertion in ``fft_control`` and the render loop assertion in
 ``render_engine`` are active in every run. Each must be seen to fail once on

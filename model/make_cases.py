@@ -673,16 +673,37 @@ def zero_scene_resets(stimulus, start, host_start):
 
     # Send the next scene three chirp periods after the reset
     stimulus.send(scene_packet(random_scene(generator, 3)), mid_period(edges, 2))
+    late_zero_scene(stimulus, edges[5])
 
-    # Reset the core just before a scene of 0 targets is taken with a table free, then send no further scene
-    reset, taken = reset_after_word(edges[5] + 1000)
+
+def late_zero_scene(stimulus, trigger):
+    """A core reset that begins just before a scene of 0 targets is taken with a table free, in the period of `trigger`."""
+
+    # Reset the core just before the header is taken, then send no further scene
+    reset, taken = reset_after_word(trigger + 1000)
     stimulus.send(scene_packet([]), taken)
     stimulus.core_reset(reset, 11)
-    triggers_from(stimulus, edges[5] + PERIOD, 4)
+    triggers_from(stimulus, trigger + PERIOD, 4)
 
 
+def core_reset_late_case():
+    """The second core reset at the end of core_reset alone, from power-up, with one scene active and the other table free."""
+    stimulus = model.Stimulus("core_reset_late")
+    generator = random.Random(1414)
+
+    # Play a small scene in four-chirp frames from power-up
+    at = stimulus.send(config(4), 12)
+    stimulus.send(scene_packet(random_scene(generator, 3)), at)
+
+    # Reset in the tenth period, at the edges that core_reset uses after its power-up reset
+    edges = triggers_from(stimulus, FIRST_TRIGGER, 10)
+    late_zero_scene(stimulus, edges[9])
+    return stimulus
+
+
+# The twelve runs of the sign-off bench, then those that run outside it (make bench-extra)
 CASES = [workload, config_case, bins_case, packets_case, host_reset_case, host_commit_case, adoption_case,
-         core_reset_case, backpressure_case, triggers_case, precision_case, bank_clear_case]
+         core_reset_case, backpressure_case, triggers_case, precision_case, bank_clear_case, core_reset_late_case]
 
 
 def case_folder(channels):
