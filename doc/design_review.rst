@@ -434,10 +434,19 @@ the plan (Clocks, resets and modes).
      - The receiver drops a 0-target scene from its scene-wait state while
        the core is not ready, so it is discarded with every other
        committed scene.
-     - **Covered.** ``test=core_reset``, second part, at both levels: the
-       case above, then a 0-target header taken 4.5 ns after a second core
-       reset begins, with a table free. On the RTL before the fix the run
-       fails at chirp 35 at both levels.
+     - **Covered.** ``test=core_reset``, second part, in the sign-off
+       bench at both levels: the case above, then a 0-target header taken
+       4.5 ns after a second core reset begins, with a table free. On the
+       RTL of release 1.1 the run fails at chirp 35 at both levels, after
+       the first of the two resets. ``test=core_reset_late`` runs the
+       second alone from power-up, at the same edges. It passes on the
+       current RTL and fails on that of release 1.1 at chirp 12 at both
+       levels, the third chirp after the reset, whose first word carries
+       ``dac_tuser`` = 3 (run record Own checks, Bench runs outside
+       sign-off). It stands outside the sign-off bench, which takes twelve
+       runs at most, and runs through ``make bench-extra`` in continuous
+       integration and in ``make own-checks``, but not in the sign-off
+       tool's netlist runs, coverage or mutants.
    * - F2
      - **A host reset at the commit edge can land a scene in part.** The
        held fields' load enable held ``!host_rst``, which rises

@@ -45,6 +45,11 @@ or when it cannot run.
        The clock gates and SRAM macros stay black boxes. Scan flops load
        their D input, since ``scan_en`` is low. A cell that the check does
        not know stops it with exit 2.
+   * - ``bench-extra``
+     - tb/run_bench.sh
+     - The testbench runs that the sign-off tool's limit of twelve leaves
+       out, on the level's RTL, now ``test=core_reset_late`` (section Bench
+       runs outside sign-off).
    * - ``figures``
      - scripts/report_figures.tcl, scripts/report_clocks.tcl
      - Utilization, SLVT share (25% at most), static drop per rail and at the
@@ -573,7 +578,7 @@ tree's buffers and inverters. The check runs on one thread, after
 ``flow-ci`` in continuous integration for both levels and in ``make
 own-checks``.
 
-The figures below are from the check at commit 7c0c3f6 on netlists built
+The figures below are from the check at commit 23332e8 on netlists built
 in a clone of that commit with ``make synth``, whose 1_synth.v files are
 those of release 1.2 (md5 b6853df1... for ``nerite_rts``, 0ca04855... for
 ``nerite_rts4``). The scan netlist was written from 3_scan.odb of the same
@@ -635,3 +640,100 @@ function mode is evaluated (``test_mode`` and ``scan_en`` low), output
 ports count as read on the reset's own clock, and timing, glitches and
 the order in which the bits of a register see the reset are not part of
 it.
+
+Bench runs outside sign-off
+---------------------------
+
+``test=core_reset`` ends with two 0-target scenes that a core reset must
+discard (design review row F1). On the RTL of release 1.1 it fails on the
+first of them, so it could not show whether the second, a 0-target header
+taken 4.5 ns after a core reset begins with a table free, fails there too.
+``test=core_reset_late`` runs that second scenario alone, from power-up and
+at the same edges: ``core_rst_n`` for 11 cycles from core edge 50,445 (the
+bench drives it low 0.1 ns after edge 50,444) and the header at host edge
+18,583, 4.50 ns later. That is the second host edge after the reset's first
+core edge, the last at which the host side takes a word before it sees the
+reset (Nerite-RTS interface, Resets). The sign-off tool takes twelve bench
+runs at most, and the twelve are in use, so the run is not in design.json.
+``make bench-extra`` runs it through tb/run_bench.sh, in continuous
+integration at both levels and in ``make own-checks``.
+
+The runs below are from the testbench, model and cases of commit 9085df1,
+run in a clone before the reset-reach commits ahead of it were added
+(those change no bench, model or RTL file), with the build folders of
+the bench emptied first. Regenerating every case at both channel counts
+(``python3 model/make_cases.py`` and ``--channels 4``) changed no file, and
+``python3 model/check_model.py`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - RTL
+     - result
+   * - ``make bench-extra``
+     - current
+     - pass, 21.6 s with the Verilator build
+   * - ``make bench-extra LEVEL=nerite_rts4``
+     - current
+     - pass, 24.3 s
+   * - ``signoff run signoff/nerite_rts.toml --only design,bench -j 3``
+     - current
+     - design 14 of 14, bench 16 of 16 (the twelve runs)
+   * - the same with signoff/nerite_rts4.toml
+     - current
+     - design 14 of 14, bench 16 of 16
+   * - ``BENCH_RTL="..." make bench-extra``
+     - release 1.1 (commit dcb9367, a worktree)
+     - fails at chirp 12
+   * - ``BENCH_RTL="..." make bench-extra LEVEL=nerite_rts4``
+     - release 1.1
+     - fails at chirp 12
+
+``BENCH_RTL`` held the file list of the level's design file at commit
+dcb9367, each path in that worktree. Both levels failed on the third chirp
+after the reset, when the 0-target scene, committed after the clearing,
+reached the port with its frame marker::
+
+    chirp 11 T 60297 words 512 latency 4 paced candidate 0 marker 0: pass
+      chirp 12 candidate 0 word 0: got 00000000000000000000000000000000 user 11, expected 00000000000000000000000000000000 marker 0, lanes differing 0000
+    chirp 12 (T 65724) does not match: 1 differing words against candidate 0
+    BENCH FAIL test=core_reset_late at core edge 71144 host edge 26207
+
+On the same RTL ``test=core_reset`` fails at chirp 35, the third chirp after
+the first of its two resets, and the other eleven runs pass with the
+testbench of commit c746f36.
+
+That commit made the testbench's check of ``host_tready`` during a core
+reset exact. It held ``host_tready`` low only from five host periods after
+the assertion (``CORE_RESET_SEEN_EDGES`` = 5). The RTL clears the core's
+ready register at the reset's first core edge and passes it through a
+two-stage synchronizer on ``host_clk`` straight to ``host_tready``, so the
+check now starts at the host edge after the second one following that core
+edge (``CORE_RESET_SEEN_EDGES`` = 2). Two scratch builds outside the
+repository showed the bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch build
+     - result
+   * - testbench with ``CORE_RESET_SEEN_EDGES`` = 1, current RTL, runs
+       ``core_reset``, ``core_reset_late``, ``triggers`` and ``bank_clear``
+     - all four fail, ``core_reset_late`` with ``host_tready is 1 at host
+       edge 18583 during core reset or clearing``, the edge that takes the
+       header
+   * - one more ``host_clk`` register after the ready level's synchronizer
+       in scene_handshake.sv, testbench with the value 2, the same four
+       runs
+     - ``core_reset``, ``triggers`` and ``bank_clear`` fail, each one host
+       edge later than above. ``core_reset_late`` passes, because the
+       receiver holds ready low after the header and the scene is still
+       discarded
+   * - the same RTL, testbench of commit d6b875e (value 5)
+     - all thirteen runs pass
+
+Not run: ``core_reset_late`` on a netlist, under the sign-off tool's
+coverage or mutants, and the exact ``host_tready`` check in the sign-off
+tool's netlist runs (synthesized and final netlists from random starts),
+which no build since commit c746f36 has reached.

@@ -29,7 +29,8 @@ release 1.1 shares at both levels (doc/release_notes.rst, Release 1.2):
 
 - A 0-target scene that waits for a table is discarded by a core reset,
   with every other committed scene; release 1.1 committed it after the
-  clearing and streamed its frames (rtl/host_rx.sv, `test=core_reset`).
+  clearing and streamed its frames (rtl/host_rx.sv, `test=core_reset`
+  and `test=core_reset_late`).
 - A host reset at the edge where a commit starts lands the scene whole
   or not at all; in release 1.1 the reset reached the held fields' load
   enable, so the core could adopt a mixture of the new and the previous
@@ -160,13 +161,16 @@ The pending list, tb/pending, is empty.
   with scan flops, and `make own-checks` reads final.v only after a
   layout build. It judges function mode alone, not timing
   (runs/own_checks.rst, Reset reach).
-- `test=core_reset`'s second part starts from a reset in mid-run, not
-  from power-up; on the RTL of release 1.1 it fails on its first
-  scenario, and whether its second scenario alone (a 0-target header
-  taken 4.5 ns after a core reset begins) fails there was shown only by
-  a scratch copy of the case, not by a committed one. The case assumes
-  that the host side sees a core reset two host edges after it begins,
-  which the interface does not state in edges.
+- `test=core_reset_late` runs the second 0-target scenario of
+  `test=core_reset` alone from power-up (a 0-target header taken 4.5 ns
+  after a core reset begins, with a table free) and fails on the RTL of
+  release 1.1 at both levels. The sign-off tool takes twelve bench runs
+  at most, so it runs through `make bench-extra` (continuous integration
+  and `make own-checks`), not in the sign-off tool's netlist runs,
+  coverage or mutants. The testbench's tighter check on when the host
+  side sees a core reset (Nerite-RTS interface, Resets) has passed on
+  the RTL only, not yet on a netlist (runs/own_checks.rst, Bench runs
+  outside sign-off).
 - Typical-only SRAM views; timing models that are exact only at the
   hand-off's driving cell and load; drop figures valid for the described
   bump array only.
@@ -182,7 +186,8 @@ levels and the pending list tb/pending, against the locked copies where
 they are present beside the checkout). It then runs both levels side by side, each in its own folders (`make ci-level
 LEVEL=nerite_rts4` in the background, its log in build/ci). For each level
 it runs the sign-off tool's function checks (lock, design, bench, coverage
-and mutants), the project's clock-gate check on the RTL (`make
+and mutants), the bench runs outside them (`make bench-extra`), the
+project's clock-gate check on the RTL (`make
 check-gates`), the reset-reach check on the RTL (`make check-reset-reach`,
 and for `nerite_rts` its cases, `make test-reset-reach`), the flow from synthesis through global placement with the
 floorplan and scan check, the reset-reach check on the synthesized
@@ -248,7 +253,8 @@ of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 | `make handoff` | GDS, LEF, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make model-compare` and `make handoff-check` |
 | `make handoff-check` | each hand-off SDC read in OpenSTA with the netlist and SPEF at every corner, against the sign-off slack |
 | `make model-compare` | the late and early Liberty models of each corner written into build/handoff, and timed against flat timing per port, edge and corner (fails on any optimistic edge or on more than 10 ps of pessimism) |
-| `make own-checks` | scan shift through every chain, reset unknown-state simulation, reset reach on the RTL and on the synthesized and final netlists, clock gates against their idle times, the power target, project figures (clock slew judged at every pin of every clock net) |
+| `make own-checks` | scan shift through every chain, reset unknown-state simulation, reset reach on the RTL and on the synthesized and final netlists, clock gates against their idle times, the bench runs outside sign-off, the power target, project figures (clock slew judged at every pin of every clock net) |
+| `make bench-extra` | the bench runs that the sign-off tool's limit of twelve leaves out (`test=core_reset_late`), on the level's RTL through tb/run_bench.sh (part of `make ci` and `make own-checks`) |
 | `make check-reset-reach` | no register without a reset sees an asynchronous reset, on the level's RTL mapped to gates (part of `make ci` and `make own-checks`); `make test-reset-reach` runs it on its cases in tests/cases/reset_reach, RTL and netlists of ASAP7 cells |
 | `make check-reset-reach-netlist` | the same on the level's 1_synth.v, which must exist, and on its final.v once it exists, each read through the kit's Liberty functions (part of `make ci` after the flow, and of `make own-checks`) |
 | `make check-power` | `power_mw` of the level's sign-off report against its release 1.2 target (LEVEL_POWER_TARGET_MW in flow/levels/LEVEL.mk); open, not failed, only where tb/pending lists `power_target_LEVEL` with its reason (part of `make own-checks`) |
@@ -256,7 +262,7 @@ of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 | `make ir-report` | drop at 1.25 times peak power per rail and at the SRAM pins, with drop maps |
 | `make window-power` | power of each window of a sustained chirp, by the sign-off power check |
 | `make power-sources` | the bump feed points of the sign-off configuration |
-| `tb/run_bench.sh` | the testbench runs alone; `LEVEL=nerite_rts4` runs it on the four-channel level |
+| `tb/run_bench.sh` | the testbench runs alone, or the cases named after it; `LEVEL=nerite_rts4` runs it on the four-channel level |
 | `python3 model/make_cases.py` | writes the test cases in tests/cases/; `--channels 4` writes those of the four-channel level in tests/cases/channels4/ |
 
 The layout picture is drawn by
