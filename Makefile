@@ -115,6 +115,13 @@ BENCH_EXTRA ?= core_reset_late
 bench-extra:
 	tb/run_bench.sh $(BENCH_EXTRA)
 
+# The same runs on the synthesized and final netlists, with the testbench
+# binaries and the four starts of the sign-off run's gate-level simulation
+# (part of make own-checks, after the sign-off run)
+.PHONY: bench-extra-gates
+bench-extra-gates:
+	scripts/bench_extra_gates.sh $(SIGNOFF_OUT)/gatesim $(BENCH_EXTRA)
+
 # Release 1.2 unchanged: each level's netlist and global placement
 # against the checksums recorded from its release build
 # (scripts/release_check.sh --write wrote flow/release_1_2_LEVEL.md5)

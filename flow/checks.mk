@@ -98,7 +98,7 @@ figures:
 # Run them all, each one even after a failure
 own-checks:
 	@status=0; \
-	for target in check-scan check-reset check-reset-reach check-reset-reach-netlist check-gates bench-extra check-power figures; do \
+	for target in check-scan check-reset check-reset-reach check-reset-reach-netlist check-gates bench-extra bench-extra-gates check-power figures; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status

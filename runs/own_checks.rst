@@ -4,7 +4,8 @@ Own checks
 The project's own checks cover what ``signoff`` does not measure. You run
 them with ``make own-checks``, or one at a time with ``make check-scan``,
 ``make check-reset``, ``make check-reset-reach``, ``make
-check-reset-reach-netlist`` and ``make figures`` (flow/checks.mk). Each script prints
+check-reset-reach-netlist``, ``make bench-extra``, ``make
+bench-extra-gates`` and ``make figures`` (flow/checks.mk). Each script prints
 its progress, keeps its logs in build/checks/, and exits non-zero on a miss
 or when it cannot run.
 
@@ -50,6 +51,14 @@ or when it cannot run.
      - The testbench runs that the sign-off tool's limit of twelve leaves
        out, on the level's RTL, now ``test=core_reset_late`` (section Bench
        runs outside sign-off).
+   * - ``bench-extra-gates``
+     - scripts/bench_extra_gates.sh
+     - The same runs on the synthesized and final netlists, with the
+       testbench binaries that the sign-off run's gate-level simulation
+       built and its four starts (three random, all ones), each start's
+       command line that of its ``core_reset`` run with the test name
+       changed. Every run must end in BENCH PASS; a missing binary or start
+       fails.
    * - ``figures``
      - scripts/report_figures.tcl, scripts/report_clocks.tcl
      - Utilization, SLVT share (25% at most), static drop per rail and at the
@@ -154,6 +163,17 @@ Seen to fail
    * - reset reach, netlist
      - a build folder without 1_synth.v
      - ``FAIL: no netlist``, non-zero exit
+   * - bench runs outside sign-off, netlists
+     - the sign-off tool's gate-level simulation (``--only gatesim``) of
+       release 1.1's synthesized netlist (RTL of commit dcb9367, ``make
+       synth``, md5 b0aff517...), built with the testbench of commit
+       7d29918; no final database in that folder
+     - ``core_reset_late`` fails from all four starts (``BENCH FAIL
+       test=core_reset_late at core edge 71144 host edge 26207``) and the
+       missing final binary fails, exit 1
+   * - bench runs outside sign-off, netlists
+     - a folder that holds no gate-level simulation
+     - ``FAIL: no bench binary`` for both netlists, exit 1
 
 Figures on the signed-off layout
 --------------------------------
@@ -622,16 +642,28 @@ wall-clock on one thread, beside other runs, and include Yosys (28 s and
      - 0
      - 0
      - 36 s
+   * - ``nerite_rts``, final.v of the signed-off layout of release 1.2
+       (run ``release_1_2_3ch_clock_step``, final DEF md5 31087d4d...)
+     - 4,752
+     - 4,535
+     - 1,412 (643, 577, 192)
+     - 159
+     - 0
+     - 0
+     - 62 s, 0.78 GB
 
-The gated registers are those of the streamer, render and lane clock
+The last row is ``make check-reset-reach-netlist
+RESET_REACH_NETLISTS=<that build>/final.v`` at commit 7d29918, on the
+final netlist with the clock tree, the clock step's buffers, the hold
+buffers and the resized cells. The gated registers are those of the streamer, render and lane clock
 gates, read on ``core_clk`` alone, and no SRAM write input is reached. The
 mapped netlist of ``nerite_rts`` holds 4,752 of the 4,893 registers that
 the RTL check counts, so fewer are reached there (4,535 against 4,676).
 
-The netlist check does not cover the following. No final netlist with its
-clock tree and hold buffers has been read yet: the netlist of 3_scan.odb
-is the latest that was checked, and the final netlist is read only by
-``make own-checks`` after a layout build. Each cell's logic is that of its
+The netlist check does not cover the following. Of the final netlists
+only that of ``nerite_rts``'s release 1.2 layout has been read;
+``nerite_rts4``'s final netlist has not, since its layout was not on this
+machine in that session. Each cell's logic is that of its
 SS Liberty function. A cell of another Vt stops Yosys, and a cell whose
 output has no function (other than the clock gates) or a latch stops the
 script with exit 2. The clock gates' latch stays a black box, and the polarity
@@ -733,7 +765,22 @@ repository showed the bound:
    * - the same RTL, testbench of commit d6b875e (value 5)
      - all thirteen runs pass
 
-Not run: ``core_reset_late`` on a netlist, under the sign-off tool's
-coverage or mutants, and the exact ``host_tready`` check in the sign-off
-tool's netlist runs (synthesized and final netlists from random starts),
-which no build since commit c746f36 has reached.
+On the netlists of ``nerite_rts``'s signed-off release 1.2 layout (run
+``release_1_2_3ch_clock_step``, final DEF md5 31087d4d...), the sign-off
+tool's gate-level simulation with the testbench of commit 7d29918 (``signoff
+run signoff/nerite_rts.toml -D flow=<that build> --only gatesim -j 4 --out
+...``, 455 s) passed 24 of 24 items: the twelve runs, with the exact
+``host_tready`` check, on the synthesized and the final netlist from three
+random starts and from all ones. ``scripts/bench_extra_gates.sh`` on that
+run's binaries then passed ``core_reset_late`` from the same four starts on
+both netlists (8 runs, 3.8 to 8.4 s each); ``make bench-extra-gates`` runs it
+in ``make own-checks``.
+
+On the synthesized netlist of release 1.1 (RTL of commit dcb9367) the same
+gate-level simulation fails ``core_reset`` from all four starts at chirp 35,
+and the script fails ``core_reset_late`` from all four at host edge 26,207,
+as on that RTL (Seen to fail).
+
+Not run: either run on ``nerite_rts4``'s netlists, whose release layout was
+not on this machine; ``core_reset_late`` under the sign-off tool's coverage
+or mutants.

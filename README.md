@@ -155,22 +155,23 @@ The pending list, tb/pending, is empty.
 - Hold at FF is +9.2 ps on `nerite_rts` (a lane's write data into an
   SRAM input) and +10.7 ps on `nerite_rts4` (`dac_tready` to the DAC
   output registers).
-- The reset-reach check reads the RTL and the mapped netlists, but no
-  final netlist with its clock tree and hold buffers has been read yet:
-  it passes at both levels on 1_synth.v and on `nerite_rts`'s netlist
-  with scan flops, and `make own-checks` reads final.v only after a
-  layout build. It judges function mode alone, not timing
-  (runs/own_checks.rst, Reset reach).
+- The reset-reach check reads the RTL and the mapped netlists. It passes
+  at both levels on 1_synth.v and on the final netlist of `nerite_rts`'s
+  release 1.2 layout; `nerite_rts4`'s final netlist has not been read.
+  It judges function mode alone, not timing (runs/own_checks.rst, Reset
+  reach).
 - `test=core_reset_late` runs the second 0-target scenario of
   `test=core_reset` alone from power-up (a 0-target header taken 4.5 ns
   after a core reset begins, with a table free) and fails on the RTL of
   release 1.1 at both levels. The sign-off tool takes twelve bench runs
   at most, so it runs through `make bench-extra` (continuous integration
-  and `make own-checks`), not in the sign-off tool's netlist runs,
-  coverage or mutants. The testbench's tighter check on when the host
-  side sees a core reset (Nerite-RTS interface, Resets) has passed on
-  the RTL only, not yet on a netlist (runs/own_checks.rst, Bench runs
-  outside sign-off).
+  and `make own-checks`) and, on the netlists, through `make
+  bench-extra-gates` with the sign-off run's gate-level binaries; it is
+  not in the sign-off tool's coverage or mutants. It and the testbench's
+  tighter check on when the host side sees a core reset (Nerite-RTS
+  interface, Resets) have passed on the synthesized and final netlists of
+  `nerite_rts`'s release 1.2 layout, not yet on `nerite_rts4`'s
+  (runs/own_checks.rst, Bench runs outside sign-off).
 - Typical-only SRAM views; timing models that are exact only at the
   hand-off's driving cell and load; drop figures valid for the described
   bump array only.
@@ -213,7 +214,10 @@ clean clone of commit d3e73d2 (the reset-reach check added) with an empty
 home folder in 27.5 minutes, beside a detailed routing run, and on a
 clean clone of commit 11a4244 in 29.3 minutes, beside sign-off runs,
 and on a clean clone of commit c47d3d3 (the clock step in the build) in
-28.1 minutes, beside a window-power run and a rebuild of `nerite_rts`.
+28.1 minutes, beside a window-power run and a rebuild of `nerite_rts`,
+and on a clean clone of commit 7d29918 (the netlist reset-reach check and
+`make bench-extra` added) with an empty home folder in 27.6 minutes,
+beside a clean build of `nerite_rts` on 8 threads.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
@@ -253,8 +257,9 @@ of memory for `nerite_rts` and 29 GB for `nerite_rts4`.
 | `make handoff` | GDS, LEF, SDC, netlist, SPEF, drop results and report, power run and activity in build/handoff, then `make model-compare` and `make handoff-check` |
 | `make handoff-check` | each hand-off SDC read in OpenSTA with the netlist and SPEF at every corner, against the sign-off slack |
 | `make model-compare` | the late and early Liberty models of each corner written into build/handoff, and timed against flat timing per port, edge and corner (fails on any optimistic edge or on more than 10 ps of pessimism) |
-| `make own-checks` | scan shift through every chain, reset unknown-state simulation, reset reach on the RTL and on the synthesized and final netlists, clock gates against their idle times, the bench runs outside sign-off, the power target, project figures (clock slew judged at every pin of every clock net) |
+| `make own-checks` | scan shift through every chain, reset unknown-state simulation, reset reach on the RTL and on the synthesized and final netlists, clock gates against their idle times, the bench runs outside sign-off on the RTL and the netlists, the power target, project figures (clock slew judged at every pin of every clock net) |
 | `make bench-extra` | the bench runs that the sign-off tool's limit of twelve leaves out (`test=core_reset_late`), on the level's RTL through tb/run_bench.sh (part of `make ci` and `make own-checks`) |
+| `make bench-extra-gates` | the same runs on the synthesized and final netlists, with the testbench binaries and the four starts of the sign-off run's gate-level simulation (part of `make own-checks`) |
 | `make check-reset-reach` | no register without a reset sees an asynchronous reset, on the level's RTL mapped to gates (part of `make ci` and `make own-checks`); `make test-reset-reach` runs it on its cases in tests/cases/reset_reach, RTL and netlists of ASAP7 cells |
 | `make check-reset-reach-netlist` | the same on the level's 1_synth.v, which must exist, and on its final.v once it exists, each read through the kit's Liberty functions (part of `make ci` after the flow, and of `make own-checks`) |
 | `make check-power` | `power_mw` of the level's sign-off report against its release 1.2 target (LEVEL_POWER_TARGET_MW in flow/levels/LEVEL.mk); open, not failed, only where tb/pending lists `power_target_LEVEL` with its reason (part of `make own-checks`) |
