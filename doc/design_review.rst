@@ -445,8 +445,11 @@ the plan (Clocks, resets and modes).
        ``dac_tuser`` = 3 (run record Own checks, Bench runs outside
        sign-off). It stands outside the sign-off bench, which takes twelve
        runs at most, and runs through ``make bench-extra`` in continuous
-       integration and in ``make own-checks``, but not in the sign-off
-       tool's netlist runs, coverage or mutants.
+       integration and in ``make own-checks``, and on the synthesized
+       and final netlists through ``make bench-extra-gates`` in ``make
+       own-checks``, where it passed on ``nerite_rts``'s release 1.2
+       layout and fails on release 1.1's synthesized netlist. It is not in
+       the sign-off tool's coverage or mutants.
    * - F2
      - **A host reset at the commit edge can land a scene in part.** The
        held fields' load enable held ``!host_rst``, which rises

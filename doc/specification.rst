@@ -908,8 +908,11 @@ nothing differed.
 The sign-off tool takes a bench of at most twelve runs, so
 ``core_reset_late`` stands outside its list. ``make bench-extra`` runs it
 at the level in ``LEVEL`` through tb/run_bench.sh, and continuous
-integration and ``make own-checks`` run it at both levels. The sign-off
-tool's coverage, mutants and netlist runs do not include it.
+integration and ``make own-checks`` run it at both levels. ``make
+bench-extra-gates`` runs it on the synthesized and final netlists with the
+testbench binaries and the four starts of the sign-off tool's gate-level
+simulation (part of ``make own-checks``). The sign-off tool's coverage and
+mutants do not include it.
 
 The lane loop assertion in ``fft_control`` and the render loop assertion in
 ``render_engine`` are active in every run. Each must be seen to fail once on
