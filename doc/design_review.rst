@@ -447,8 +447,8 @@ the plan (Clocks, resets and modes).
        runs at most, and runs through ``make bench-extra`` in continuous
        integration and in ``make own-checks``, and on the synthesized
        and final netlists through ``make bench-extra-gates`` in ``make
-       own-checks``, where it passed on ``nerite_rts``'s release 1.2
-       layout and fails on release 1.1's synthesized netlist. It is not in
+       own-checks``, where it passed on both levels' release 1.2
+       layouts and fails on release 1.1's synthesized netlist. It is not in
        the sign-off tool's coverage or mutants.
    * - F2
      - **A host reset at the commit edge can land a scene in part.** The

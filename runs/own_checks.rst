@@ -651,19 +651,25 @@ wall-clock on one thread, beside other runs, and include Yosys (28 s and
      - 0
      - 0
      - 62 s, 0.78 GB
+   * - ``nerite_rts4``, final.v of the signed-off layout of release 1.2
+       (run ``release_1_2_4ch``, final DEF md5 a24901b7...)
+     - 5,674
+     - 5,457
+     - 1,540 (643, 641, 256)
+     - 159
+     - 0
+     - 0
+     - 51 s, 0.98 GB
 
-The last row is ``make check-reset-reach-netlist
-RESET_REACH_NETLISTS=<that build>/final.v`` at commit 7d29918, on the
-final netlist with the clock tree, the clock step's buffers, the hold
-buffers and the resized cells. The gated registers are those of the streamer, render and lane clock
+The last two rows are ``make check-reset-reach-netlist
+RESET_REACH_NETLISTS=<that build>/final.v`` (with ``LEVEL=nerite_rts4``
+for the second) at commit 75749ba, on the final netlists with the clock
+tree, the clock step's buffers, the hold buffers and the resized cells. The gated registers are those of the streamer, render and lane clock
 gates, read on ``core_clk`` alone, and no SRAM write input is reached. The
 mapped netlist of ``nerite_rts`` holds 4,752 of the 4,893 registers that
 the RTL check counts, so fewer are reached there (4,535 against 4,676).
 
-The netlist check does not cover the following. Of the final netlists
-only that of ``nerite_rts``'s release 1.2 layout has been read;
-``nerite_rts4``'s final netlist has not, since its layout was not on this
-machine in that session. Each cell's logic is that of its
+The netlist check does not cover the following. Each cell's logic is that of its
 SS Liberty function. A cell of another Vt stops Yosys, and a cell whose
 output has no function (other than the clock gates) or a latch stops the
 script with exit 2. The clock gates' latch stays a black box, and the polarity
@@ -774,13 +780,16 @@ run signoff/nerite_rts.toml -D flow=<that build> --only gatesim -j 4 --out
 random starts and from all ones. ``scripts/bench_extra_gates.sh`` on that
 run's binaries then passed ``core_reset_late`` from the same four starts on
 both netlists (8 runs, 3.8 to 8.4 s each); ``make bench-extra-gates`` runs it
-in ``make own-checks``.
+in ``make own-checks``. On ``nerite_rts4``'s signed-off release 1.2 layout
+(run ``release_1_2_4ch``, final DEF md5 a24901b7...) the same two runs at
+commit 75749ba gave the same verdicts: gatesim 24 of 24 (487 s), and
+``core_reset_late`` passed from all four starts on both netlists (5.7 to
+13.4 s each).
 
 On the synthesized netlist of release 1.1 (RTL of commit dcb9367) the same
 gate-level simulation fails ``core_reset`` from all four starts at chirp 35,
 and the script fails ``core_reset_late`` from all four at host edge 26,207,
 as on that RTL (Seen to fail).
 
-Not run: either run on ``nerite_rts4``'s netlists, whose release layout was
-not on this machine; ``core_reset_late`` under the sign-off tool's coverage
-or mutants.
+Not run: ``core_reset_late`` under the sign-off tool's coverage or
+mutants.

@@ -156,9 +156,8 @@ The pending list, tb/pending, is empty.
   SRAM input) and +10.7 ps on `nerite_rts4` (`dac_tready` to the DAC
   output registers).
 - The reset-reach check reads the RTL and the mapped netlists. It passes
-  at both levels on 1_synth.v and on the final netlist of `nerite_rts`'s
-  release 1.2 layout; `nerite_rts4`'s final netlist has not been read.
-  It judges function mode alone, not timing (runs/own_checks.rst, Reset
+  at both levels on 1_synth.v and on the final netlists of the release
+  1.2 layouts. It judges function mode alone, not timing (runs/own_checks.rst, Reset
   reach).
 - `test=core_reset_late` runs the second 0-target scenario of
   `test=core_reset` alone from power-up (a 0-target header taken 4.5 ns
@@ -170,8 +169,7 @@ The pending list, tb/pending, is empty.
   not in the sign-off tool's coverage or mutants. It and the testbench's
   tighter check on when the host side sees a core reset (Nerite-RTS
   interface, Resets) have passed on the synthesized and final netlists of
-  `nerite_rts`'s release 1.2 layout, not yet on `nerite_rts4`'s
-  (runs/own_checks.rst, Bench runs outside sign-off).
+  both levels' release 1.2 layouts (runs/own_checks.rst, Bench runs outside sign-off).
 - Typical-only SRAM views; timing models that are exact only at the
   hand-off's driving cell and load; drop figures valid for the described
   bump array only.
