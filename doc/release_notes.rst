@@ -158,7 +158,12 @@ Power recovery, release 1.2). What changed, and why:
   finished without the clock step, passed the sign-off tool too but
   failed the clock check (63.9 ps at SS), and is not released. A fresh
   clone of commit c47d3d3 with empty folders rebuilt the same final DEF
-  byte for byte with ``make gds`` (run ``rebuild_1_2_3ch``).
+  byte for byte with ``make gds`` (run ``rebuild_1_2_3ch``), and a fresh
+  clone of commit d6b875e ran the whole ``make signoff THREADS=8
+  LEVEL=nerite_rts`` from empty folders to the same final DEF, SIGNOFF
+  PASS, every own check and the hand-off read back (run
+  ``signoff_1_2_3ch_clean``), on whose build ``signoff run ... --release``
+  printed ``SIGNOFF PASS nerite_rts: 30 passed``.
 
 Figures of the two runs (the README's table of targets gives each against
 its target):

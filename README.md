@@ -75,8 +75,14 @@ A fresh clone of commit c47d3d3 with empty build and home folders
 rebuilt `nerite_rts` with `make gds THREADS=8 LEVEL=nerite_rts` in 3 h 3
 min (run `rebuild_1_2_3ch`, runs/clean_rebuild.rst): every stage through
 the ECO database, the clock step's 7_clock.odb and the final DEF
-(31087d4d...) are byte for byte those of the signed-off layout. The
-sign-off runs were not repeated on that rebuild. The clock
+(31087d4d...) are byte for byte those of the signed-off layout. A fresh
+clone of commit d6b875e (release 1.2's flow, RTL and bench) then ran
+`make signoff THREADS=8 LEVEL=nerite_rts` from empty build and home
+folders in 4 h 28 min (run `signoff_1_2_3ch_clean`,
+runs/clean_rebuild.rst): the same final DEF, `SIGNOFF PASS`, every own
+check passed and the hand-off set read back, with the same bytes as the
+released set but for dates and paths; `signoff run ... --release` on
+that build printed `SIGNOFF PASS nerite_rts: 30 passed`. The clock
 step's first form, which routed only the touched nets again over the old
 wires and stopped with DRT-1231, is at commit 047da20 (outside the build
 there); the build no longer uses it.
