@@ -221,7 +221,8 @@ and on a clean clone of commit c47d3d3 (the clock step in the build) in
 28.1 minutes, beside a window-power run and a rebuild of `nerite_rts`,
 and on a clean clone of commit 7d29918 (the netlist reset-reach check and
 `make bench-extra` added) with an empty home folder in 27.6 minutes,
-beside a clean build of `nerite_rts` on 8 threads.
+beside a clean build of `nerite_rts` on 8 threads, and on a clean clone
+of commit acb4da0 in 31.2 minutes.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
