@@ -510,18 +510,19 @@ two-stage synchronizer in their own domain.
        committed scenes are discarded (the active one, the pending one and a
        0-target scene that waits for a table), and both tables return to the
        host side. The host side sees the reset at the second ``host_clk``
-       edge after the first ``core_clk`` edge of the reset. A word can
-       still be taken at that edge, and a scene that it completes is
-       discarded with the others. ``host_tready`` is low from the next
-       edge (one edge later where the assertion falls too close to a
-       ``core_clk`` edge, or that edge too close to a ``host_clk`` edge,
-       for the synchronizer). Counted from the assertion, this is the
-       second or third ``host_clk`` edge, at most one core cycle and two
-       host cycles (6.1 ns at the nominal clocks) later. After release
-       the core clears its spectrum banks for 256
-       cycles, during which triggers are ignored and ``host_tready`` stays
-       low. Counting the first ``core_clk`` edge after the release as the
-       first, a trigger first sampled high at the 259th edge or later can be
+       edge after the first ``core_clk`` edge of the reset (one edge later
+       where the assertion falls too close to a ``core_clk`` edge, or that
+       edge too close to a ``host_clk`` edge, for the synchronizer).
+       Counted from the assertion, the second ``host_clk`` edge after the
+       first ``core_clk`` edge is the second or third ``host_clk`` edge, at
+       most one core cycle and two host cycles (6.1 ns at the nominal
+       clocks) later. A word can still be taken at the edge at which the
+       host side sees the reset, and a scene that it completes is discarded
+       with the others. ``host_tready`` is low from the next edge. After
+       release the core clears its spectrum banks for 256 cycles, during
+       which triggers are ignored and ``host_tready`` stays low. Counting
+       the first ``core_clk`` edge after the release as the first, a
+       trigger first sampled high at the 259th edge or later can be
        accepted, and one sampled high earlier is ignored (one edge later
        where the release falls too close to an edge for the synchronizer).
        The host must send its scene again.
