@@ -24,11 +24,11 @@ cts_parity_copies,2c06974,clock tree,-0.002,-0.004,0.016,,,18615,on place_parity
 groute_parity_copies,2c06974,global route,-0.0003,-0.0004,0.020,0,,18684,hold margin 20 ps: 674 endpoints repaired with 692 buffers
 droute_parity_copies,2c06974,detailed route,,,,0,0,18684,0 violations
 final_parity_copies,c7ca07c,final,-0.0010,-0.0012,0.0089,0,0,18684,fill and extraction with per-cut via resistance; no ECO; see back_end_whole_run.rst
-signoff_parity_copies,c7ca07c,sign-off layout timing logic,-0.00103,,0.008941,,,,signoff --only layout,timing,logic: fails rtl, slack (setup), electrical (one slew miss and 15 scan_out ports without a buffer); power 38.6 mW; drop 0.74%
+signoff_parity_copies,c7ca07c,sign-off layout timing logic,-0.00103,,0.008941,,,,"signoff --only layout,timing,logic: fails rtl, slack (setup), electrical (one slew miss and 15 scan_out ports without a buffer); power 38.6 mW; drop 0.74%"
 place_rtl_freeze,1f481c7,global placement,-0.024,-0.10,0.032,0.10,,,synthesis with -nofsm and zero-based delay lines (build/flow5); 47805 cells; utilization 52.3%; floorplan check passes
 cts_rtl_freeze,2c06974,clock tree,-0.002,-0.005,0.011,,,18621,on place_rtl_freeze
 groute_rtl_freeze,2c06974,global route,-0.0003,-0.0008,0.020,0,,18701,on cts_rtl_freeze
-groute_rtl_freeze_ties,119dbb7,global route,-0.0003,-0.0003,0.020,0,,18738,second route on cts_rtl_freeze: tie cell per load, 15 scan_out buffers, 30% slew margin, 15 ps more hold margin at SRAM clock pins; 986 hold buffers
+groute_rtl_freeze_ties,119dbb7,global route,-0.0003,-0.0003,0.020,0,,18738,"second route on cts_rtl_freeze: tie cell per load, 15 scan_out buffers, 30% slew margin, 15 ps more hold margin at SRAM clock pins; 986 hold buffers"
 droute_rtl_freeze_ties,119dbb7,detailed route,,,,0,0,18738,0 violations
 final_rtl_freeze,abf3f1f,final,0.0023,0,0.0135,0,0,18738,ECO of 96 SLVT swaps on failing setup paths; fill and extraction
 signoff_rtl_freeze,abf3f1f,whole sign-off,0.001887,,0.013454,0,0,,SIGNOFF PASS: 29 passed; power 38.8 mW; drop 0.83%; runs/signoff.csv
@@ -43,7 +43,7 @@ record_release,99c65b0,signoff --record,0.011054,,0.011791,,0,,signoff run --rec
 release_1_0,99c65b0,signoff --release,0.011054,,0.011791,,0,,signoff run --release on the build of clean_rebuild_2: SIGNOFF PASS 29 passed; report marks a release with nothing unrun; doc/release_notes.rst
 dac_registers_middle,b83fc81,global placement,-0.02753,-435.14,0.03076,,,18284,netlist md5 1c08da24; DAC output registers in the fence's middle rows as in release 1.0; dac_tready to registers -27.5 ps; runs/dac_output_stage.rst
 dac_registers_level,1e30da4,global placement,-0.05298,-219.94,0.03122,,,18229,same netlist; registers level with their pins; dac_tready to registers -9.4 ps and registers to pins +120.1 ps; chosen; runs/dac_output_stage.rst
-dev_1_0_1_place,1e30da4,global placement,-0.0086,-8.60,0.03289,,,,netlist md5 b0aff517 (sorted after splitnets); DAC registers level with their pins; dac_tready to registers +8.3 ps; same placement in a clean clone at 4 threads (compare_placement.sh: 53298 cells, 0 moved)
+dev_1_0_1_place,1e30da4,global placement,-0.0086,-8.60,0.03289,,,,"netlist md5 b0aff517 (sorted after splitnets); DAC registers level with their pins; dac_tready to registers +8.3 ps; same placement in a clean clone at 4 threads (compare_placement.sh: 53298 cells, 0 moved)"
 first_build_1_0_1,1e30da4,whole flow and signoff --record,-0.004041,,0.012953,0,0,,build/flow in the project checkout; sorted netlist and DAC registers level with their pins; SIGNOFF FAIL on slack alone (dac_tready to dac_out_data[0]); its figures renewed runs/signoff.csv (commit 4c00871)
 route_margin_1_0_1,2886c9b,route to sign-off,0.009768,,0.010395,0,0,,build/flow_r from build/flow's clock tree with setup repaired to 10 ps at global route; SIGNOFF PASS 30 passed; own checks and hand-off pass; final DEF byte-identical to clean_rebuild_3
 clean_rebuild_3,4c00871,whole make signoff,0.009768,0,0.010395,0,0,,SIGNOFF PASS: 30 passed; own checks and hand-off pass; 6870 s on 8 threads; power 41.44 mW; release 1.0.1 build; runs/clean_rebuild.rst
@@ -55,7 +55,7 @@ lane_seed_column,85322a4,global placement,-0.01237,-64.29,,0.195,,,nerite_rts4 l
 first_pass_4ch,85322a4,whole make signoff LEVEL=nerite_rts4,0.009176,0,0.009631,0,0,,build/nerite_rts4/flow in the project checkout (flow scripts of 87ee904); SIGNOFF FAIL on record alone (no row for the new level); own checks and hand-off pass; power 45.76 mW; runs/first_pass_4ch.rst
 record_4ch,9262680,signoff --record,0.009176,,0.009631,,0,,signoff run --record on the build of first_pass_4ch: SIGNOFF PASS 29 passed (record written); 1392 s on 6 threads; runs/signoff.csv
 clean_rebuild_4ch,9262680,whole make signoff LEVEL=nerite_rts4,0.009176,0,0.009631,0,0,,fresh clone with the locked limits beside it; SIGNOFF PASS nerite_rts4: 30 passed; own checks and hand-off pass; 7779 s on 8 threads; final DEF byte-identical to first_pass_4ch; runs/clean_rebuild.rst
-tree_compare_1_0_1,abce86f,clock tree,,,,,,,nerite_rts built to 5_cts.odb from abce86f and from 4c00871 side by side: 1_synth.v, 4_place.odb and 5_cts.odb byte-identical; see release_tree_compare.rst
+tree_compare_1_0_1,abce86f,clock tree,,,,,,,"nerite_rts built to 5_cts.odb from abce86f and from 4c00871 side by side: 1_synth.v, 4_place.odb and 5_cts.odb byte-identical; see release_tree_compare.rst"
 tree_slew_4ch,f06ceb9,sign-off,0.014,0,0.0025,,0,8406.7,nerite_rts4 with the clock tree under 60 ps at every pin (worst tree pin 58.8 ps at SS); make signoff failed only record (power 48.60 mW); --record then SIGNOFF PASS; see clock_tree_slew.rst
 tree_slew_3ch,f06ceb9,sign-off,0.0162,0,0.0117,,0,6912.3,nerite_rts with the clock tree under 60 ps at every pin (worst tree pin 47.3 ps at SS); make signoff failed only record (power 44.65 mW); --record then SIGNOFF PASS; see clock_tree_slew.rst
 release_1_1_3ch,dcb9367,whole make signoff,0.016174,0,0.011687,0,0,6912.3,release 1.1 of nerite_rts: fresh clone with the locked limits beside it; SIGNOFF PASS nerite_rts: 30 passed; own checks and hand-off pass; 5923 s on 8 threads; final DEF a118c445 byte-identical to tree_slew_3ch; --record and --release pass; runs/clean_rebuild.rst
