@@ -103,7 +103,12 @@ Power recovery, release 1.2). What changed, and why:
       SIGNOFF PASS nerite_rts4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
   Every own check passed, the hand-off set was collected and read back,
-  and its manifest is runs/nerite_rts4/handoff_manifest.rst.
+  and its manifest is runs/nerite_rts4/handoff_manifest.rst. A fresh
+  clone of commit 57ad07b ran the whole ``make signoff THREADS=8
+  LEVEL=nerite_rts4`` from empty folders to the same final DEF byte for
+  byte, SIGNOFF PASS, every own check and the hand-off read back (run
+  ``signoff_1_2_4ch_clean``), on whose build ``signoff run ...
+  --release`` printed ``SIGNOFF PASS nerite_rts4: 30 passed``.
 - ``nerite_rts`` is **signed off**, by run ``release_1_2_3ch_clock_step``
   (runs/clean_rebuild.rst): the build of run ``release_1_2_3ch`` (a
   fresh clone of commit 83be5a4) up to its ECO database, the clock step

@@ -72,3 +72,4 @@ release_1_2_3ch_clock_step,cf7d6d4,"ECO database of release_1_2_3ch, clock step,
 rebuild_1_2_3ch,c47d3d3,make gds from an empty folder,,,,0,0,,"nerite_rts rebuilt from a fresh clone in 3 h 3 min on 8 threads: every stage, 7_clock.odb and the final DEF (31087d4d...) byte for byte those of release_1_2_3ch_clock_step; sign-off not repeated; runs/clean_rebuild.rst"
 release_1_2_4ch,83be5a4,"whole make signoff, then sign-off runs from ea7e40e",0.016704,0,0.010713,0,0,8461.8,release 1.2 of nerite_rts4 (scene-path RTL): SIGNOFF PASS 30 passed in a --release run; own checks pass; power_mw 45.867 (target 45.89); worst tree pin 46.5 ps at SS; runs/clean_rebuild.rst
 signoff_1_2_3ch_clean,d6b875e,whole make signoff from an empty folder,0.020834,0,0.009174,0,0,6937,"nerite_rts from a fresh clone in 4 h 28 min on 8 threads: final DEF 31087d4d... as in release_1_2_3ch_clock_step; make signoff exit 0 (SIGNOFF PASS 29 passed, own checks pass, hand-off read back); --release on that build SIGNOFF PASS 30 passed; power_mw 41.42; runs/clean_rebuild.rst"
+signoff_1_2_4ch_clean,57ad07b,whole make signoff from an empty folder,0.016704,0,0.010713,0,0,8461.8,"nerite_rts4 from a fresh clone in 3 h 46 min on 8 threads: final DEF a24901b7... as in release_1_2_4ch; make signoff exit 0 (SIGNOFF PASS 29 passed, own checks pass, hand-off read back); --release on that build SIGNOFF PASS 30 passed; power_mw 45.867; runs/clean_rebuild.rst"

@@ -82,7 +82,15 @@ folders in 4 h 28 min (run `signoff_1_2_3ch_clean`,
 runs/clean_rebuild.rst): the same final DEF, `SIGNOFF PASS`, every own
 check passed and the hand-off set read back, with the same bytes as the
 released set but for dates and paths; `signoff run ... --release` on
-that build printed `SIGNOFF PASS nerite_rts: 30 passed`. The clock
+that build printed `SIGNOFF PASS nerite_rts: 30 passed`. In the same
+way a fresh clone of commit 57ad07b ran `make signoff THREADS=8
+LEVEL=nerite_rts4` from empty build and home folders in 3 h 46 min (run
+`signoff_1_2_4ch_clean`, runs/clean_rebuild.rst): every stage and the
+final DEF (a24901b7...) byte for byte those of run `release_1_2_4ch`,
+`SIGNOFF PASS`, every own check passed and the hand-off set read back,
+with the same bytes as the released set but for dates and paths; `signoff
+run ... --release` on that build printed `SIGNOFF PASS nerite_rts4: 30
+passed`. The clock
 step's first form, which routed only the touched nets again over the old
 wires and stopped with DRT-1231, is at commit 047da20 (outside the build
 there); the build no longer uses it.
@@ -222,7 +230,9 @@ and on a clean clone of commit c47d3d3 (the clock step in the build) in
 and on a clean clone of commit 7d29918 (the netlist reset-reach check and
 `make bench-extra` added) with an empty home folder in 27.6 minutes,
 beside a clean build of `nerite_rts` on 8 threads, and on a clean clone
-of commit acb4da0 in 31.2 minutes.
+of commit acb4da0 in 31.2 minutes, and on a clean clone of commit
+57ad07b with an empty home folder in 34.9 minutes, beside a clean build
+of `nerite_rts4` on 8 threads.
 
 The full build, sign-off and hand-off run outside continuous integration:
 
